@@ -1,0 +1,260 @@
+.. ----------------------------------------------------------------------
+.. interface.rst
+.. Ports, block formats and registers of needlefish_bf
+.. ----------------------------------------------------------------------
+
+========================================
+needlefish_bf interface
+========================================
+
+1 Ports
+=======
+
+The block has two clock domains. Every port of the ``clk`` domain except
+``img_ready`` is driven by, or captured in, a register next to the pin.
+The ports are listed below by interface.
+
+============== ===== ======= ====== ==============================================
+Port           Dir   Width   Clock  Function
+============== ===== ======= ====== ==============================================
+clk            in    1              main clock, 1.0625 GHz (941 ps)
+rst_n          in    1       async  main reset, active low
+in_valid       in    1       clk    input beat valid
+in_last        in    1       clk    last beat of a block
+in_data        in    512     clk    input beat
+in_ready       out   1       clk    input beat accepted when high with in_valid
+img_valid      out   1       clk    image beat valid
+img_last       out   1       clk    last beat of an image
+img_data       out   128     clk    two pixels, see section 3
+img_ready      in    1       clk    image beat taken when high with img_valid
+pclk           in    1              APB clock, 100 MHz, asynchronous to clk
+presetn        in    1       async  APB reset, active low
+paddr          in    12      pclk   byte address, bits 1:0 ignored
+psel           in    1       pclk   APB select
+penable        in    1       pclk   APB access phase
+pwrite         in    1       pclk   write when high
+pwdata         in    32      pclk   write data
+prdata         out   32      pclk   read data, valid with pready
+pready         out   1       pclk   access complete
+pslverr        out   1       pclk   access refused, valid with pready
+irq            out   1       pclk   interrupt, a level
+scan_en        in    1       both   scan shift enable, 0 in operation
+scan_in        in    16      both   scan chain inputs
+scan_out       out   16      both   scan chain outputs
+============== ===== ======= ====== ==============================================
+
+A transfer on either stream takes place on a rising edge of ``clk`` at
+which valid and ready are both high. The sender must hold a beat stable
+until it is taken. ``in_ready`` may fall without a beat being taken.
+
+2 Input blocks
+==============
+
+The input stream carries blocks. A block is a header beat followed by
+its payload, and ``in_last`` is set on its final beat. The header's
+bits 3:0 give the block type, and the rest of the header is listed per
+type below. Bits not named are ignored.
+
+====== ================== ======== =========================================
+Type   Block              Beats    Header fields
+====== ================== ======== =========================================
+0      null               1        none
+1      transmit grid      1 + 3    bit 8 first transmit of frame, bit 9 last
+                                   transmit of frame, bits 21:16 group count
+                                   minus one
+2      receive grids      1 + 11   bits 16k+31:16k+16, apodization weight of
+                                   element k of the group (k = 0 to 3)
+3      trace group        1 + 256  none
+====== ================== ======== =========================================
+
+Travel times are 16-bit unsigned numbers in units of 1/64 sample. A grid
+has 9 x 9 nodes, one for every 8 x 8 pixels, numbered n = 9 ny + nx
+with nx and ny from 0 to 8. Node (nx, ny) lies at pixel (8 nx, 8 ny), so
+the last row and column of nodes lie one pixel beyond the sector.
+
+The payload of each block type is laid out as follows.
+
+============== ===================================================================
+Block          Payload beat p (from 0)
+============== ===================================================================
+transmit grid  node n = 32 p + j at bits 16j+15:16j, j = 0 to 31; nodes past 80
+               are ignored
+receive grids  node n = 8 p + j at bits 64j+63:64j, j = 0 to 7, holding element k
+               at bits 16k+15:16k of that field; nodes past 80 are ignored
+trace group    element e = p[7:6]; bits 32k+31:32k hold sample i = 16 p[5:0] + k
+               of element e, k = 0 to 15, as Q in bits 31:16 and I in bits 15:0
+============== ===================================================================
+
+Samples are 16-bit two's complement I and Q. The weight is an unsigned
+fraction of 65,536.
+
+2.1 Block order
+---------------
+
+A frame is a sequence of transmits, the first with bit 8 and the last
+with bit 9 of its transmit-grid header set (one header may set both).
+A transmit of G groups (G = header bits 21:16 plus one, 1 to 64) is sent
+as its transmit grid followed by G pairs of a receive-grids block and a
+trace-group block, in that order. Group g of a transmit holds receive
+elements 4g to 4g + 3.
+
+The slice takes every block into the first free buffer of its kind. A
+block waits with ``in_ready`` low in these cases:
+
+================== ============================================================
+Block              Waits until
+================== ============================================================
+transmit grid      one of the two transmit-grid buffers is free; a buffer is
+                   freed when the last group of its transmit has read its last
+                   cell
+receive grids      one of the two receive-grid buffers is free; a buffer is
+                   freed when its group has read its last cell
+trace group        the sample memory is free: the previous group has issued its
+                   last sample read
+================== ============================================================
+
+So group g + 1's receive grids load while group g computes, and its
+traces wait for group g to end. The first group of a frame starts only
+once the drain of the previous frame has read every image word. A stream
+that breaks the order above (two trace groups with no receive grids
+between them, for example) can stall the input until ``rst_n``.
+
+2.2 Malformed blocks
+--------------------
+
+A block is malformed when its type is 4 to 15, when ``in_last`` comes
+before its final beat, or when its final beat lacks ``in_last``. The
+slice then discards beats up to and including the next ``in_last``,
+counts the block in ``ERRORS``, and sets ``IRQ_STATUS.ERROR``. A
+malformed block completes nothing: the buffer it was written into stays
+free, and the next block of its kind writes the same buffer again.
+
+2.3 Start and restart
+---------------------
+
+After every clk reset, and at power-up, the slice first discards beats
+up to and including the first ``in_last``, and then discards whole
+blocks until a transmit grid with the first-transmit flag. That block
+is taken, and operation goes on from it. The sender must therefore
+begin, and begin again after each reset of the slice, with a null block
+followed by the first transmit grid of a frame. This rule removes the
+case in which a reset that falls inside a block makes the rest of that
+block read as headers.
+
+3 Output image
+==============
+
+After the last transmit of a frame has written its last group, the
+image is drained on the image stream: 2,048 beats of two pixels each,
+in raster order (y from 0 to 63, then x from 0 to 63 in pairs), with
+``img_last`` on beat 2,047. Beat b holds pixels (x, y) = (2 (b mod 32),
+b div 32) and the pixel to its right. Each pixel is a 32-bit I and a
+32-bit Q in two's complement.
+
+============== ===================================
+img_data bits  Contents
+============== ===================================
+31:0           I of the left pixel
+63:32          Q of the left pixel
+95:64          I of the right pixel
+127:96         Q of the right pixel
+============== ===================================
+
+4 Registers
+===========
+
+The registers are at the word addresses below. Registers marked clk are
+read or written through the handshake of section 5 and complete after
+some pclk cycles with ``pready`` low; the others complete in the access
+phase's first cycle.
+
+======= ============ ======= ====== ============================================
+Offset  Name         Access  Clock  Contents
+======= ============ ======= ====== ============================================
+0x000   ID           RO      pclk   0x4E46 in bits 31:16, 1 in bits 15:8, LANES
+                                    in bits 7:0
+0x004   CTRL         RW      clk    bit 0 ENABLE: blocks are taken only while
+                                    set; resets to 0
+0x008   STATUS       RO      clk    bit 0 computing, bit 1 draining, bit 2
+                                    discarding after reset (section 2.3)
+0x00C   TX_CYCLES    RO      clk    cycles of the last transmit that ended
+0x010   STALLS       RO      clk    conflict stall cycles of that transmit
+0x014   FRAMES       RO      clk    frames drained since clk reset
+0x018   ERRORS       RO      clk    malformed blocks since clk reset
+0x01C   IRQ_STATUS   RW1C    pclk   bit 0 FRAME (drain ended), bit 1 ERROR
+                                    (malformed block), bit 2 CLK_RESET (a clk
+                                    reset began)
+0x020   IRQ_ENABLE   RW      pclk   mask of IRQ_STATUS, bits 2:0; resets to 0
+======= ============ ======= ====== ============================================
+
+``irq`` is high while any bit of IRQ_STATUS is set with its IRQ_ENABLE
+bit. Counters saturate at their largest value and reset with clk.
+TX_CYCLES counts from the later of two events, the taking of the
+transmit's grid header and the end of the previous transmit, up to the
+image write of its last group. The ENABLE bit is read at each block
+header: clearing it stops the input at the next header.
+
+An access is refused, ending with ``pslverr`` high and no effect, when
+its address is not in the table, when it writes a read-only register,
+or when it reaches a clk register while the clk domain is in reset. A
+refused read returns 0.
+
+5 Resets and ordering
+=====================
+
+5.1 Resets
+----------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and act after two
+cycles of their own clock, which must run. A clk reset lasts at least
+48 clk cycles after ``rst_n`` rises, so the pclk domain always sees it.
+
+================== ============================================================
+Event              Outcome
+================== ============================================================
+rst_n alone        clk logic returns to its reset state: buffers empty, image
+                   content lost, counters and CTRL cleared, drain stopped.
+                   ``in_ready`` and ``img_valid`` stay low throughout. APB
+                   accesses to clk registers during it are refused. The pclk
+                   registers keep their values, and IRQ_STATUS.CLK_RESET is
+                   set. The input then restarts as in section 2.3.
+presetn alone      pclk logic returns to its reset state: IRQ_STATUS and
+                   IRQ_ENABLE cleared, ``pready``, ``pslverr``, ``prdata``
+                   and ``irq`` low. The clk domain runs on: frames in progress
+                   complete and drain normally, and CTRL keeps its value. A
+                   write in flight when presetn falls may or may not take
+                   effect, exactly once.
+================== ============================================================
+
+No port takes a transfer while the logic behind it is in reset: the
+input and image streams are idle while the clk domain is in reset, and
+the APB port completes no access while presetn is low.
+
+5.2 Requests on one resource
+----------------------------
+
+Where requests meet on one address or resource, the outcome is as
+follows.
+
+========================================= =====================================
+Requests                                  Outcome
+========================================= =====================================
+lanes of one row on one sample bank,      one read, shared by those lanes
+same word
+lanes of one row on one sample bank,      the row is issued over as many
+different words                           cycles as the most-requested bank
+                                          has distinct words; each extra cycle
+                                          counts once in STALLS; the order of
+                                          service is free
+receive-grid load against the delay       the delay unit's corner read goes
+unit's corner read in one grid bank       first; the load waits a cycle
+trace load against sample reads           cannot meet: a trace waits until the
+                                          previous group's last read
+image read-modify-write against drain     cannot meet: the drain begins after
+                                          the last write of the frame
+drain against the next frame              the next frame's first group waits
+                                          until the drain has read every word
+APB access against a clk reset            refused with pslverr and no effect;
+                                          never both an error and an effect
+write of CTRL against the input stream    takes effect at the next header
+========================================= =====================================

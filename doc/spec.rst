@@ -1,0 +1,378 @@
+.. ----------------------------------------------------------------------
+.. spec.rst
+.. Specification of the needlefish_bf compounding slice
+.. ----------------------------------------------------------------------
+
+========================================
+needlefish_bf specification
+========================================
+
+1 Design
+========
+
+needlefish_bf is one compounding slice of the reconstruction ASIC of a
+ring-array ultrasound tomograph. For each transmit it adds the echo of
+every receive element into every pixel of a 64 x 64 sector at the
+two-leg delay, and it compounds the transmits of a frame into a 32-bit
+complex image. The chip places the slice 16 times. It is one flat
+hardened block in ASAP7, clocked at 1.0625 GHz (941 ps), with 24 SRAM
+macros. Configuration and status use APB on their own 100 MHz clock.
+Ports, block formats and registers are given in the interface
+specification (``interface.rst``).
+
+A transmit is processed in groups of four receive elements. For each
+group the sample memory is loaded with four traces, while the grid
+memory already holds the group's travel times. The sector is then swept
+in raster order. Each cycle pairs ``LANES`` pixels with one element,
+and the lanes rotate and accumulate the four elements of the group
+before the image word of those pixels is read, added to and written
+back.
+
+``LANES`` is the sizing parameter of the top module. The RTL accepts 4
+and 8. At 4 a cycle takes one quad (four adjacent pixels of a row); at
+8 it takes a 4 x 2 block, two quads in adjacent rows.
+
+2 Function
+==========
+
+The function is defined here bit-exactly. The reference model in
+``model/`` follows this section, and the testbench compares every pixel
+with it.
+
+2.1 Sweep
+---------
+
+Pixels are (x, y), x and y from 0 to 63. A block of pixels is a quad
+at ``LANES`` = 4 and a 4 x 2 block at 8. Blocks are taken in raster
+order, and each block takes four rows, one per element e = 0 to 3 of
+the group, in that order.
+
+========= =================================== ================================
+LANES     Block b                             Lane l takes pixel
+========= =================================== ================================
+4         y = b div 16, qx = b mod 16         (4 qx + l, y)
+8         y = 2 (b div 16), qx = b mod 16     (4 qx + (l mod 4), y + l div 4)
+========= =================================== ================================
+
+2.2 Delay
+---------
+
+For pixel (x, y) and element e, let cx = x div 8, cy = y div 8, fx =
+x mod 8 and fy = y mod 8. For each corner (i, j) of the cell, i and j
+in 0 and 1, the two legs are summed into a 17-bit value:
+
+    S(i, j) = Ttx(cx + i, cy + j) + Trx(e, cx + i, cy + j)
+
+The sum is interpolated first down the columns and then across:
+
+    left  = (8 - fy) S(0, 0) + fy S(0, 1)
+
+    right = (8 - fy) S(1, 0) + fy S(1, 1)
+
+    V     = (8 - fx) left + fx right
+
+    T     = (V + 32) >> 6
+
+T is the two-leg delay in 1/64 sample, 17 bits. Its integer part
+``index`` = T >> 6 selects the sample and its fraction ``frac`` = T mod
+64 the phasor. A pixel whose index exceeds 1,023 contributes zero for
+that element and makes no sample read.
+
+2.3 Weighted phasor
+-------------------
+
+The complex sample rate is four times the center frequency, so one
+sample is a quarter period of the carrier, and a fraction f of 1/64
+sample is a phase of f pi / 128. Two 64-entry tables hold
+
+    C(f) = round(32767 cos(f pi / 128)),  S(f) = round(32767 sin(f pi / 128))
+
+with round half away from zero. With the element's weight w (unsigned,
+16 bits), the weighted phasor is
+
+    c = (w C(frac) + 32768) >> 16,  d = (w S(frac) + 32768) >> 16
+
+Both are 16-bit values from 0 to 32,766.
+
+2.4 Rotation
+------------
+
+The sample a + jb (I = a, Q = b, at ``index`` of element e) is
+multiplied by c + jd with three products, as in the beamforming
+hardware/software partitioning paper (System on Chip Architecture,
+equations 11 and 12):
+
+    k1 = a c,  k2 = b d,  k3 = (a + b)(c + d)
+
+    re = k1 - k2,  im = k3 - k1 - k2
+
+The result keeps product bits 31:15, rounded:
+
+    R = (re + 16384) >>> 15,  J = (im + 16384) >>> 15
+
+where >>> is an arithmetic shift. R and J are 17-bit signed values.
+Since the magnitude of the product is at most sqrt(2) x 32768 x 32766,
+their magnitude is at most 46,341, and the 17 bits never wrap.
+
+2.5 Accumulation and image
+--------------------------
+
+Each lane adds the R and J of the four elements of its block into a
+19-bit signed sum, which cannot overflow. The image word of the pixel
+then takes
+
+    P' = sat32(P + sum)
+
+for I and Q alike, where sat32 clamps to the range of a 32-bit signed
+number. Group 0 of the first transmit of a frame writes P' = sum
+without reading, so the image needs no clearing pass. Every other group
+reads, adds and writes.
+
+A full-scale echo adds at most 4 x 46,341 per group, so 256 elements
+and 128 transmits of full-scale echoes stay within 32 bits
+(1.52 x 10^9); saturation covers the rest.
+
+2.6 Drain
+---------
+
+After the last group of the last transmit of a frame has written the
+image, the image is sent as 2,048 beats in raster order (interface,
+section 3). FRAMES then counts the frame and IRQ_STATUS.FRAME is set.
+
+3 Units and pipeline
+====================
+
+The units, their macros and their modules are listed below.
+
+========================= ================ ===================== ============================================
+Unit                      Module           Macros                Function
+========================= ================ ===================== ============================================
+Unpacker                  nf_unpacker      none                  input register and skid buffer, headers,
+                                                                 write ports of both memories, restart rule
+Sequencer                 nf_sequencer     none                  buffer states, transmit and group counters,
+                                                                 block sweep
+Grid memory               nf_grid_mem      4 x fakeram7_128x64   banks by node parity, two receive and two
+                                                                 transmit buffers
+Delay unit                nf_delay         none                  corner reads, leg sums, interpolation, pass
+                                                                 plan, lane address register
+Sample memory             nf_sample_mem    16 x fakeram7_256x32  bank = index[3:0], word = {e, index[9:4]}
+Gather crossbar, arbiter  nf_gather        none                  per-bank requests, return select, fixed
+                                                                 seven-cycle path
+Lane (x LANES)            nf_lane          none                  weighted phasor, rotation, group sum
+Image memory and drain    nf_image_mem     4 x fakeram7_256x256  read-modify-write, 128-bit drain
+Registers                 nf_apb_regs      none                  APB slave, handshake to clk, counters, irq
+Resets                    nf_reset         none                  synchronizers, 48-cycle stretch, tree
+========================= ================ ===================== ============================================
+
+``nf_compute`` groups the sequencer, grid memory, delay unit, sample
+memory, gather and lanes, which share the row pipeline. SRAMs, clock
+gates and synchronizers are used only through ``nf_sram_256x32``,
+``nf_sram_128x64``, ``nf_sram_256x256``, ``nf_clock_gate`` and
+``nf_sync``.
+
+3.1 Gather path
+---------------
+
+The gather path takes seven clock edges from the lane address register
+to the rotator input, for every bank, whatever its distance. Each edge
+below is counted from the lane address register.
+
+===== ===================================================== ===============
+Edge  Register                                              Placed at
+===== ===================================================== ===============
+0     lane address: index, frac, bank, pass, in-range        notch corner
+1     arbiter: per-bank word and enable, per-lane bank and   notch corner
+      served
+2     bank address repeater, drives the macro pins           beside each bank
+3     SRAM captures the address                              macro
+4     bank read register                                     beside each bank
+5     return repeater                                        notch corner
+6     per-lane 16:1 select                                   lane
+7     rotator input                                          lane
+===== ===================================================== ===============
+
+The delay unit plans each row's passes one stage ahead of the address
+register. For each bank, the distinct words that the row's lanes need
+are numbered in order of the lowest lane that needs them, and a lane is
+served in the pass of its word's number. The row therefore takes P
+passes, P being the largest number of distinct words on one bank, and
+the address register holds the row for P - 1 extra cycles. Lanes that
+need the same word in one pass share one read, and since all lanes of a
+bank in one pass need the same word, the arbiter forms each bank's
+address as an OR over its requesting lanes.
+
+Only the delay unit and the address register stall. Later stages carry
+valid bits. The rotator input register of a lane loads only in the pass
+that serves the lane, and the row enters the rotator when its last pass
+reaches edge 7, so every lane then holds its sample. The weighted
+phasor is formed from the held address register in parallel with the
+gather and meets the sample at edge 7.
+
+3.2 Lane
+--------
+
+========= ============================================
+Edge      Stage
+========= ============================================
+1         phasor table read
+2, 3      weight products (17 x 17, two stages)
+4         rounding; held to edge 7
+8         a + b, c + d
+9, 10     k1, k2, k3 (17 x 17, two stages)
+11        re, im, rounding to 17 bits
+12        group sum
+========= ============================================
+
+After the fourth element of a block, the lanes' sums go to the image
+memory with the block's number and flags.
+
+3.3 Image memory
+----------------
+
+The image memory is four 256 x 256 macros. A quad's word holds four
+pixels, pixel p of the quad at bits 64p + 31:64p (I) and 64p + 63:64p
++ 32 (Q). Quad (qx, y) lies in macro {y[0], qx[0]} at word {y[5:1],
+qx[3:1]}, so consecutive quads of a row, and the two quads of a 4 x 2
+block, use different macros. Each macro sees at most one access in
+four cycles, which leaves time to read, add and write back without a
+bypass. A quad's word is rewritten once per group, at least 2,048
+cycles apart.
+
+3.4 Unit interfaces
+-------------------
+
+All units take ``clk`` and the synchronous active-high reset ``rst``
+(the pclk units ``pclk`` and ``prst``), and ``scan_en`` for their clock
+gates. The signals between the top's units are listed below; each is a
+register output unless the note says otherwise.
+
+================================== ======== ==============================================
+Signal                             Width    Meaning
+================================== ======== ==============================================
+*unpacker to nf_compute*
+tx_loaded, tx_loaded_buf           1, 1     pulse: a transmit grid is complete in buffer
+tx_first, tx_last, tx_groups_m1    1, 1, 6  its header fields, valid with the pulse
+rx_loaded, rx_loaded_buf           1, 1     pulse: receive grids complete in buffer
+rx_weights                         64       their weights, element k at 16k+15:16k
+trace_loaded                       1        pulse: the sample memory holds a complete group
+grid_wr_valid, _bank, _addr, _data 1,2,7,64 grid memory write; held until grid_wr_ready
+sample_wr_valid, _addr, _data      1,8,512  sample memory write of one word in every bank
+*nf_compute to unpacker*
+grid_wr_ready                      1        the grid write is taken this cycle
+                                            (combinational)
+tx_buf_free, rx_buf_free           2, 2     per buffer: free for a load
+sample_free                        1        the sample memory may be loaded
+*nf_compute to image memory*
+blk_valid                          1        pulse: the lanes' sums of one block
+blk_index                          10       block number b of section 2.1
+blk_overwrite                      1        write without reading (group 0 of a frame)
+blk_transmit_end, blk_frame_end    1, 1     last block of a transmit, of a frame
+blk_sum_i, blk_sum_q               19 L     lane l at 19l+18:19l
+*image memory to nf_compute*
+drain_busy                         1        a drain has not read every word yet
+*status pulses and levels*
+computing                          1        nf_compute: a group is in the sweep
+stall_pulse                        1        nf_compute: one conflict stall cycle
+tx_header                          1        unpacker: a transmit-grid header taken
+block_error                        1        unpacker: a malformed block
+discarding                         1        unpacker: the restart rule is discarding
+draining, frame_done               1, 1     image memory: drain active, pulse at its end
+================================== ======== ==============================================
+
+A grid write addresses word {kind, buffer, node word} of bank
+{ny[0], nx[0]}, where kind is 0 for receive and 1 for transmit grids and
+the node word is 5 (ny div 2) + (nx div 2). A receive word holds
+element k at bits 16k+15:16k, a transmit word its travel time in bits
+15:0. A sample write of address {e, i[9:4]} writes bits 32k+31:32k of
+the data into bank k.
+
+4 Memories
+==========
+
+The 24 macros are listed below. Every macro is single-port, and every
+read is registered next to it.
+
+======== ================= ===== ====== ==========================================
+Memory   Macro             Count Word   Contents
+======== ================= ===== ====== ==========================================
+Grid     fakeram7_128x64   4     64     per bank two receive and two transmit
+                                        buffers of 32 words, 25 used
+Sample   fakeram7_256x32   16    32     {Q, I}, 4 elements x 1,024 samples
+Image    fakeram7_256x256  4     256    4 pixels x {Q, I} x 32 bits
+======== ================= ===== ====== ==========================================
+
+A cell's four corners lie in the four grid banks, so they are read in
+one cycle, one read for the receive word and one for the transmit word.
+A cell serves eight cycles, so loads take the idle cycles. The kit ships
+no simulation model of fakeram7_128x64, so the project writes one for
+all three macros (``models/``).
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The two clocks and their figures are listed below.
+
+======= ====== ========= ========= ===================
+Clock   Port   func      shift     Setup / hold margin
+======= ====== ========= ========= ===================
+clk     clk    941 ps    10 ns     30 / 8 ps
+pclk    pclk   10 ns     10 ns     300 / 8 ps
+======= ====== ========= ========= ===================
+
+The clocks are asynchronous. In the ``func`` mode ``scan_en`` is 0; in
+the ``shift`` mode it is 1 and both clocks run at 100 MHz.
+
+5.2 Resets
+----------
+
+``rst_n`` and ``presetn`` pass a two-flop synchronizer in their own
+domain and then reset flip-flops synchronously, since no ASAP7 scan
+flip-flop has an asynchronous reset. The clk reset is stretched to 48
+cycles after ``rst_n`` rises and distributed through one register per
+unit. Every clock gate's enable includes its domain's reset, so the
+reset reaches flip-flops behind a closed gate. The outcome of a reset of
+one domain alone is given in the interface specification, section 5.1.
+
+5.3 Crossings
+-------------
+
+Configuration and status cross between the domains through a
+four-phase request and acknowledge handshake. The pclk side holds the
+address, direction and write data stable while its request is high;
+the clk side acts on a rising request seen after it leaves reset (its
+copy of the previous request resets to 1), loads the read data into a
+return register, and raises its acknowledge a cycle later. The return
+register has no reset and is loaded only for a request, so a clk reset
+cannot change it while pclk captures it. The pclk side completes the
+access when it sees the acknowledge, and refuses it when it sees the clk
+domain in reset first.
+
+The events FRAME, ERROR and CLK_RESET cross as toggles, and the clk-in-
+reset level crosses as a synchronized level. While pclk sees the clk
+domain in reset it follows the toggles without raising events, since a
+clk reset clears them.
+
+=============== ============== ===========================================
+Signal          Direction      Scheme
+=============== ============== ===========================================
+rst_n           port to clk    synchronizer
+presetn         port to pclk   synchronizer
+request         pclk to clk    synchronizer
+address, data   pclk to clk    held while request is high
+acknowledge     clk to pclk    synchronizer
+return data     clk to pclk    held while acknowledge is high
+event toggles   clk to pclk    synchronizer
+clk in reset    clk to pclk    synchronizer
+=============== ============== ===========================================
+
+5.4 Scan
+--------
+
+Full scan in 16 chains covers every flip-flop and clock gate. Chains 0
+to 14 hold the clk flip-flops, balanced within 5%, and are stitched by
+location after global placement. Chain 15 holds the pclk flip-flops. No
+chain mixes clocks, and none ends on a synchronizer's first stage. The
+RTL has the scan ports, with ``scan_out`` tied low until stitching.
