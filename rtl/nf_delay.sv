@@ -1,0 +1,348 @@
+// ----------------------------------------------------------------------
+// nf_delay.sv
+// Corner reads, delay interpolation and pass plan
+// ----------------------------------------------------------------------
+
+module nf_delay #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   row_valid,
+  input  logic [9:0]             row_block,
+  input  logic [1:0]             row_element,
+  input  logic                   row_group_last,
+  input  logic                   group_tx_buffer,
+  input  logic                   group_rx_buffer,
+  input  logic [3:0][15:0]       group_weights,
+  output logic                   hold,
+  output logic                   grid_read_enable,
+  output logic [3:0][6:0]        grid_read_address,
+  input  logic                   grid_read_done,
+  input  logic                   grid_read_kind,
+  input  logic [3:0][63:0]       grid_read_data,
+  output logic                   address_valid,
+  output logic [9:0]             address_block,
+  output logic [1:0]             address_element,
+  output logic                   address_group_last,
+  output logic [15:0]            address_weight,
+  output logic [2:0]             address_pass_now,
+  output logic [LANES-1:0]       address_in_range,
+  output logic [LANES-1:0][9:0]  address_index,
+  output logic [LANES-1:0][5:0]  address_frac,
+  output logic [LANES-1:0][2:0]  address_pass
+);
+
+  localparam int ROWS = LANES / 4;
+
+  // ----------------------------------------------------------------------
+  // Block geometry
+  // ----------------------------------------------------------------------
+
+  // Each helper takes the whole block number and reads only its own bits.
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  // Cell row cy and the first lane's pixel row within it, fy, from y =
+  // b div 16 at four lanes and y = 2 (b div 16) at eight
+  function automatic logic [2:0] cell_y(input logic [9:0] block);
+    return (LANES == 4) ? block[9:7] : block[8:6];
+  endfunction
+
+  function automatic logic [2:0] fine_y(input logic [9:0] block);
+    return (LANES == 4) ? block[6:4] : {block[5:4], 1'b0};
+  endfunction
+
+  function automatic logic is_first(input logic [9:0] block, input logic [1:0] element);
+    return (element == 2'd0) & ~block[0];
+  endfunction
+
+  // Node word of the corner that lies in grid bank {py, px}
+  function automatic logic [4:0] node_word(input logic [9:0] block, input logic [1:0] bank);
+    logic [2:0] half_x;
+    logic [2:0] half_y;
+    half_x = {1'b0, block[3:2]} + {2'b0, block[1] & ~bank[0]};
+    half_y = {1'b0, cell_y(block)[2:1]} + {2'b0, cell_y(block)[0] & ~bank[1]};
+    return 5'({half_y, 2'b00}) + 5'(half_y) + 5'(half_x);
+  endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ----------------------------------------------------------------------
+  // Row stages 1 to 11
+  // ----------------------------------------------------------------------
+
+  logic              shift;
+  logic [11:1]       stage_valid;
+  logic [11:1][9:0]  stage_block;
+  logic [11:1][1:0]  stage_element;
+  logic [11:1]       stage_group_last;
+
+  assign shift = ~hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else if (shift) begin
+      stage_valid <= {stage_valid[10:1], row_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      stage_block      <= {stage_block[10:1], row_block};
+      stage_element    <= {stage_element[10:1], row_element};
+      stage_group_last <= {stage_group_last[10:1], row_group_last};
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Corner reads
+  // ----------------------------------------------------------------------
+
+  // The first row of each cell reads the transmit word as it enters
+  // stage 1 and the receive word as it enters stage 2.
+  logic tx_read;
+  logic rx_read;
+
+  assign tx_read          = shift & row_valid & is_first(row_block, row_element);
+  assign rx_read          = shift & stage_valid[1] & is_first(stage_block[1], stage_element[1]);
+  assign grid_read_enable = tx_read | rx_read;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (tx_read) begin
+        grid_read_address[bank] = {1'b1, group_tx_buffer, node_word(row_block, 2'(bank))};
+      end else begin
+        grid_read_address[bank] = {1'b0, group_rx_buffer, node_word(stage_block[1], 2'(bank))};
+      end
+    end
+  end
+
+  // The transmit word leaves the read registers before the receive word
+  // arrives, so it is kept here.
+  logic [3:0][15:0] tx_word;
+
+  always_ff @(posedge clk) begin
+    if (grid_read_done && grid_read_kind) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        tx_word[bank] <= grid_read_data[bank][15:0];
+      end
+    end
+  end
+
+  // Corners are kept per cell because a stall can hold the cell's rows
+  // while the next cell's reads return. Corner {j, i} lies in bank
+  // {j ^ cy[0], i ^ cx[0]}.
+  logic [3:0][15:0] corner_tx;
+  logic [3:0][63:0] corner_rx;
+  logic [1:0]       corner_swap;
+
+  assign corner_swap = {cell_y(stage_block[4])[0], stage_block[4][1]};
+
+  always_ff @(posedge clk) begin
+    if (shift && stage_valid[4] && is_first(stage_block[4], stage_element[4])) begin
+      for (int corner = 0; corner < 4; corner++) begin
+        corner_tx[corner] <= tx_word[2'(corner) ^ corner_swap];
+        corner_rx[corner] <= grid_read_data[2'(corner) ^ corner_swap];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Leg sums, stage 6
+  // ----------------------------------------------------------------------
+
+  logic [3:0][15:0]   leg_rx;
+  logic        [16:0] base_left_6;
+  logic        [16:0] base_right_6;
+  logic signed [17:0] slope_left_6;
+  logic signed [17:0] slope_right_6;
+
+  always_comb begin
+    for (int corner = 0; corner < 4; corner++) begin
+      leg_rx[corner] = corner_rx[corner][16*stage_element[5] +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      base_left_6   <= 17'(corner_tx[0]) + 17'(leg_rx[0]);
+      base_right_6  <= 17'(corner_tx[1]) + 17'(leg_rx[1]);
+      slope_left_6  <= 18'(corner_tx[2]) + 18'(leg_rx[2]) - 18'(corner_tx[0]) - 18'(leg_rx[0]);
+      slope_right_6 <= 18'(corner_tx[3]) + 18'(leg_rx[3]) - 18'(corner_tx[1]) - 18'(leg_rx[1]);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Column interpolation, stage 7
+  // ----------------------------------------------------------------------
+
+  logic [2:0]            fy_6;
+  logic [ROWS-1:0][19:0] left_7;
+  logic [ROWS-1:0][19:0] right_7;
+
+  assign fy_6 = fine_y(stage_block[6]);
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      for (int row = 0; row < ROWS; row++) begin
+        left_7[row]  <= 20'((22'(base_left_6) <<< 3) + 22'(slope_left_6) * 22'(signed'({1'b0, fy_6 + 3'(row)})));
+        right_7[row] <= 20'((22'(base_right_6) <<< 3) + 22'(slope_right_6) * 22'(signed'({1'b0, fy_6 + 3'(row)})));
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Row interpolation and rounding, stages 8 and 9
+  // ----------------------------------------------------------------------
+
+  // V + 32 = 8 (left + 4) + fx (right - left)
+  logic signed [ROWS-1:0][20:0] slope_8;
+  logic        [ROWS-1:0][19:0] left_rounded_8;
+  logic        [LANES-1:0][16:0] delay_9;
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      for (int row = 0; row < ROWS; row++) begin
+        slope_8[row]        <= 21'(right_7[row]) - 21'(left_7[row]);
+        left_rounded_8[row] <= left_7[row] + 20'd4;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        delay_9[lane] <= 17'(((24'(left_rounded_8[lane / 4]) << 3)
+                              + 24'(signed'(slope_8[lane / 4])) * 24'(signed'({1'b0, stage_block[8][0], 2'(lane % 4)}))) >> 6);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Pass plan, stages 10 and 11
+  // ----------------------------------------------------------------------
+
+  // Distinct words of a bank are numbered in order of their lowest lane,
+  // and each lane is served in the pass of its word's number.
+  logic [LANES-1:0][9:0]             index_10;
+  logic [LANES-1:0][5:0]             frac_10;
+  logic [LANES-1:0]                  in_range_10;
+  logic [LANES-1:0][LANES-1:0]       same_word_10;
+  logic [LANES-1:0][LANES-1:0]       same_bank_10;
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        index_10[lane]    <= delay_9[lane][15:6];
+        frac_10[lane]     <= delay_9[lane][5:0];
+        in_range_10[lane] <= ~delay_9[lane][16];
+        for (int other = 0; other < LANES; other++) begin
+          same_word_10[lane][other] <= (delay_9[lane][15:6] == delay_9[other][15:6]);
+          same_bank_10[lane][other] <= (delay_9[lane][9:6] == delay_9[other][9:6]);
+        end
+      end
+    end
+  end
+
+  logic [LANES-1:0]                  first_word;
+  logic [LANES-1:0][2:0]             word_number;
+  logic [LANES-1:0][9:0]             index_11;
+  logic [LANES-1:0][5:0]             frac_11;
+  logic [LANES-1:0]                  in_range_11;
+  logic [LANES-1:0][LANES-1:0]       same_word_11;
+  logic [LANES-1:0]                  first_11;
+  logic [LANES-1:0][2:0]             number_11;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_word[lane] = in_range_10[lane];
+      for (int other = 0; other < lane; other++) begin
+        if (in_range_10[other] && same_word_10[lane][other]) begin
+          first_word[lane] = 1'b0;
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      word_number[lane] = '0;
+      for (int other = 0; other < lane; other++) begin
+        word_number[lane] = word_number[lane] + 3'(first_word[other] & same_bank_10[lane][other]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      index_11     <= index_10;
+      frac_11      <= frac_10;
+      in_range_11  <= in_range_10;
+      same_word_11 <= same_word_10;
+      first_11     <= first_word;
+      number_11    <= word_number;
+    end
+  end
+
+  logic [LANES-1:0][2:0] lane_pass;
+  logic [7:1]            passes_above;
+  logic [2:0]            extra_passes;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pass[lane] = first_11[lane] ? number_11[lane] : 3'd0;
+      for (int other = 0; other < lane; other++) begin
+        if (first_11[other] && same_word_11[lane][other]) begin
+          lane_pass[lane] = lane_pass[lane] | number_11[other];
+        end
+      end
+    end
+    for (int count = 1; count < 8; count++) begin
+      passes_above[count] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first_11[lane] && (number_11[lane] >= 3'(count))) begin
+          passes_above[count] = 1'b1;
+        end
+      end
+    end
+    extra_passes = '0;
+    for (int count = 1; count < 8; count++) begin
+      if (passes_above[count]) begin
+        extra_passes = 3'(count);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Lane address register, edge 0
+  // ----------------------------------------------------------------------
+
+  // The row is held for one extra cycle per further pass. Hold is a
+  // register of its own because it enables every stage above.
+  logic [2:0] passes_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_valid    <= 1'b0;
+      hold             <= 1'b0;
+      passes_left      <= '0;
+      address_pass_now <= '0;
+    end else if (shift) begin
+      address_valid    <= stage_valid[11];
+      hold             <= stage_valid[11] & (extra_passes != 3'd0);
+      passes_left      <= stage_valid[11] ? extra_passes : 3'd0;
+      address_pass_now <= '0;
+    end else begin
+      hold             <= (passes_left != 3'd1);
+      passes_left      <= passes_left - 3'd1;
+      address_pass_now <= address_pass_now + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      address_block      <= stage_block[11];
+      address_element    <= stage_element[11];
+      address_group_last <= stage_group_last[11];
+      address_weight     <= group_weights[stage_element[11]];
+      address_in_range   <= in_range_11;
+      address_index      <= index_11;
+      address_frac       <= frac_11;
+      address_pass       <= lane_pass;
+    end
+  end
+
+endmodule

@@ -1,0 +1,203 @@
+// ----------------------------------------------------------------------
+// nf_lane.sv
+// Phase rotation and group accumulation of one lane
+// ----------------------------------------------------------------------
+
+module nf_lane (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        address_valid,
+  input  logic        address_last,
+  input  logic        address_first,
+  input  logic        address_in_range,
+  input  logic [5:0]  address_frac,
+  input  logic [15:0] address_weight,
+  input  logic        sample_served,
+  input  logic [31:0] sample_data,
+  output logic [18:0] sum_i,
+  output logic [18:0] sum_q
+);
+
+  // ----------------------------------------------------------------------
+  // Clock gate
+  // ----------------------------------------------------------------------
+
+  logic        gated_clk;
+  logic        lane_enable;
+  logic [7:1]  pass_valid;
+  logic [7:1]  pass_last;
+  logic [7:1]  pass_first;
+  logic [7:1]  pass_in_range;
+  logic [11:8] row_valid;
+  logic [11:8] row_first;
+
+  assign lane_enable = rst | address_valid | (|pass_valid) | (|row_valid);
+
+  nf_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (lane_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // ----------------------------------------------------------------------
+  // Pass and row flags
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      pass_valid <= '0;
+      pass_last  <= '0;
+      row_valid  <= '0;
+    end else begin
+      pass_valid <= {pass_valid[6:1], address_valid};
+      pass_last  <= {pass_last[6:1], address_last};
+      row_valid  <= {row_valid[10:8], pass_last[7]};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    pass_first    <= {pass_first[6:1], address_first};
+    pass_in_range <= {pass_in_range[6:1], address_in_range};
+    row_first     <= {row_first[10:8], pass_first[7]};
+  end
+
+  // ----------------------------------------------------------------------
+  // Weighted phasor, edges 1 to 7
+  // ----------------------------------------------------------------------
+
+  logic [14:0] rom_cosine;
+  logic [14:0] rom_sine;
+  logic [14:0] cosine_1;
+  logic [14:0] sine_1;
+  logic [15:0] weight_1;
+  logic [23:0] cosine_low_2;
+  logic [22:0] cosine_high_2;
+  logic [23:0] sine_low_2;
+  logic [22:0] sine_high_2;
+  logic [30:0] cosine_product_3;
+  logic [30:0] sine_product_3;
+  logic [14:0] phasor_c_4;
+  logic [14:0] phasor_d_4;
+  logic [14:0] phasor_c_5;
+  logic [14:0] phasor_d_5;
+  logic [14:0] phasor_c_6;
+  logic [14:0] phasor_d_6;
+  logic [14:0] phasor_c_7;
+  logic [14:0] phasor_d_7;
+
+  nf_phasor_rom u_phasor_rom (
+    .frac   (address_frac),
+    .cosine (rom_cosine),
+    .sine   (rom_sine)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    cosine_1 <= rom_cosine;
+    sine_1   <= rom_sine;
+    weight_1 <= address_weight;
+
+    cosine_low_2  <= 24'(weight_1) * 24'(cosine_1[7:0]);
+    cosine_high_2 <= 23'(weight_1) * 23'(cosine_1[14:8]);
+    sine_low_2    <= 24'(weight_1) * 24'(sine_1[7:0]);
+    sine_high_2   <= 23'(weight_1) * 23'(sine_1[14:8]);
+
+    cosine_product_3 <= 31'(cosine_low_2) + {cosine_high_2, 8'd0};
+    sine_product_3   <= 31'(sine_low_2) + {sine_high_2, 8'd0};
+
+    phasor_c_4 <= 15'((cosine_product_3 + 31'd32768) >> 16);
+    phasor_d_4 <= 15'((sine_product_3 + 31'd32768) >> 16);
+
+    phasor_c_5 <= phasor_c_4;
+    phasor_d_5 <= phasor_d_4;
+    phasor_c_6 <= phasor_c_5;
+    phasor_d_6 <= phasor_d_5;
+    phasor_c_7 <= phasor_c_6;
+    phasor_d_7 <= phasor_d_6;
+  end
+
+  // ----------------------------------------------------------------------
+  // Rotator input, edge 7
+  // ----------------------------------------------------------------------
+
+  // Loaded only in the pass that serves this lane, so it keeps the sample
+  // through the row's later passes.
+  logic [31:0] sample_7;
+
+  always_ff @(posedge gated_clk) begin
+    if (sample_served) begin
+      sample_7 <= sample_data;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Rotation, edges 8 to 11
+  // ----------------------------------------------------------------------
+
+  logic signed [15:0] a_8;
+  logic signed [15:0] b_8;
+  logic signed [16:0] sum_ab_8;
+  logic        [14:0] c_8;
+  logic        [14:0] d_8;
+  logic        [15:0] sum_cd_8;
+  logic signed [23:0] k1_low_9;
+  logic signed [22:0] k1_high_9;
+  logic signed [23:0] k2_low_9;
+  logic signed [22:0] k2_high_9;
+  logic signed [24:0] k3_low_9;
+  logic signed [24:0] k3_high_9;
+  logic signed [30:0] k1_10;
+  logic signed [30:0] k2_10;
+  logic signed [32:0] k3_10;
+  logic signed [16:0] real_11;
+  logic signed [16:0] imag_11;
+
+  // Out-of-range lanes contribute zero, and their sample register may
+  // never have been loaded.
+  always_ff @(posedge gated_clk) begin
+    if (pass_in_range[7]) begin
+      a_8      <= sample_7[15:0];
+      b_8      <= sample_7[31:16];
+      sum_ab_8 <= 17'(signed'(sample_7[15:0])) + 17'(signed'(sample_7[31:16]));
+    end else begin
+      a_8      <= '0;
+      b_8      <= '0;
+      sum_ab_8 <= '0;
+    end
+    c_8      <= phasor_c_7;
+    d_8      <= phasor_d_7;
+    sum_cd_8 <= 16'(phasor_c_7) + 16'(phasor_d_7);
+
+    k1_low_9  <= 24'(a_8) * 24'(signed'({1'b0, c_8[7:0]}));
+    k1_high_9 <= 23'(a_8) * 23'(signed'({1'b0, c_8[14:8]}));
+    k2_low_9  <= 24'(b_8) * 24'(signed'({1'b0, d_8[7:0]}));
+    k2_high_9 <= 23'(b_8) * 23'(signed'({1'b0, d_8[14:8]}));
+    k3_low_9  <= 25'(sum_ab_8) * 25'(signed'({1'b0, sum_cd_8[7:0]}));
+    k3_high_9 <= 25'(sum_ab_8) * 25'(signed'({1'b0, sum_cd_8[15:8]}));
+
+    k1_10 <= 31'(k1_low_9) + (31'(k1_high_9) <<< 8);
+    k2_10 <= 31'(k2_low_9) + (31'(k2_high_9) <<< 8);
+    k3_10 <= 33'(k3_low_9) + (33'(k3_high_9) <<< 8);
+
+    real_11 <= 17'((32'(k1_10) - 32'(k2_10) + 32'sd16384) >>> 15);
+    imag_11 <= 17'((33'(k3_10) - 33'(k1_10) - 33'(k2_10) + 33'sd16384) >>> 15);
+  end
+
+  // ----------------------------------------------------------------------
+  // Group sum, edge 12
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge gated_clk) begin
+    if (row_valid[11]) begin
+      if (row_first[11]) begin
+        sum_i <= 19'(real_11);
+        sum_q <= 19'(imag_11);
+      end else begin
+        sum_i <= sum_i + 19'(real_11);
+        sum_q <= sum_q + 19'(imag_11);
+      end
+    end
+  end
+
+endmodule
