@@ -376,3 +376,105 @@ to 14 hold the clk flip-flops, balanced within 5%, and are stitched by
 location after global placement. Chain 15 holds the pclk flip-flops. No
 chain mixes clocks, and none ends on a synchronizer's first stage. The
 RTL has the scan ports, with ``scan_out`` tied low until stitching.
+
+6 Throughput
+============
+
+6.1 Cycle budget
+----------------
+
+A transmit over 256 elements is 64 groups. Each group sweeps 4,096
+pixels for four elements, one row of ``LANES`` pixels a cycle, and its
+trace block (a header and 256 beats) is loaded while compute waits,
+since the sample memory has one buffer. The receive grids of the next
+group load during the sweep. The transmit bound for L lanes is
+20,000 + 1,120,000 / L cycles, and the budget below shows the margin.
+
+============================================= ========== ==========
+Item                                          L = 4      L = 8
+============================================= ========== ==========
+Compute, 64 x 4 x 4,096 / L                   262,144    131,072
+Trace loads, 64 x 257 beats                   16,448     16,448
+Pipeline fill per group, about 25 cycles      1,600      1,600
+First grids of the transmit, 4 + 12 beats     16         16
+Conflict stalls at half-wavelength pitch      0          0
+Left for input gaps                           19,792     10,864
+Bound                                         300,000    160,000
+============================================= ========== ==========
+
+6.2 Conflict budget
+-------------------
+
+The workload's pixel pitch is half a wavelength. At four samples a
+period one sample is a quarter wavelength of path, so each leg changes
+by at most 2 samples per pixel and the two-leg delay by at most 4.
+Lanes of one row conflict only when their indices differ by 16 or more
+on one bank. A quad spans at most 3 x 4 = 12 samples, and a 4 x 2 block
+at most 4 sqrt(10) = 12.6, so neither conflicts at this pitch. Eight
+pixels of one row would span 28 samples and conflict on 17 to 24% of
+rows, which is why ``LANES`` = 8 takes two rows.
+
+7 Floorplan
+===========
+
+The outline is an L whose bounding box is one wide by two high, with
+the north-east quarter notched for the network router shared with the
+neighboring slice. The macros are taller than wide and cannot be turned
+(their pins and supply straps are on M4), so tall quadrants pack them.
+The north arm holds the image memory, the south-west quadrant (the
+elbow) the lanes, grid memory, delay unit, gather and registers, and
+the south-east arm the sample memory under the notch's horizontal inner
+edge. The notch carries no rows, cells, power grid or wires.
+
+The image memory is a 2 x 2 block with its pins facing a 14 um channel
+that holds the read-modify-write: 2 x 33.25 + 14 + 2 x 2 = 84.5 um wide
+and 2 x 84 + 6 = 174 um high. The sample memory is a 4 x 4 array of
+8.36 um banks in facing pairs around two 14 um channels, 61.4 um wide
+and 174 um high. Macros carry 2 um halos, and gaps under 14 um are
+blocked, since rows there get no taps. The outline is computed from the
+first synthesized netlist at 52% utilization over the L and fixed at
+RTL freeze.
+
+The pins are placed by interface, as listed below. Pins on vertical
+edges use M4 or M6, on horizontal edges M5 or M7.
+
+================================== =========================================
+Pins                               Edge
+================================== =========================================
+in_data                            notch's horizontal inner edge, each
+                                   column's four 32-bit bank slices over
+                                   that column, in bank order
+in_valid, in_last, in_ready, clk,  notch's vertical inner edge, at the
+rst_n                              notch corner
+img_*                              west edge, beside the image memory
+APB, irq, pclk, presetn, scan      south edge
+================================== =========================================
+
+Signals use M1 to M7. The power grid has rails on M1 and M2, straps on
+M5 and M6 over the core and across every macro, and M7 straps as the
+block's top grid. M8 and M9 carry chip power above the block.
+
+8 Timing budgets
+================
+
+The clock period is 941 ps. Setup is checked at SS, 0.63 V, 100 C with
+5% on-chip variation on cells and nets, and hold at SS and FF. The SRAM
+Liberty is typical-only (218 ps clock to output, 50 ps setup and hold),
+so the macros carry a 10% derate, and the budget takes 1.45 x 218 =
+316 ps at SS, the kit's SS to TT ratio.
+
+=========================================== =========
+Path                                        Budget
+=========================================== =========
+stream input to first register              941 - 330 - 30 = 581 ps
+first register to stream output             941 - 330 - 30 = 581 ps
+img_ready to the image output register      941 - 470 - 30 = 441 ps
+SRAM clock to its read register             316 + 50 setup margin, about 550 ps left for wire
+register to SRAM input                      941 - 30 - 50 = 861 ps
+gather bank to return repeater (about 135   one cycle each way
+um), repeater to lane
+=========================================== =========
+
+The gather path gives the farthest bank (about 270 um from the lanes
+around the elbow) two register stages each way, so no stage carries
+more than about 140 um of wire.

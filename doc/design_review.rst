@@ -1,0 +1,98 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Review findings on the plan and their cover
+.. ----------------------------------------------------------------------
+
+========================================
+needlefish_bf design review
+========================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, in
+three independent reviews (ordinary operation, limits and errors, and
+budgets), and read again later for hazards at the block's edges. Each
+finding below gives the failing case, its severity, the fix that the
+specification now carries and the test or run that covers it. Bench
+runs are named as in the test plan (``verification.rst``).
+
+.. list-table:: Findings and their cover
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Writing without reading on every group of a frame's first transmit leaves the image holding group 63 alone
+     - high
+     - Only group 0 of a frame's first transmit writes without reading (spec 2.5).
+     - Bench runs ``frames`` (one- and two-transmit frames) and ``workload``, every pixel compared with the model.
+   * - R2
+     - Eight pixels of one row span 28 samples at half-wavelength pitch, so 17 to 24% of rows issue twice and miss 160,000 cycles
+     - high
+     - At LANES = 8 a row is a 4 x 2 block (spec 2.1). The conflict budget is derived in spec 6.2.
+     - Bench ``workload`` prints conflict_stalls. Bench ``conflict`` checks STALLS against the model.
+   * - R3
+     - The estimates give 39,300 cells at 4 lanes and 55,300 at 8, so the sizing rule picks 8
+     - medium
+     - LANES is chosen from the first synthesized counts.
+     - Cell counts at 4 and 8 in the first synthesis run record (``runs/``).
+   * - R4
+     - A closed clock gate keeps the synchronous reset from its flip-flops
+     - medium
+     - Every clock gate's enable includes its domain's reset (spec 5.2).
+     - Four-state reset simulation. Bench ``rst_mid``.
+   * - R5
+     - A short rst_n lets a write end with pslverr and still take effect. A toggle handshake reset by presetn alone repeats a write
+     - medium
+     - Four-phase handshake, 48-cycle clk reset, and action only on a request edge seen after reset (spec 5.3).
+     - Bench runs ``apb_reset``, ``rst_mid`` and ``preset``.
+   * - R6
+     - The north arm could not hold the image column and a 2 x 4 bank array
+     - medium
+     - Image memory 2 x 2 in the north arm, sample memory 4 x 4 in the south-east arm (spec 7).
+     - Floorplan run record. CI check of the placed design against the floorplan.
+   * - R7
+     - The SRAM Liberty is typical-only. About 3,000 hold buffers and a 316 ps access at SS are needed
+     - low
+     - 10% derate on the macros and a 316 ps access in the budget (spec 8).
+     - SRAM path slack and hold-buffer count in the first routed run record.
+   * - R8
+     - Full products of 2^30 saturate the 32-bit accumulators after 64 elements
+     - medium
+     - The rotator keeps rounded product bits 31:15, and image words saturate (spec 2.4, 2.5).
+     - Bench ``fullscale``. Unit bench of the image memory, which reaches saturation.
+   * - C1
+     - Product bits 30:15 wrap. I = Q = 30,000 at 45 degrees adds -23,110 for 42,426
+     - high
+     - Bits 31:15 are kept as a 17-bit signed value of at most 46,341 (spec 2.4).
+     - Bench ``fullscale``. Model self-test.
+   * - C2
+     - After a clk reset in mid-block the rest of the block is read as headers
+     - medium
+     - Restart rule: discard through the first in_last, then until a first-transmit grid (interface 2.3).
+     - Bench ``rst_mid``.
+   * - C3
+     - A clk reset changes status data while pclk captures it, and the read succeeds
+     - medium
+     - The return register has no reset and loads only for a request (spec 5.3).
+     - Bench ``apb_reset``.
+   * - C4
+     - Nothing defines a transmit's last group, and a group count written over APB mid-frame hangs the slice
+     - medium
+     - The group count travels in the transmit-grid header and is buffered with it (interface 2).
+     - Bench ``frames`` (frames of different group counts).
+
+2 Decisions taken with the findings
+===================================
+
+The sizing rule of R3 stands as the requirements state it and is applied
+to the first synthesized counts. R7's remark that the kit's
+fakeram7_128x64 has no simulation model is answered by the project's own
+models of all three macros. The full-scale saturation of R8 takes over
+11,000 groups to reach from the stream, far beyond a bench run, so it
+is shown on the image memory alone.
