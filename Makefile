@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Synthesis and layout of needlefish_bf through placement
+# ----------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LANES      ?= 4
+RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC    = constraints/needlefish_bf.func.sdc
+SDC_FILES   = $(wildcard constraints/*.sdc)
+SYNTH_DIR  ?= build/synth
+FLOW_DIR   ?= build/flow
+NETLIST     = $(SYNTH_DIR)/needlefish_bf.v
+
+export FLOW_BUILD   = $(FLOW_DIR)
+export FLOW_NETLIST = $(NETLIST)
+
+.PHONY: synth floorplan place ci-flow check-negative early-def picture cell-counts clean-flow FORCE
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stamp holds the checksums of a step's inputs and is rewritten only
+# when they change, so a step is redone on new content, never on a new
+# date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sum
+	@echo "synthesis, LANES=$(LANES)"
+	@start=$$(date +%s); \
+	$(SYNTHESIS) $(SYNTH_DIR) $(LANES) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synthesis took $$(( $$(date +%s) - start )) s"
+	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/synth.log
+
+cell-counts:
+	$(MAKE) synth LANES=4 SYNTH_DIR=build/synth/lanes4
+	$(MAKE) synth LANES=8 SYNTH_DIR=build/synth/lanes8
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+STAGES = 1_floorplan 2_pins 3_macros 4_tapcells 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
+FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
+
+# Each stage reads the database of the one before it.
+define layout_stage
+$(FLOW_DIR)/$(1).sum: FORCE $(2)
+	$$(call stamp,flow/$(3).tcl $(FLOW_COMMON) $(2),$(1))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	@echo "layout stage $(1)"
+	@start=$$$$(date +%s); \
+	$$(LAYOUT) flow/$(3).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_DIR)/$(1).log | tail -20; exit 1; }; \
+	echo "$(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(NETLIST),floorplan))
+$(eval $(call layout_stage,2_pins,$(FLOW_DIR)/1_floorplan.odb,pins))
+$(eval $(call layout_stage,3_macros,$(FLOW_DIR)/2_pins.odb,macros))
+$(eval $(call layout_stage,4_tapcells,$(FLOW_DIR)/3_macros.odb,tapcells))
+$(eval $(call layout_stage,5_pdn,$(FLOW_DIR)/4_tapcells.odb,pdn))
+$(eval $(call layout_stage,6_scan_swap,$(FLOW_DIR)/5_pdn.odb,scan_swap))
+$(eval $(call layout_stage,7_global_place,$(FLOW_DIR)/6_scan_swap.odb,global_place))
+$(eval $(call layout_stage,8_scan_stitch,$(FLOW_DIR)/7_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,9_detail_place,$(FLOW_DIR)/8_scan_stitch.odb,detail_place))
+
+floorplan: $(FLOW_DIR)/5_pdn.odb
+
+# ----------------------------------------------------------------------
+# Placement, its timing and its checks
+# ----------------------------------------------------------------------
+
+place: $(FLOW_DIR)/placed_timing.rpt $(FLOW_DIR)/check_placed.txt
+
+$(FLOW_DIR)/placed_timing.rpt: $(FLOW_DIR)/9_detail_place.odb flow/report.tcl
+	REPORT_STAGE=9_detail_place $(LAYOUT) flow/report.tcl 2>&1 | grep -v '^read ' > $@.tmp
+	@mv $@.tmp $@
+	@grep -E '^(tns|wns|worst slack|cells|slvt_pct)' $@
+
+$(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/9_detail_place.def \
+	  --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl --legal --chains | tee $@.tmp
+	@mv $@.tmp $@
+
+# CI: synthesis through global placement, with the stage checks (clean
+# constraints and timing setup, connected supplies) and the floorplan
+# check on the placed cells.
+ci-flow: $(FLOW_DIR)/7_global_place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_global_place.def \
+	  --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl
+	$(MAKE) check-negative
+
+# The floorplan check must reject a DEF whose clk pin is moved from the
+# notch corner to the south edge.
+check-negative: $(FLOW_DIR)/7_global_place.odb
+	perl -0pe 's/(- clk \+ NET clk .*?\+ FIXED \()\s*-?\d+\s+-?\d+/$${1} 50000 100/s' \
+	  $(FLOW_DIR)/7_global_place.def > $(FLOW_DIR)/moved_clk_pin.def
+	@if python3 scripts/check_floorplan.py --def $(FLOW_DIR)/moved_clk_pin.def \
+	    --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl > $(FLOW_DIR)/moved_clk_pin.txt; then \
+	  echo "the floorplan check passed a moved clk pin"; exit 1; fi
+	@grep -F 'FAIL' $(FLOW_DIR)/moved_clk_pin.txt
+	@echo "the floorplan check rejects a moved clk pin"
+
+# The placed DEF for the early sign-off run:
+#   signoff run signoff/needlefish_bf.toml --early build/flow/needlefish_bf.placed.def
+early-def: $(FLOW_DIR)/needlefish_bf.placed.def
+
+$(FLOW_DIR)/needlefish_bf.placed.def: $(FLOW_DIR)/9_detail_place.odb
+	cp $(FLOW_DIR)/9_detail_place.def $@
+
+picture: $(FLOW_DIR)/needlefish_bf.placed.png
+
+$(FLOW_DIR)/needlefish_bf.placed.png: $(FLOW_DIR)/9_detail_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/9_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------
+# needlefish_bf.func.sdc
+# Functional mode constraints, clk at 1.0625 GHz
+# ----------------------------------------------------------------------
+
+set clk_period  941
+set scan_enable 0
+set scan_budget 330
+
+source constraints/needlefish_bf.common.sdc

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------
+# picture.tcl
+# Picture of a stage's DEF for review
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach flavor $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 0.25 $::env(PICTURE_PNG)

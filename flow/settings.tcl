@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------
+# settings.tcl
+# Layout settings of needlefish_bf by stage
+# ----------------------------------------------------------------------
+
+set design        needlefish_bf
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist       [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/needlefish_bf.v"}]
+set sdc_file      constraints/needlefish_bf.func.sdc
+set thread_count  8
+
+# ----------------------------------------------------------------------
+# Libraries, slow corner
+# ----------------------------------------------------------------------
+
+set lib_dir       $platform_dir/lib/NLDM
+set vt_flavors    {R L SL}
+set macro_masters {fakeram7_256x256 fakeram7_256x32 fakeram7_128x64}
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The box is one wide by two high; its north-east quarter is the notch.
+set utilization   0.52
+set box_width     {}             ;# empty: from the netlist's area after scan
+set box_step      0.54           ;# two rows, ten sites
+set core_margin   1.08
+set site_name     asap7sc7p5t
+set notch_layers  {M1 M2 M3 M4 M5 M6 M7}
+set notch_inset   0.1
+set pin_keepout   1.08
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pin_layer_vertical_edge   {M4 M6}
+set pin_layer_horizontal_edge {M5 M7}
+set stream_pin_layer          M5
+set image_pin_layer           M6
+set corner_pin_layer          M4
+set south_pin_layer           M5
+set corner_pin_pitch          0.96
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+set macro_halo    2.0
+set channel       14.0           ;# pin channel between facing columns
+set image_gap     6.0            ;# between the two image rows
+set bank_gap      2.0            ;# between rows of sample and grid banks
+set grid_top_gap  40.0           ;# from the notch's horizontal edge down to the grid block
+set min_row_gap   14.0           ;# narrower gaps are blocked
+
+# ----------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------
+
+set tap_master    TAPCELL_ASAP7_75t_R
+set tap_distance  25
+set rail_width    0.018
+set rail_pitch    0.54
+set m5_width      0.12
+set m5_pitch      5.4
+set m5_offset     0.300
+set m6_width      0.288
+set m6_pitch      5.4
+set m6_offset     0.513
+set m7_width      0.544
+set m7_pitch      10.8
+set m7_offset     2.0
+set m7_cut_pitch  {0.078 0.078}
+
+# ----------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------
+
+set place_density 0.65
+set place_seed    1
+set scan_chains   15             ;# clk chains; one more for pclk
+set scan_balance  0.05
+set scan_band     10.8           ;# height of a band in the serpentine order
+set min_layer     M2
+set max_layer     M7
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
