@@ -33,7 +33,13 @@ module nf_delay #(
   output logic [LANES-1:0][2:0]  address_pass
 );
 
-  localparam int ROWS = LANES / 4;
+  localparam int ROWS  = LANES / 4;
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+
+  // Lane pairs (lane, other) with other < lane, in one vector
+  function automatic int pair(input int lane, input int other);
+    return lane * (lane - 1) / 2 + other;
+  endfunction
 
   // ----------------------------------------------------------------------
   // Block geometry
@@ -66,6 +72,34 @@ module nf_delay #(
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Product of a signed value and a three-bit factor, as three terms
+  function automatic logic [23:0] times_factor(input logic [23:0] value, input logic [2:0] factor);
+    logic [23:0] term_1;
+    logic [23:0] term_2;
+    logic [23:0] term_4;
+    term_1 = factor[0] ? value : 24'd0;
+    term_2 = factor[1] ? (value << 1) : 24'd0;
+    term_4 = factor[2] ? (value << 2) : 24'd0;
+    return term_1 + term_2 + term_4;
+  endfunction
+
+  // Number of set bits, as a balanced tree of small adders
+  function automatic logic [2:0] count_ones(input logic [7:0] bits);
+    logic [1:0] pair_0;
+    logic [1:0] pair_1;
+    logic [1:0] pair_2;
+    logic [1:0] pair_3;
+    logic [2:0] half_0;
+    logic [2:0] half_1;
+    pair_0 = {1'b0, bits[0]} + {1'b0, bits[1]};
+    pair_1 = {1'b0, bits[2]} + {1'b0, bits[3]};
+    pair_2 = {1'b0, bits[4]} + {1'b0, bits[5]};
+    pair_3 = {1'b0, bits[6]} + {1'b0, bits[7]};
+    half_0 = {1'b0, pair_0} + {1'b0, pair_1};
+    half_1 = {1'b0, pair_2} + {1'b0, pair_3};
+    return half_0 + half_1;
+  endfunction
 
   // ----------------------------------------------------------------------
   // Row stages 1 to 11
@@ -186,8 +220,8 @@ module nf_delay #(
   always_ff @(posedge clk) begin
     if (shift) begin
       for (int row = 0; row < ROWS; row++) begin
-        left_7[row]  <= 20'((22'(base_left_6) <<< 3) + 22'(slope_left_6) * 22'(signed'({1'b0, fy_6 + 3'(row)})));
-        right_7[row] <= 20'((22'(base_right_6) <<< 3) + 22'(slope_right_6) * 22'(signed'({1'b0, fy_6 + 3'(row)})));
+        left_7[row]  <= 20'((24'(base_left_6) << 3) + times_factor(24'(slope_left_6), fy_6 + 3'(row)));
+        right_7[row] <= 20'((24'(base_right_6) << 3) + times_factor(24'(slope_right_6), fy_6 + 3'(row)));
       end
     end
   end
@@ -209,7 +243,7 @@ module nf_delay #(
       end
       for (int lane = 0; lane < LANES; lane++) begin
         delay_9[lane] <= 17'(((24'(left_rounded_8[lane / 4]) << 3)
-                              + 24'(signed'(slope_8[lane / 4])) * 24'(signed'({1'b0, stage_block[8][0], 2'(lane % 4)}))) >> 6);
+                              + times_factor(24'(signed'(slope_8[lane / 4])), {stage_block[8][0], 2'(lane % 4)})) >> 6);
       end
     end
   end
@@ -220,49 +254,61 @@ module nf_delay #(
 
   // Distinct words of a bank are numbered in order of their lowest lane,
   // and each lane is served in the pass of its word's number.
-  logic [LANES-1:0][9:0]             index_10;
-  logic [LANES-1:0][5:0]             frac_10;
-  logic [LANES-1:0]                  in_range_10;
-  logic [LANES-1:0][LANES-1:0]       same_word_10;
-  logic [LANES-1:0][LANES-1:0]       same_bank_10;
+  logic [LANES-1:0]            in_range_9;
+  logic [LANES-1:0]            first_9;
+  logic [LANES-1:0][9:0]       index_10;
+  logic [LANES-1:0][5:0]       frac_10;
+  logic [LANES-1:0]            in_range_10;
+  logic [LANES-1:0]            first_10;
+  logic [PAIRS-1:0]            same_word_10;
+  logic [PAIRS-1:0]            same_bank_10;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      in_range_9[lane] = ~delay_9[lane][16];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_9[lane] = in_range_9[lane];
+      for (int other = 0; other < lane; other++) begin
+        if (in_range_9[other] && (delay_9[lane][15:6] == delay_9[other][15:6])) begin
+          first_9[lane] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (shift) begin
       for (int lane = 0; lane < LANES; lane++) begin
         index_10[lane]    <= delay_9[lane][15:6];
         frac_10[lane]     <= delay_9[lane][5:0];
-        in_range_10[lane] <= ~delay_9[lane][16];
-        for (int other = 0; other < LANES; other++) begin
-          same_word_10[lane][other] <= (delay_9[lane][15:6] == delay_9[other][15:6]);
-          same_bank_10[lane][other] <= (delay_9[lane][9:6] == delay_9[other][9:6]);
+        in_range_10[lane] <= in_range_9[lane];
+        first_10[lane]    <= first_9[lane];
+        for (int other = 0; other < lane; other++) begin
+          same_word_10[pair(lane, other)] <= (delay_9[lane][15:6] == delay_9[other][15:6]);
+          same_bank_10[pair(lane, other)] <= (delay_9[lane][9:6] == delay_9[other][9:6]);
         end
       end
     end
   end
 
-  logic [LANES-1:0]                  first_word;
-  logic [LANES-1:0][2:0]             word_number;
-  logic [LANES-1:0][9:0]             index_11;
-  logic [LANES-1:0][5:0]             frac_11;
-  logic [LANES-1:0]                  in_range_11;
-  logic [LANES-1:0][LANES-1:0]       same_word_11;
-  logic [LANES-1:0]                  first_11;
-  logic [LANES-1:0][2:0]             number_11;
+  logic [LANES-1:0][2:0]       word_number;
+  logic [LANES-1:0][9:0]       index_11;
+  logic [LANES-1:0][5:0]       frac_11;
+  logic [LANES-1:0]            in_range_11;
+  logic [PAIRS-1:0]            same_word_11;
+  logic [LANES-1:0]            first_11;
+  logic [LANES-1:0][2:0]       number_11;
+
+  logic [7:0] earlier;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      first_word[lane] = in_range_10[lane];
+      earlier = '0;
       for (int other = 0; other < lane; other++) begin
-        if (in_range_10[other] && same_word_10[lane][other]) begin
-          first_word[lane] = 1'b0;
-        end
+        earlier[other] = first_10[other] & same_bank_10[pair(lane, other)];
       end
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      word_number[lane] = '0;
-      for (int other = 0; other < lane; other++) begin
-        word_number[lane] = word_number[lane] + 3'(first_word[other] & same_bank_10[lane][other]);
-      end
+      word_number[lane] = count_ones(earlier);
     end
   end
 
@@ -272,7 +318,7 @@ module nf_delay #(
       frac_11      <= frac_10;
       in_range_11  <= in_range_10;
       same_word_11 <= same_word_10;
-      first_11     <= first_word;
+      first_11     <= first_10;
       number_11    <= word_number;
     end
   end
@@ -285,7 +331,7 @@ module nf_delay #(
     for (int lane = 0; lane < LANES; lane++) begin
       lane_pass[lane] = first_11[lane] ? number_11[lane] : 3'd0;
       for (int other = 0; other < lane; other++) begin
-        if (first_11[other] && same_word_11[lane][other]) begin
+        if (first_11[other] && same_word_11[pair(lane, other)]) begin
           lane_pass[lane] = lane_pass[lane] | number_11[other];
         end
       end
