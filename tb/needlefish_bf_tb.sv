@@ -156,6 +156,8 @@ module needlefish_bf_tb;
   logic        last_last      = 1'b0;
 
   int          check_number   = 0;
+  logic [31:0] frames_seen    = '0;
+  logic [31:0] errors_seen    = '0;
 
   // --------------------------------------------------------------------
   // Failure and pass
@@ -354,6 +356,8 @@ module needlefish_bf_tb;
     rise_cycle = cycle;
     rise_time = $realtime;
     clk_resets++;
+    frames_seen = '0;
+    errors_seen = '0;
 
     // drain cut by the reset
     if (beat_index != 0) begin
@@ -532,6 +536,8 @@ module needlefish_bf_tb;
     logic [31:0] groups;
     logic [31:0] value;
     longint      floor_cycles;
+    longint      ceiling_cycles;
+    logic [31:0] events;
 
     images = int'(word[31:0]);
     frames = word[63:32];
@@ -551,6 +557,23 @@ module needlefish_bf_tb;
       fail($sformatf("TX_CYCLES %0d with no transmit since reset", value));
     if (longint'(value) < floor_cycles)
       fail($sformatf("TX_CYCLES %0d below %0d for %0d groups", value, floor_cycles, groups));
+
+    // A transmit without input gaps needs at most a trace load and a pipeline fill per
+    // group beyond its sweep, and may first wait for the previous frame's drain.
+    ceiling_cycles = floor_cycles + longint'(groups) * 600 + 3000;
+    if (!random_gaps && longint'(value) > ceiling_cycles)
+      fail($sformatf("TX_CYCLES %0d above %0d for %0d groups", value, ceiling_cycles, groups));
+
+    // FRAME and ERROR since the last check point
+    if (test_name != "registers" && test_name != "preset") begin
+      read_value(ADDR_IRQ_STATUS, events, "IRQ_STATUS");
+      if (events[0] !== (frames != frames_seen) || events[1] !== (errors != errors_seen))
+        fail($sformatf("IRQ_STATUS %08h at check %0d after %0d frames and %0d errors",
+                       events, check_number, frames - frames_seen, errors - errors_seen));
+      write_expect(ADDR_IRQ_STATUS, 32'h3, 1'b0, "IRQ_STATUS");
+    end
+    frames_seen = frames;
+    errors_seen = errors;
     $display("check %0d: images %0d, FRAMES %0d, ERRORS %0d, STALLS %0d, TX_CYCLES %0d",
              check_number, image_index, frames, errors, stalls, value);
 

@@ -1,0 +1,257 @@
+.. ----------------------------------------------------------------------
+.. verification.rst
+.. Test plan of the needlefish_bf testbench
+.. ----------------------------------------------------------------------
+
+========================================
+needlefish_bf verification
+========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tb/needlefish_bf_tb.sv`` drives the slice only
+through its ports. It sends an input stream read from a case file,
+takes every image beat, compares every pixel with the image that the
+reference model computed, and reads the counters over APB at check
+points, where it compares them with the model's. It instantiates
+``needlefish_bf`` as ``dut`` with its default parameters, uses no DPI,
+writes no files and reads its cases with ``$readmemh`` from
+``tests/cases/``, so it runs from the project's root. It builds with
+``verilator --binary --timing`` and runs in the simulator as well.
+
+Every run powers up with both resets asserted, releases ``presetn``
+and then ``rst_n``, polls CTRL until the clk domain answers and sets
+CTRL.ENABLE. It does the same after every clk reset. The input stream
+always begins with a null block. A run is chosen and tuned by the
+plusargs below.
+
+============== ===================================================================
+Plusarg        Meaning
+============== ===================================================================
++test=NAME     run of section 3, ``workload`` when absent
++seed=N        seed of the input gaps and of ``img_ready``, 1 when absent
++period_ns=P   clk period in ns, 0.941 when absent; pclk is 10 ns at a phase of
+               3.7 ns
+============== ===================================================================
+
+A passing run ends with the line ``BENCH PASS``. A failing run prints
+``BENCH FAIL`` with the run's name and the first fault, such as the
+image, beat, pixel, component, expected and received value of a wrong
+pixel, and then calls ``$error``. A watchdog ends every run after
+800,000 clk cycles (``workload``) or 400,000 cycles (the others).
+
+The testbench drives its inputs and samples the outputs at the falling
+edges of their clocks, so it does not race the design at a rising edge
+in RTL or in a netlist. Every variable of the testbench is initialized,
+and no output is judged before the reset has acted.
+
+2 Reference model and cases
+===========================
+
+2.1 Model
+---------
+
+``model/nf_model.py`` follows section 2 of the specification bit for
+bit, and parses the input stream by the block rules of the interface
+specification: the restart rule after every clk reset, the malformed
+blocks and their count, the two buffers of each kind and the frame's
+first and last transmits. It takes a list of beats, clk resets and
+check points, and returns the drained images with, at each check
+point, the number of images, FRAMES, ERRORS, the STALLS of the last
+transmit that ended at 4 and at 8 lanes, and that transmit's group
+count. STALLS is the sum over the transmit's rows of P - 1, where P is
+the largest number of distinct words that one sample bank must serve.
+``python3 model/nf_model.py`` runs its self-test against hand-computed
+values of the phasor tables, the delay interpolation, the rotation
+(including a J of 42,426 that 16 bits would wrap to -23,110) and the
+conflict passes.
+
+2.2 Case files
+--------------
+
+``python3 tests/gen_cases.py`` writes every file that the testbench
+reads into ``tests/cases/``, two for each run: ``NAME_stream.hex`` and
+``NAME_images.hex``. Their first line says that they are generated and
+by what, and both are committed with the generator. The stream file
+holds one 528-bit word per line, with ``//`` comments naming the
+blocks. The word's fields are listed below.
+
+=========== ============ ==========================================================
+Operation   Bits 527:524 Fields
+=========== ============ ==========================================================
+beat        0            in_last in 512, beat in 511:0
+trace beats 1            in_last of the final beat in 512, seed in 31:0, constant in
+                         63:32, sample mode in 79:64, first element in 95:80, first
+                         beat in 111:96, beat count in 127:112
+check point 2            images in 31:0, FRAMES in 63:32, ERRORS in 95:64, STALLS at
+                         4 lanes in 127:96 and at 8 lanes in 159:128, groups of the
+                         last transmit in 191:160
+event       3            kind in 31:0, argument in 63:32
+end         15           none
+=========== ============ ==========================================================
+
+At a check point the testbench stops the stream, waits for the images
+to be drained, waits 64 cycles and reads FRAMES, ERRORS, STALLS and
+TX_CYCLES. TX_CYCLES must be at least the transmit's groups times
+16,384 / LANES plus its STALLS, and 0 when no transmit has ended since
+the clk reset. The image file holds 2,048 beats of 128 bits per image,
+in drain order.
+
+2.3 Trace samples
+-----------------
+
+Trace samples are not stored. The generator and the testbench compute
+them from a 32-bit hash of the block's seed, the element number and the
+sample index, in arithmetic modulo 2^32:
+
+    x = 0x9E3779B1 seed + 0x85EBCA77 element + 0xC2B2AE3D index
+
+    x = x ^ (x << 13),  x = x ^ (x >> 17),  x = x ^ (x << 5)
+
+    x = 0x2545F491 x,  x = x ^ (x >> 15)
+
+Payload beat p of a trace block holds, in bits 32k+31:32k, the sample
+of element (first element + p div 64) at index 16 (p mod 64) + k. The
+sample word, Q in bits 31:16 and I in bits 15:0, depends on the mode
+as follows.
+
+==== =================================================================
+Mode Sample word
+==== =================================================================
+0    x
+1    the block's constant
+2    I = 0x8000 when bit 0 of x is set, else 0x7FFF; Q likewise from bit 1
+==== =================================================================
+
+2.4 Travel times
+----------------
+
+Smooth travel times follow a ring of 256 elements with a radius of
+150 pixels around the sector's center. The pixel pitch is half a
+wavelength and one sample a quarter wavelength of path, so a leg
+changes by at most 2 samples per pixel. Each leg is 1.6 samples per
+pixel of distance from the element plus a bend of at most 4 samples,
+4 sin(2 pi x / 97 + a) cos(2 pi y / 71 + b), standing in for the
+sound-speed map. Over the cases the two legs sum to 329 to 631
+samples, the delay of neighbouring pixels differs by at most 3.9
+samples, and neighbouring nodes of one leg by at most 995 in units of
+1/64 sample. Headers and ignored nodes carry random bits wherever the
+format ignores them.
+
+3 Runs
+======
+
+The runs and what each one covers are listed below. Findings R1 to R8
+are those of the design review, and the cases 1 to 4 are:
+(1) a rotator output of 42,426 that must not wrap, (2) a clk reset in
+mid-block followed by the restart rule, (3) a clk reset while pclk
+captures a status read, (4) frames of different group counts.
+
+================= =========================================================== ==========
+Run               Content                                                     Covers
+================= =========================================================== ==========
+workload          one transmit over 256 elements (64 groups) with smooth      R1, R2
+                  travel times, ``in_valid`` and ``img_ready`` always high;
+                  the transmit bound and the figures of section 4
+frames            a frame of one transmit (2 groups), a frame of two          R1, case 4
+                  transmits (3 and 1 groups), a frame of one transmit
+                  (1 group)
+backpressure      a two-transmit frame and a one-transmit frame sent without  drain and
+                  a pause, random gaps on ``in_valid`` and random             next frame
+                  ``img_ready``; run with seeds 1 and 2
+conflict          random node values and strides of whole banks, with shared  R2
+                  words, so that lanes of a row meet on one bank; STALLS
+                  against the model at both check points
+fullscale         I = Q = 30,000 with weight 0xFFFF at frac 32 (J = 42,426    R8, case 1
+                  per element, 169,704 per pixel); then -32,768 - j32,768,
+                  full-scale random signs and a sweep of fractions
+rst_mid           rst_n inside a trace block with the next beat held valid,   R4, R5,
+                  the rest of the block, a null block, whole blocks to        case 2
+                  discard and a new frame; rst_n again during a drain
+preset            presetn alone in mid-frame with a CTRL write in flight      R5
+apb_reset         rst_n falling at 24 offsets across a CTRL read and a CTRL   R5, case 3
+                  write, with short and long pulses, then a frame
+malformed         indices at 1,023, at 1,024 and on a ramp past it; types 4   errors
+                  and 15, a long null block, a short transmit grid, a long
+                  and a short receive-grids block, a short and a long trace
+                  group, each followed by a good block of its kind
+registers         reset values, access rules, RW1C, ``irq``, STATUS bits,     registers
+                  ENABLE at a header, and a clk reset at the end
+================= =========================================================== ==========
+
+Every run compares each pixel of each image and checks these rules
+throughout:
+
+- ``in_ready`` and ``img_valid`` are low from 8 cycles after ``rst_n``
+  falls until 40 cycles after it rises, and never unknown otherwise.
+- An image beat does not change while it waits for ``img_ready``, and
+  ``img_last`` marks beat 2,047 only.
+- No image beat arrives beyond the model's images, and none in the
+  3,000 cycles after the last.
+- A refused read returns 0, and no response is unknown.
+
+The reset runs check the following in addition.
+
+============ ====================================================================
+Run          Checks
+============ ====================================================================
+rst_mid      a CTRL read during the reset is refused; IRQ_STATUS.CLK_RESET is
+             set during it and after it, with no other bit; the first CTRL or
+             FRAMES read after ``rst_n`` rises is refused or returns 0, while
+             the previous read had returned 1; the drain ends at the reset;
+             FRAMES is 0 after it; the next frame's image is exact
+preset       ``pready``, ``pslverr``, ``prdata`` and ``irq`` are low while
+             ``presetn`` is low; an ID read started in the first pclk cycle after
+             ``presetn`` rises completes, refused or exact; IRQ_STATUS and
+             IRQ_ENABLE are 0 after it and CTRL still 1; the frame completes,
+             and FRAME is then the only bit of IRQ_STATUS
+apb_reset    a read that succeeds returns the value before the reset, 1,
+             whenever its request must have risen before the clk domain left
+             reset; a refused write has no effect on CTRL; both outcomes occur
+registers    ID at byte address 3; refused reads and writes at 0x024, 0x028,
+             0x100, 0x7FC and 0xFFC; refused writes to every read-only register
+             with no effect; pclk registers without wait states and clk
+             registers with them; ``irq`` for each enable bit; at most two beats
+             taken in 400 cycles with ENABLE clear
+============ ====================================================================
+
+The plusargs of the runs, eleven in all, are ``+test=workload``,
+``+test=frames``, ``+test=backpressure +seed=1``,
+``+test=backpressure +seed=2``, ``+test=conflict``, ``+test=fullscale``,
+``+test=rst_mid``, ``+test=preset``, ``+test=apb_reset``,
+``+test=malformed`` and ``+test=registers``.
+
+4 Figures
+=========
+
+The ``workload`` run prints the figures below and fails when the
+transmit takes more than 20,000 + 1,120,000 / LANES cycles.
+
+================= ==============================================================
+Figure            Meaning
+================= ==============================================================
+transmit_cycles   clk cycles from the acceptance of the transmit grid's header
+                  to the first ``img_valid``
+lanes             bits 7:0 of ID
+transmit_elements elements of the transmit, four times its group count
+conflict_stalls   STALLS after the transmit
+================= ==============================================================
+
+5 Limits of the testbench
+=========================
+
+The following are not covered, for the reasons given.
+
+- Saturation of the image words is in the model but is not reached by
+  any run. A pixel gains at most 185,364 per group, so saturation takes
+  about 11,600 groups, which is over 40 million cycles.
+- The saturation of the counters at 2^32 - 1 is not reached.
+- Scan shift and the scan chains are checked by their own simulation,
+  not by this testbench.
+- The value of IRQ_STATUS.CLK_RESET after power-up is not checked,
+  since both resets are asserted together there.
+- Whether ENABLE stops the input while the restart rule discards is not
+  checked. Every run sets ENABLE before it sends the stream.
+- Malformed blocks are sent only after a first transmit grid has been
+  taken, since the restart rule discards blocks before it uncounted.
