@@ -429,6 +429,30 @@ def self_test():
     _check("passes per row", list(map(int, row_passes(rows, valid))), [4, 1, 2, 2])
     _check("sat32 of 2^31 and -2^31 - 5",
            list(map(int, sat32(np.array([1 << 31, -(1 << 31) - 5])))), [INT32_MAX, INT32_MIN])
+
+    # Restart rule and malformed blocks
+    first_grid = BLOCK_TRANSMIT | 1 << 8 | 1 << 9
+    model = Slice()
+    for data, last in [(first_grid, 0), (0, 1),             # rest of a cut block
+                       (0, 1),                               # null, discarded
+                       (BLOCK_TRANSMIT, 0), (0, 0), (0, 0), (0, 1),
+                       (5, 1)]:                              # whole blocks, uncounted
+        model.push(data, last)
+    _check("restart discards without counting", (model.mode, model.errors), ("hunt", 0))
+    for data, last in [(first_grid, 0), (0, 0), (0, 0), (0, 1)]:
+        model.push(data, last)
+    _check("first transmit grid taken", (model.mode, len(model.transmits)), ("run", 1))
+    for data, last in [(4, 1),                               # unknown type
+                       (15, 0), (0, 0), (0, 1),              # unknown type, three beats
+                       (BLOCK_NULL, 0), (0, 1),              # long null
+                       (BLOCK_RECEIVE, 1),                   # short, in_last on the header
+                       (BLOCK_TRANSMIT, 0), (0, 0), (0, 0), (0, 0), (0, 1)]:   # long
+        model.push(data, last)
+    _check("malformed blocks counted", (model.errors, len(model.transmits)), (5, 1))
+    model.push(BLOCK_NULL, 1)
+    _check("parser back at a header", (model.kind, model.discarding), (None, False))
+    model.reset()
+    _check("reset clears the counters", (model.errors, model.mode), (0, "flush"))
     print("model self-test passed")
 
 
