@@ -14,7 +14,7 @@ SDC_FUNC    = constraints/needlefish_bf.func.sdc
 SDC_FILES   = $(wildcard constraints/*.sdc)
 SYNTH_DIR  ?= build/synth
 FLOW_DIR   ?= build/flow
-NETLIST     = $(SYNTH_DIR)/needlefish_bf.v
+NETLIST     = $(SYNTH_DIR)/needlefish_bf.synth.v
 
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_NETLIST = $(NETLIST)

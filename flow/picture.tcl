@@ -14,4 +14,5 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

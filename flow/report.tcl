@@ -21,6 +21,34 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew input_pins} -digits 1
 
 # ----------------------------------------------------------------------
+# Worst paths of clk
+# ----------------------------------------------------------------------
+
+# One line per endpoint: slack in ps, start, end, then the cells on the
+# way by master, each once.
+foreach path_end [find_timing_paths -path_delay max -path_group clk -group_path_count 25 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  set cells {}
+  set last ""
+  set started 0
+  set startpoint [get_full_name [$path_end startpoint]]
+
+  # The path lists its pins from the endpoint back to the clock source.
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[get_full_name $pin] eq $startpoint} { set started 1 }
+    if {!$started} continue
+    set cell [get_cells -of_objects $pin]
+    if {$cell ne "" && [get_full_name $cell] ne $last} {
+      set last [get_full_name $cell]
+      lappend cells [get_property $cell ref_name]
+    }
+  }
+  puts [format "path %7.1f ps  %s -> %s" [expr {[$path_end slack] * 1e12}] \
+    [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+  puts "     [llength $cells] cells: [join [lmap cell $cells { regsub {_ASAP7_75t_} $cell . }] { }]"
+}
+
+# ----------------------------------------------------------------------
 # Size
 # ----------------------------------------------------------------------
 
