@@ -60,5 +60,5 @@ synthesize -stages $out_dir/stages
 
 report_results
 report_cell_usage -flat
-write_netlist -flat $out_dir/needlefish_bf.v
+write_netlist -flat $out_dir/needlefish_bf.synth.v
 write_register_record $out_dir/registers.tsv
