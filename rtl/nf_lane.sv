@@ -72,10 +72,8 @@ module nf_lane (
   logic [14:0] cosine_1;
   logic [14:0] sine_1;
   logic [15:0] weight_1;
-  logic [23:0] cosine_low_2;
-  logic [22:0] cosine_high_2;
-  logic [23:0] sine_low_2;
-  logic [22:0] sine_high_2;
+  logic [2:0][20:0] cosine_part_2;
+  logic [2:0][20:0] sine_part_2;
   logic [30:0] cosine_product_3;
   logic [30:0] sine_product_3;
   logic [14:0] phasor_c_4;
@@ -98,13 +96,13 @@ module nf_lane (
     sine_1   <= rom_sine;
     weight_1 <= address_weight;
 
-    cosine_low_2  <= 24'(weight_1) * 24'(cosine_1[7:0]);
-    cosine_high_2 <= 23'(weight_1) * 23'(cosine_1[14:8]);
-    sine_low_2    <= 24'(weight_1) * 24'(sine_1[7:0]);
-    sine_high_2   <= 23'(weight_1) * 23'(sine_1[14:8]);
+    for (int part = 0; part < 3; part++) begin
+      cosine_part_2[part] <= 21'(weight_1) * 21'(cosine_1[5*part +: 5]);
+      sine_part_2[part]   <= 21'(weight_1) * 21'(sine_1[5*part +: 5]);
+    end
 
-    cosine_product_3 <= 31'(cosine_low_2) + {cosine_high_2, 8'd0};
-    sine_product_3   <= 31'(sine_low_2) + {sine_high_2, 8'd0};
+    cosine_product_3 <= 31'(cosine_part_2[0]) + (31'(cosine_part_2[1]) << 5) + (31'(cosine_part_2[2]) << 10);
+    sine_product_3   <= 31'(sine_part_2[0]) + (31'(sine_part_2[1]) << 5) + (31'(sine_part_2[2]) << 10);
 
     phasor_c_4 <= 15'((cosine_product_3 + 31'd32768) >> 16);
     phasor_d_4 <= 15'((sine_product_3 + 31'd32768) >> 16);
@@ -141,15 +139,12 @@ module nf_lane (
   logic        [14:0] c_8;
   logic        [14:0] d_8;
   logic        [15:0] sum_cd_8;
-  logic signed [23:0] k1_low_9;
-  logic signed [22:0] k1_high_9;
-  logic signed [23:0] k2_low_9;
-  logic signed [22:0] k2_high_9;
-  logic signed [24:0] k3_low_9;
-  logic signed [24:0] k3_high_9;
+  logic [2:0][20:0]   k1_part_9;
+  logic [2:0][20:0]   k2_part_9;
+  logic [2:0][22:0]   k3_part_9;
   logic signed [30:0] k1_10;
   logic signed [30:0] k2_10;
-  logic signed [32:0] k3_10;
+  logic signed [32:0] k3_rounded_10;
   logic signed [16:0] real_11;
   logic signed [16:0] imag_11;
 
@@ -169,19 +164,22 @@ module nf_lane (
     d_8      <= phasor_d_7;
     sum_cd_8 <= 16'(phasor_c_7) + 16'(phasor_d_7);
 
-    k1_low_9  <= 24'(a_8) * 24'(signed'({1'b0, c_8[7:0]}));
-    k1_high_9 <= 23'(a_8) * 23'(signed'({1'b0, c_8[14:8]}));
-    k2_low_9  <= 24'(b_8) * 24'(signed'({1'b0, d_8[7:0]}));
-    k2_high_9 <= 23'(b_8) * 23'(signed'({1'b0, d_8[14:8]}));
-    k3_low_9  <= 25'(sum_ab_8) * 25'(signed'({1'b0, sum_cd_8[7:0]}));
-    k3_high_9 <= 25'(sum_ab_8) * 25'(signed'({1'b0, sum_cd_8[15:8]}));
+    for (int part = 0; part < 3; part++) begin
+      k1_part_9[part] <= 21'(a_8) * 21'(signed'({1'b0, c_8[5*part +: 5]}));
+      k2_part_9[part] <= 21'(b_8) * 21'(signed'({1'b0, d_8[5*part +: 5]}));
+    end
+    k3_part_9[0] <= 23'(sum_ab_8) * 23'(signed'({1'b0, sum_cd_8[4:0]}));
+    k3_part_9[1] <= 23'(sum_ab_8) * 23'(signed'({1'b0, sum_cd_8[9:5]}));
+    k3_part_9[2] <= 23'(sum_ab_8) * 23'(signed'({1'b0, sum_cd_8[15:10]}));
 
-    k1_10 <= 31'(k1_low_9) + (31'(k1_high_9) <<< 8);
-    k2_10 <= 31'(k2_low_9) + (31'(k2_high_9) <<< 8);
-    k3_10 <= 33'(k3_low_9) + (33'(k3_high_9) <<< 8);
+    // The rounding constant of im rides on k3.
+    k1_10         <= 31'(signed'(k1_part_9[0])) + (31'(signed'(k1_part_9[1])) <<< 5) + (31'(signed'(k1_part_9[2])) <<< 10);
+    k2_10         <= 31'(signed'(k2_part_9[0])) + (31'(signed'(k2_part_9[1])) <<< 5) + (31'(signed'(k2_part_9[2])) <<< 10);
+    k3_rounded_10 <= 33'(signed'(k3_part_9[0])) + (33'(signed'(k3_part_9[1])) <<< 5) + (33'(signed'(k3_part_9[2])) <<< 10)
+                   + 33'sd16384;
 
     real_11 <= 17'((32'(k1_10) - 32'(k2_10) + 32'sd16384) >>> 15);
-    imag_11 <= 17'((33'(k3_10) - 33'(k1_10) - 33'(k2_10) + 33'sd16384) >>> 15);
+    imag_11 <= 17'((33'(k3_rounded_10) - 33'(k1_10) - 33'(k2_10)) >>> 15);
   end
 
   // ----------------------------------------------------------------------
