@@ -19,7 +19,7 @@ NETLIST     = $(SYNTH_DIR)/needlefish_bf.synth.v
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_NETLIST = $(NETLIST)
 
-.PHONY: synth floorplan place ci-flow check-negative early-def picture cell-counts clean-flow FORCE
+.PHONY: synth floorplan place ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -102,6 +102,9 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/9_detail_place.def \
 	  --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl --legal --chains | tee $@.tmp
 	@mv $@.tmp $@
+
+# The CI entry; other test targets join it as they come.
+ci: ci-flow
 
 # CI: synthesis through global placement, with the stage checks (clean
 # constraints and timing setup, connected supplies) and the floorplan

@@ -421,6 +421,27 @@ def trace_chains(design, masters, failures, settings):
     bad_ends = [index for index, (members, _, _) in enumerate(chains) if members and "stage1" in members[-1]]
     failures.check(not bad_ends, "no chain ends on a first synchronizer stage")
 
+    # Clock gates open on scan_en, through its tree of buffers and an even
+    # number of inverters.
+    def from_scan_enable(net):
+        inverted = False
+        for _ in range(60):
+            pins = design["nets"].get(net, [])
+            if ("PIN", "scan_en") in pins:
+                return not inverted
+            drivers = [owner for owner, pin in pins if owner != "PIN"
+                       and masters[components[owner][0]]["pins"].get(pin) == "OUTPUT"
+                       and re.match(r"(BUF|HB|INV)", components[owner][0])]
+            if not drivers:
+                return False
+            inverted ^= components[drivers[0]][0].startswith("INV")
+            net = pin_net.get((drivers[0], "A"))
+        return False
+
+    gates = [name for name, item in components.items() if item[0].startswith("ICG")]
+    closed = [name for name in gates if not from_scan_enable(pin_net.get((name, "SE")))]
+    failures.check(gates and not closed, "%d clock gates open on scan_en%s" % (len(gates), " (%s)" % closed[0] if closed else ""))
+
 
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed DEF")
