@@ -92,7 +92,7 @@ with round half away from zero. With the element's weight w (unsigned,
 
     c = (w C(frac) + 32768) >> 16,  d = (w S(frac) + 32768) >> 16
 
-Both are 16-bit values from 0 to 32,766.
+Both are 16-bit values from 0 to 32,767.
 
 2.4 Rotation
 ------------
@@ -111,7 +111,7 @@ The result keeps product bits 31:15, rounded:
     R = (re + 16384) >>> 15,  J = (im + 16384) >>> 15
 
 where >>> is an arithmetic shift. R and J are 17-bit signed values.
-Since the magnitude of the product is at most sqrt(2) x 32768 x 32766,
+Since the magnitude of the product is at most sqrt(2) x 32768 x 32767,
 their magnitude is at most 46,341, and the 17 bits never wrap.
 
 2.5 Accumulation and image
