@@ -110,9 +110,10 @@ module nf_gather #(
   // ----------------------------------------------------------------------
 
   // A lane's rotator input loads on lane_served, so the sample of a pass
-  // planned in the address register reaches the lane at edge 7.
+  // planned in the address register reaches the lane at edge 7. The check
+  // waits for a known reset because the reset synchronizer starts unknown.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_latency
-    assert property (@(posedge clk) disable iff (rst) lane_served[lane] == $past(request[lane], 6));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_served[lane] == $past(request[lane], 6));
   end
 
 endmodule

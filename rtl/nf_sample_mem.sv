@@ -116,6 +116,6 @@ module nf_sample_mem (
   // ----------------------------------------------------------------------
 
   // A trace load waits for the previous group's last read.
-  assert property (@(posedge clk) disable iff (rst) !(write_valid && (|bank_read)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_valid && (|bank_read)));
 
 endmodule
