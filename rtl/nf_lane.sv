@@ -96,6 +96,8 @@ module nf_lane (
     sine_1   <= rom_sine;
     weight_1 <= address_weight;
 
+    // Each product is formed in three slices and summed at the next edge,
+    // so that no stage holds a full multiplier.
     for (int part = 0; part < 3; part++) begin
       cosine_part_2[part] <= 21'(weight_1) * 21'(cosine_1[5*part +: 5]);
       sine_part_2[part]   <= 21'(weight_1) * 21'(sine_1[5*part +: 5]);
@@ -172,7 +174,7 @@ module nf_lane (
     k3_part_9[1] <= 23'(sum_ab_8) * 23'(signed'({1'b0, sum_cd_8[9:5]}));
     k3_part_9[2] <= 23'(sum_ab_8) * 23'(signed'({1'b0, sum_cd_8[15:10]}));
 
-    // The rounding constant of im rides on k3.
+    // k3 carries the rounding constant of im.
     k1_10         <= 31'(signed'(k1_part_9[0])) + (31'(signed'(k1_part_9[1])) <<< 5) + (31'(signed'(k1_part_9[2])) <<< 10);
     k2_10         <= 31'(signed'(k2_part_9[0])) + (31'(signed'(k2_part_9[1])) <<< 5) + (31'(signed'(k2_part_9[2])) <<< 10);
     k3_rounded_10 <= 33'(signed'(k3_part_9[0])) + (33'(signed'(k3_part_9[1])) <<< 5) + (33'(signed'(k3_part_9[2])) <<< 10)

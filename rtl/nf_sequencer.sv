@@ -251,7 +251,7 @@ module nf_sequencer #(
   // ----------------------------------------------------------------------
 
   // A block is complete when its fourth element leaves the address
-  // register, and its sums leave the lanes eleven cycles later.
+  // register, and its sums are in the lanes' group sums at edge 12.
   logic [11:1]      tag_valid;
   logic [11:1][9:0] tag_block;
   logic [11:1]      tag_group_last;
