@@ -101,9 +101,10 @@ set_output_delay {*}$pclk_edge -min 0            $scan_pclk_out
 set_input_delay 0 {*}$clk_edge  [get_ports rst_n]
 set_input_delay 0 {*}$pclk_edge [get_ports presetn]
 
-# Bound the reset wires to one clk period, where only the settling time
-# of the synchronizer counts.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Bound the reset wires to one functional clk period in both modes, where
+# only the settling time of the synchronizer counts.
+set crossing_bound 941
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # No hold check on an asynchronous edge.
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -114,10 +115,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The clocks are asynchronous. Every crossing is a synchronized request,
 # acknowledge, toggle or level, or data held stable while one of them is
-# high. Each direction is bounded to one clk period, so that held data
-# settles before the synchronizer output that qualifies it.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# high. Each direction is bounded to one functional clk period, so that
+# held data settles before the synchronizer output that qualifies it.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # The handshake keeps held data stable across the capturing edge, so no
 # hold check applies between the clocks.
