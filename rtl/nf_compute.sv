@@ -50,6 +50,7 @@ module nf_compute #(
   // ----------------------------------------------------------------------
 
   logic             hold;
+  logic             last_cell_read;
   logic             row_valid;
   logic [9:0]       row_block;
   logic [1:0]       row_element;
@@ -81,6 +82,7 @@ module nf_compute #(
     .rx_buf_free        (rx_buf_free),
     .sample_free        (sample_free),
     .hold               (hold),
+    .last_cell_read     (last_cell_read),
     .row_valid          (row_valid),
     .row_block          (row_block),
     .row_element        (row_element),
@@ -146,6 +148,7 @@ module nf_compute #(
     .group_rx_buffer    (group_rx_buffer),
     .group_weights      (group_weights),
     .hold               (hold),
+    .last_cell_read     (last_cell_read),
     .grid_read_enable   (grid_read_enable),
     .grid_read_address  (grid_read_address),
     .grid_read_done     (grid_read_done),

@@ -16,6 +16,7 @@ module nf_delay #(
   input  logic                   group_rx_buffer,
   input  logic [3:0][15:0]       group_weights,
   output logic                   hold,
+  output logic                   last_cell_read,
   output logic                   grid_read_enable,
   output logic [3:0][6:0]        grid_read_address,
   input  logic                   grid_read_done,
@@ -34,6 +35,7 @@ module nf_delay #(
 );
 
   localparam int ROWS  = LANES / 4;
+  localparam int BLOCKS = 4096 / LANES;
   localparam int PAIRS = LANES * (LANES - 1) / 2;
 
   // Lane pairs (lane, other) with other < lane, in one vector
@@ -141,6 +143,7 @@ module nf_delay #(
   assign tx_read          = shift & row_valid & is_first(row_block, row_element);
   assign rx_read          = shift & stage_valid[1] & is_first(stage_block[1], stage_element[1]);
   assign grid_read_enable = tx_read | rx_read;
+  assign last_cell_read   = rx_read & (stage_block[1] == 10'(BLOCKS - 2));
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin

@@ -22,6 +22,7 @@ module nf_sequencer #(
   output logic [1:0]       rx_buf_free,
   output logic             sample_free,
   input  logic             hold,
+  input  logic             last_cell_read,
   output logic             row_valid,
   output logic [9:0]       row_block,
   output logic [1:0]       row_element,
@@ -57,7 +58,8 @@ module nf_sequencer #(
   // Transmit-grid buffers
   // ----------------------------------------------------------------------
 
-  // The pointer names the oldest full buffer, which is the one in use.
+  // The pointer names the oldest full buffer, which is the one in use. A
+  // buffer is freed by the receive-word read of the group's last cell.
   logic [1:0]      tx_full;
   logic [1:0]      tx_full_next;
   logic [1:0]      tx_first_flag;
@@ -69,7 +71,7 @@ module nf_sequencer #(
 
   always_comb begin
     tx_full_next = tx_full;
-    if (sweep_end && group_transmit_end) begin
+    if (last_cell_read && group_transmit_end) begin
       tx_full_next[tx_pointer] = 1'b0;
     end
     if (tx_loaded) begin
@@ -115,7 +117,7 @@ module nf_sequencer #(
 
   always_comb begin
     rx_full_next = rx_full;
-    if (sweep_end) begin
+    if (last_cell_read) begin
       rx_full_next[rx_pointer] = 1'b0;
     end
     if (rx_loaded) begin
