@@ -386,7 +386,7 @@ def trace_chains(design, masters, failures, settings):
             for owner, pin in loads(current):
                 if pin == "SI":
                     return owner
-                if re.match(r"(BUF|HB|INV)", components[owner][0]):
+                if re.match(r"(BUF|HB|INV|CKINV)", components[owner][0]):
                     queue.append(pin_net.get((owner, output_pin(owner)[0])))
         return None
 
@@ -431,10 +431,10 @@ def trace_chains(design, masters, failures, settings):
                 return not inverted
             drivers = [owner for owner, pin in pins if owner != "PIN"
                        and masters[components[owner][0]]["pins"].get(pin) == "OUTPUT"
-                       and re.match(r"(BUF|HB|INV)", components[owner][0])]
+                       and re.match(r"(BUF|HB|INV|CKINV)", components[owner][0])]
             if not drivers:
                 return False
-            inverted ^= components[drivers[0]][0].startswith("INV")
+            inverted ^= "INV" in components[drivers[0]][0]
             net = pin_net.get((drivers[0], "A"))
         return False
 
