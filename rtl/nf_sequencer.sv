@@ -210,11 +210,20 @@ module nf_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (rst) begin
+      group_overwrite    <= 1'b0;
+      group_transmit_end <= 1'b0;
+      group_frame_end    <= 1'b0;
+    end else if (start) begin
       group_overwrite    <= first_of_frame;
       group_transmit_end <= (group_index == tx_groups[tx_pointer]);
       group_frame_end    <= (group_index == tx_groups[tx_pointer]) & tx_last_flag[tx_pointer];
-      group_weights      <= rx_weight[rx_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      group_weights <= rx_weight[rx_pointer];
     end
   end
 
@@ -283,10 +292,20 @@ module nf_sequencer #(
     tag_overwrite    <= {tag_overwrite[10:1], group_overwrite};
     tag_transmit_end <= {tag_transmit_end[10:1], group_transmit_end};
     tag_frame_end    <= {tag_frame_end[10:1], group_frame_end};
-    blk_index        <= tag_block[11];
-    blk_overwrite    <= tag_overwrite[11];
-    blk_transmit_end <= tag_transmit_end[11] & tag_group_last[11];
-    blk_frame_end    <= tag_frame_end[11] & tag_group_last[11];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blk_index        <= '0;
+      blk_overwrite    <= 1'b0;
+      blk_transmit_end <= 1'b0;
+      blk_frame_end    <= 1'b0;
+    end else if (tag_valid[11]) begin
+      blk_index        <= tag_block[11];
+      blk_overwrite    <= tag_overwrite[11];
+      blk_transmit_end <= tag_transmit_end[11] & tag_group_last[11];
+      blk_frame_end    <= tag_frame_end[11] & tag_group_last[11];
+    end
   end
 
 endmodule
