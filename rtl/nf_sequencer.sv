@@ -154,7 +154,9 @@ module nf_sequencer #(
   // ----------------------------------------------------------------------
 
   // Freed a cycle after the last read leaves the arbiter, so that a load
-  // can never meet a read at the bank address repeaters.
+  // can never meet a read at the bank address repeaters. A start needs a
+  // loaded trace and no release in flight, so sample_free does not
+  // depend on it.
   logic sample_loaded;
   logic sample_loaded_next;
   logic sample_in_use;
@@ -174,7 +176,7 @@ module nf_sequencer #(
       sample_loaded  <= sample_loaded_next;
       sample_in_use  <= sample_in_use_next;
       sample_release <= last_read;
-      sample_free    <= ~sample_loaded_next & ~sample_in_use_next;
+      sample_free    <= ~(trace_loaded | sample_loaded | (sample_in_use & ~sample_release));
     end
   end
 
