@@ -103,10 +103,10 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 	  --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl --legal --chains | tee $@.tmp
 	@mv $@.tmp $@
 
-# The CI entry; other test targets join it as they come.
+# The CI entry, which other test targets join as they come.
 ci: ci-flow
 
-# CI: synthesis through global placement, with the stage checks (clean
+# CI runs synthesis through global placement, with the stage checks (clean
 # constraints and timing setup, connected supplies) and the floorplan
 # check on the placed cells.
 ci-flow: $(FLOW_DIR)/7_global_place.odb scripts/check_floorplan.py
@@ -125,7 +125,7 @@ check-negative: $(FLOW_DIR)/7_global_place.odb
 	@grep -F 'FAIL' $(FLOW_DIR)/moved_clk_pin.txt
 	@echo "the floorplan check rejects a moved clk pin"
 
-# The placed DEF for the early sign-off run:
+# The placed DEF for the early sign-off run, as in
 #   signoff run signoff/needlefish_bf.toml --early build/flow/needlefish_bf.placed.def
 early-def: $(FLOW_DIR)/needlefish_bf.placed.def
 

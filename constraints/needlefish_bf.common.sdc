@@ -21,7 +21,7 @@ set_clock_uncertainty -hold  8   [get_clocks pclk]
 # Mode
 # ----------------------------------------------------------------------
 
-# scan_en selects the mode: 0 in operation, 1 while the chains shift.
+# scan_en selects the mode, 0 in operation and 1 while the chains shift.
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # ----------------------------------------------------------------------

@@ -96,7 +96,7 @@ foreach layer $notch_layers {
 }
 
 # The input stream's pins line the inner edges, and supply vias next to
-# them lose their spacing: keep cells out of a band along both edges.
+# them would lose their spacing, so cells stay out of a band along both.
 odb::dbBlockage_create $block [um $notch_x] [um [expr {$notch_y - $pin_keepout}]] [um $width] [um $notch_y]
 odb::dbBlockage_create $block [um [expr {$notch_x - $pin_keepout}]] [um $notch_y] [um $notch_x] [um $height]
 

@@ -99,7 +99,7 @@ foreach inst $grid x [list $core_margin $grid_right $core_margin $grid_right] \
 # ----------------------------------------------------------------------
 
 # Rows between a macro and its neighbour, the core edge or the notch get
-# no taps when the gap is under the least width: block such gaps.
+# no taps when the gap is under the least width, so such gaps are blocked.
 set core [$block getCoreArea]
 set obstacles [list [list [$core xMin] [$core yMin] [$core xMin] [$core yMax]] \
                     [list [$core xMax] [$core yMin] [$core xMax] [$core yMax]] \

@@ -41,8 +41,8 @@ if {$previous_stage eq ""} {
 # Constraints and parasitics
 # ----------------------------------------------------------------------
 
-# Every name in the constraints must match: a warning of the timer while
-# they are read stops the stage.
+# Every name in the constraints must match, so a warning of the timer
+# while they are read stops the stage.
 with_output_to_variable sdc_log { read_sdc $sdc_file }
 puts $sdc_log
 if {[regexp -nocase {warning|error} $sdc_log]} {

@@ -44,7 +44,7 @@ pdngen
 # ----------------------------------------------------------------------
 
 # pdngen keeps a strap whole when it only grazes the wiring blockage, so
-# cut every supply shape and pin back to the L: a strap keeps its part
+# every supply shape and pin is cut back to the L. A strap keeps its part
 # outside the notch, and vias inside it go.
 set die     [$block getDieArea]
 set notch_x [expr {[$die xMax] / 2}]

@@ -24,8 +24,8 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 # Worst paths of clk
 # ----------------------------------------------------------------------
 
-# One line per endpoint: slack in ps, start, end, then the cells on the
-# way by master, each once.
+# One line per endpoint with its slack in ps, start and end, then the
+# cells on the way by master, each once.
 foreach path_end [find_timing_paths -path_delay max -path_group clk -group_path_count 25 \
     -endpoint_path_count 1 -sort_by_slack] {
   set cells {}

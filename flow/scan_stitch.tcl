@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }
 
-# A first synchronizer stage: its name, or a D pin that another clock or
-# an unclocked port drives.
+# A first synchronizer stage is known by its name, or by a D pin that
+# another clock or an unclocked port drives.
 proc first_stage {inst clock} {
   if {[string match *stage1* [$inst getName]]} { return 1 }
   set net [[$inst findITerm D] getNet]
@@ -68,7 +68,7 @@ proc first_stage {inst clock} {
 # Order by location
 # ----------------------------------------------------------------------
 
-# A serpentine over bands of rows: west to east, then back.
+# A serpentine over bands of rows, west to east and then back.
 set band [expr {round($scan_band * $dbu)}]
 proc serpentine {entries} {
   set keyed {}

@@ -23,9 +23,10 @@ set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The box is one wide by two high; its north-east quarter is the notch.
+# The box is twice as high as it is wide, and its north-east quarter is
+# the notch.
 set utilization   0.52
-set box_width     {}             ;# empty: from the netlist's area after scan
+set box_width     {}             ;# from the netlist's area after scan when empty
 set box_step      0.54           ;# two rows, ten sites
 set core_margin   1.08
 set site_name     asap7sc7p5t
@@ -81,7 +82,7 @@ set m7_cut_pitch  {0.078 0.078}
 
 set place_density 0.65
 set place_seed    1
-set scan_chains   15             ;# clk chains; one more for pclk
+set scan_chains   15             ;# clk chains, with one more for pclk
 set scan_balance  0.05
 set scan_band     10.8           ;# height of a band in the serpentine order
 set min_layer     M2
