@@ -15,7 +15,7 @@ set_thread_count 8
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# SEQ of RVT first: it sets ps and fF, and gives the flip-flops.
+# The RVT sequential cells come first, since they set ps and fF.
 foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   foreach family {AO_ INVBUF_ OA_ SIMPLE_} {
