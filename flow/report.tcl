@@ -17,7 +17,7 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 1
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay max -path_group clk -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout cap slew input_pins} -digits 1
 
 # ----------------------------------------------------------------------
