@@ -16,6 +16,7 @@ SYNTH_DIR  ?= build/synth
 FLOW_DIR   ?= build/flow
 NETLIST     = $(SYNTH_DIR)/needlefish_bf.synth.v
 
+export FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_NETLIST = $(NETLIST)
 
