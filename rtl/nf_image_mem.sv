@@ -219,28 +219,34 @@ module nf_image_mem #(
   // Drain
   // ----------------------------------------------------------------------
 
-  logic        drain_reading;
-  logic [9:0]  issue_word;
-  logic        issue;
-  logic        issue_delay1;
-  logic        issue_delay2;
-  logic [1:0]  ahead;
-  logic [1:0]  landed;
-  logic [10:0] beat;
-  logic        image_load;
-  logic        depart;
-  logic        depart_second;
-  logic [1:0]  depart_macro;
+  logic         drain_reading;
+  logic [9:0]   issue_word;
+  logic         issue;
+  logic         issue_delay1;
+  logic         issue_delay2;
+  logic [1:0]   ahead;
+  logic [1:0]   landed;
+  logic [10:0]  beat;
+  logic [1:0]   head_macro;
+  logic [127:0] second_half;
+  logic         image_load;
+  logic         available;
+  logic         depart;
+  logic         release_word;
 
-  // Up to two words are read ahead of the output. Consecutive words of a
-  // row sit in the two macros of that row, so a word is read only once
-  // the word two places before it has left its read register.
-  assign image_load    = img_ready || !img_valid;
-  assign depart        = image_load && landed != 2'd0;
-  assign depart_second = depart && beat[0];
-  assign issue         = drain_reading && (ahead != 2'd2 || depart_second);
+  // A word is read into the read register of its macro, and consecutive
+  // words of a row use the two macros of that row. The upper half of the
+  // head word is copied aside while its lower half waits, so the read
+  // register is free as soon as the lower half leaves. With two words
+  // ahead the drain then runs at one beat a cycle, and img_ready reaches
+  // only the output registers and the counters, never the macro inputs.
+  assign image_load   = img_ready || !img_valid;
+  assign available    = beat[0] || landed != 2'd0;
+  assign depart       = image_load && available;
+  assign release_word = depart && !beat[0];
+  assign issue        = drain_reading && ahead != 2'd2;
   assign drain_address = {issue_word[9:5], issue_word[3:1]};
-  assign depart_macro  = {beat[5], beat[1]};
+  assign head_macro   = {beat[5], beat[1]};
 
   always_comb begin
     drain_hit = '0;
@@ -267,34 +273,32 @@ module nf_image_mem #(
       if (blk_valid && blk_frame_end) begin
         drain_busy <= 1'b1;
         draining   <= 1'b1;
-      end else if (depart_second && beat == 11'd2047) begin
+      end else if (release_word && beat == 11'd2046) begin
         drain_busy <= 1'b0;
       end
 
+      // Both counters wrap to 0 at the end of a drain, so a drain may
+      // start while the last beats of the one before still wait.
       if (rmw_stage3 && held_frame_end) begin
         drain_reading <= 1'b1;
-        issue_word    <= '0;
-        beat          <= '0;
-      end else begin
-        if (issue) begin
-          issue_word <= issue_word + 10'd1;
-          if (issue_word == 10'd1023) begin
-            drain_reading <= 1'b0;
-          end
-        end
-        if (depart) begin
-          beat <= beat + 11'd1;
-        end
+      end else if (issue && issue_word == 10'd1023) begin
+        drain_reading <= 1'b0;
+      end
+      if (issue) begin
+        issue_word <= issue_word + 10'd1;
+      end
+      if (depart) begin
+        beat <= beat + 11'd1;
       end
 
       issue_delay1 <= issue;
       issue_delay2 <= issue_delay1;
-      ahead        <= ahead + {1'b0, issue} - {1'b0, depart_second};
-      landed       <= landed + {1'b0, issue_delay2} - {1'b0, depart_second};
+      ahead        <= ahead + {1'b0, issue} - {1'b0, release_word};
+      landed       <= landed + {1'b0, issue_delay2} - {1'b0, release_word};
 
       if (image_load) begin
-        img_valid <= landed != 2'd0;
-        if (landed != 2'd0) begin
+        img_valid <= available;
+        if (available) begin
           img_last <= beat == 11'd2047;
         end
       end
@@ -307,9 +311,24 @@ module nf_image_mem #(
   end
 
   always_ff @(posedge clk) begin
-    if (depart) begin
-      img_data <= read_word[depart_macro][128 * beat[0] +: 128];
+    if (!beat[0]) begin
+      second_half <= read_word[head_macro][255:128];
     end
+  end
+
+  // img_ready arrives late, so it gates the clock of the output register
+  // rather than passing through its data path.
+  logic output_clk;
+
+  nf_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (depart || rst),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    img_data <= beat[0] ? second_half : read_word[head_macro][127:0];
   end
 
 endmodule
