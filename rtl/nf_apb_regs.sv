@@ -9,14 +9,15 @@ module nf_apb_regs #(
   input  logic        pclk,
   input  logic        prst,
   // Byte address bits 1:0 and the write data above the widest register
-  // are not used.
+  // are not used. Nor is penable, since a transfer is taken in the first
+  // cycle of psel.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] paddr,
-  input  logic        psel,
   input  logic        penable,
-  input  logic        pwrite,
   input  logic [31:0] pwdata,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic        psel,
+  input  logic        pwrite,
   output logic [31:0] prdata,
   output logic        pready,
   output logic        pslverr,
@@ -122,7 +123,7 @@ module nf_apb_regs #(
   // ----------------------------------------------------------------------
 
   logic [9:0]  word;
-  logic        setup;
+  logic        start;
   logic        mapped;
   logic        clk_register;
   logic        read_only;
@@ -130,7 +131,7 @@ module nf_apb_regs #(
   logic [31:0] local_read;
 
   assign word         = paddr[11:2];
-  assign setup        = psel && !penable;
+  assign start        = psel && apb_state == APB_IDLE;
   assign mapped       = word <= WORD_IRQ_ENABLE;
   assign clk_register = word >= WORD_CTRL && word <= WORD_ERRORS;
   assign read_only    = word == WORD_ID || (word >= WORD_STATUS && word <= WORD_ERRORS);
@@ -151,7 +152,7 @@ module nf_apb_regs #(
 
   logic local_write;
 
-  assign local_write = apb_state == APB_IDLE && setup && !refuse && !clk_register && pwrite;
+  assign local_write = start && !refuse && !clk_register && pwrite;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
@@ -162,8 +163,11 @@ module nf_apb_regs #(
       prdata    <= '0;
     end else begin
       case (apb_state)
+        // A transfer normally starts in its setup phase. One whose setup
+        // phase fell in the last cycles of presetn starts in its access
+        // phase instead and completes a cycle later.
         APB_IDLE: begin
-          if (setup) begin
+          if (start) begin
             if (refuse) begin
               pready    <= 1'b1;
               pslverr   <= 1'b1;
@@ -226,7 +230,7 @@ module nf_apb_regs #(
 
   // held while the request is high
   always_ff @(posedge pclk) begin
-    if (apb_state == APB_IDLE && setup) begin
+    if (start) begin
       held_index <= word[2:0];
       held_write <= pwrite;
       held_data  <= pwdata[0];
