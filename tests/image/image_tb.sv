@@ -170,6 +170,10 @@ module image_tb;
   // Drain monitor
   // ----------------------------------------------------------------------
 
+  // Hand-computed words are compared with the drained beat itself.
+  logic [31:0] hand_i [int];
+  logic [31:0] hand_q [int];
+
   int  beat = 0;
   int  frames_done = 0;
   bit  last_seen = 1'b0;
@@ -223,10 +227,6 @@ module image_tb;
       img_ready = ($urandom % 100) < ready_percent;
     end
   end
-
-  // Hand-computed words are compared with the drained beat itself.
-  logic [31:0] hand_i [int];
-  logic [31:0] hand_q [int];
 
   task automatic end_frame();
     expect_i = image_i;
