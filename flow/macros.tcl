@@ -12,7 +12,11 @@ set height  [expr {[$die yMax] / double($dbu)}]
 set notch_x [expr {$width / 2}]
 set notch_y $width
 set site_w  0.054
-set row_h   0.270
+
+# Macro origins sit on a multiple of both the row height and the M4 track
+# pitch (0.048 um), so that every macro pin on M4 lies on a track, which
+# the router needs to reach it.
+set macro_step 2.160
 
 proc snap {value step} { return [expr {$step * round($value / $step)}] }
 proc snap_up {value step} { return [expr {$step * ceil($value / $step - 1e-6)}] }
@@ -50,8 +54,8 @@ lassign [size_of fakeram7_256x256] image_w image_h
 set image [macros_of fakeram7_256x256]
 set left_x  $core_margin
 set right_x [snap_up [expr {$left_x + $image_w + $channel}] $site_w]
-set top_y   [snap_down [expr {$height - $core_margin - $image_h}] $row_h]
-set low_y   [snap_down [expr {$top_y - $image_gap - $image_h}] $row_h]
+set top_y   [snap_down [expr {$height - $core_margin - $image_h}] $macro_step]
+set low_y   [snap_down [expr {$top_y - $image_gap - $image_h}] $macro_step]
 foreach inst $image x [list $left_x $right_x $left_x $right_x] y [list $top_y $top_y $low_y $low_y] \
     orient {MY R0 MY R0} {
   put $inst $x $y $orient
@@ -70,12 +74,12 @@ set column_x(3) [snap_down [expr {$width - $core_margin - $bank_w}] $site_w]
 set column_x(2) [snap_down [expr {$column_x(3) - $channel - $bank_w}] $site_w]
 set column_x(1) [expr {$column_x(2) - $bank_w}]
 set column_x(0) [snap_down [expr {$column_x(1) - $channel - $bank_w}] $site_w]
-set row_top     [snap_down [expr {$notch_y - $macro_halo - $bank_h}] $row_h]
+set row_top     [snap_down [expr {$notch_y - $macro_halo - $bank_h}] $macro_step]
 set index 0
 foreach inst $banks {
   set column [expr {$index / 4}]
   set row    [expr {$index % 4}]
-  set y [snap_down [expr {$row_top - $row * ($bank_h + $bank_gap)}] $row_h]
+  set y [snap_down [expr {$row_top - $row * ($bank_h + $bank_gap)}] $macro_step]
   put $inst $column_x($column) $y [lindex {MY R0 MY R0} $column]
   incr index
 }
@@ -87,8 +91,8 @@ foreach inst $banks {
 lassign [size_of fakeram7_128x64] grid_w grid_h
 set grid [macros_of fakeram7_128x64]
 set grid_right [snap_up [expr {$core_margin + $grid_w + $channel}] $site_w]
-set grid_top   [snap_down [expr {$notch_y - $grid_top_gap - $grid_h}] $row_h]
-set grid_low   [snap_down [expr {$grid_top - $bank_gap - $grid_h}] $row_h]
+set grid_top   [snap_down [expr {$notch_y - $grid_top_gap - $grid_h}] $macro_step]
+set grid_low   [snap_down [expr {$grid_top - $bank_gap - $grid_h}] $macro_step]
 foreach inst $grid x [list $core_margin $grid_right $core_margin $grid_right] \
     y [list $grid_top $grid_top $grid_low $grid_low] orient {MY R0 MY R0} {
   put $inst $x $y $orient

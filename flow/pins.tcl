@@ -12,6 +12,16 @@ set height   [expr {[$die yMax] / double($dbu)}]
 set notch_x  [expr {$width / 2}]
 set notch_y  $width
 
+# A track of a layer near a point along an edge, in um. The router takes
+# these layers on their tracks alone (RIGHTWAYONGRIDONLY), so every pin
+# is centred on one.
+proc on_track {layer value vertical} {
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [expr {$vertical ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+  set index [expr {round(($value * $::dbu - $origin) / double($step))}]
+  return [expr {($origin + $index * $step) / double($::dbu)}]
+}
+
 # A pin is a short stub of its layer's width that touches the edge at
 # (x, y) and reaches inwards, towards (dx, dy).
 set pin_depth 0.2
@@ -19,8 +29,10 @@ proc edge_pin {port layer x y dx dy} {
   set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($::dbu)}]
   if {$dx != 0} {
     set size [list $::pin_depth $width]
+    set y [on_track $layer $y 1]
   } else {
     set size [list $width $::pin_depth]
+    set x [on_track $layer $x 0]
   }
   set center [list [expr {$x + $dx * $::pin_depth / 2}] [expr {$y + $dy * $::pin_depth / 2}]]
   place_pin -pin_name $port -layer $layer -location $center -pin_size $size
