@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # Makefile
-# Synthesis and layout of needlefish_bf through placement
+# Synthesis, layout and sign-off of needlefish_bf
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
@@ -20,7 +20,7 @@ export FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_NETLIST = $(NETLIST)
 
-.PHONY: synth floorplan place ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
+.PHONY: synth floorplan place route signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -60,7 +60,8 @@ cell-counts:
 # Layout stages
 # ----------------------------------------------------------------------
 
-STAGES = 1_floorplan 2_pins 3_macros 4_tapcells 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
+STAGES = 1_floorplan 2_pins 3_macros 4_tapcells 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
+         10_cts 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_eco 16_fill 17_final
 FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
 
 # Each stage reads the database of the one before it.
@@ -85,6 +86,14 @@ $(eval $(call layout_stage,6_scan_swap,$(FLOW_DIR)/5_pdn.odb,scan_swap))
 $(eval $(call layout_stage,7_global_place,$(FLOW_DIR)/6_scan_swap.odb,global_place))
 $(eval $(call layout_stage,8_scan_stitch,$(FLOW_DIR)/7_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,9_detail_place,$(FLOW_DIR)/8_scan_stitch.odb,detail_place))
+$(eval $(call layout_stage,10_cts,$(FLOW_DIR)/9_detail_place.odb,cts))
+$(eval $(call layout_stage,11_cts_repair,$(FLOW_DIR)/10_cts.odb,cts_repair))
+$(eval $(call layout_stage,12_global_route,$(FLOW_DIR)/11_cts_repair.odb,global_route))
+$(eval $(call layout_stage,13_antenna,$(FLOW_DIR)/12_global_route.odb,antenna))
+$(eval $(call layout_stage,14_detail_route,$(FLOW_DIR)/13_antenna.odb,detail_route))
+$(eval $(call layout_stage,15_eco,$(FLOW_DIR)/14_detail_route.odb,eco))
+$(eval $(call layout_stage,16_fill,$(FLOW_DIR)/15_eco.odb,fill))
+$(eval $(call layout_stage,17_final,$(FLOW_DIR)/16_fill.odb,final))
 
 floorplan: $(FLOW_DIR)/5_pdn.odb
 
@@ -132,6 +141,44 @@ early-def: $(FLOW_DIR)/needlefish_bf.placed.def
 
 $(FLOW_DIR)/needlefish_bf.placed.def: $(FLOW_DIR)/9_detail_place.odb
 	cp $(FLOW_DIR)/9_detail_place.def $@
+
+# ----------------------------------------------------------------------
+# Route, GDS and sign-off
+# ----------------------------------------------------------------------
+
+PLATFORM    = $(FLOW_HOME)/platforms/asap7
+FINAL       = $(FLOW_DIR)/needlefish_bf.final
+PYTHON_EXE ?= python3
+MACROS      = fakeram7_256x256 fakeram7_256x32 fakeram7_128x64
+CELL_LEFS   = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS    = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+route: $(FINAL).gds $(FLOW_DIR)/needlefish_bf.routed.png
+
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef: $(FLOW_DIR)/17_final.odb
+
+# The kit ships no layout of the fakeram macros, so they stay black boxes.
+$(FINAL).gds: $(FLOW_DIR)/17_final.odb scripts/merge_gds.py
+	@echo "GDS merge"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL).def --top needlefish_bf \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(CELL_LEFS) --gds $(CELL_GDS) \
+	  --allow-empty 'fakeram7_.*' --out $(FLOW_DIR)/merging.gds > $(FLOW_DIR)/merge_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
+	@mv $(FLOW_DIR)/merging.gds $@
+	@grep -E '^(black box|cells|wrote)' $(FLOW_DIR)/merge_gds.log
+
+$(FLOW_DIR)/needlefish_bf.routed.png: $(FLOW_DIR)/17_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
+
+signoff: route
+	signoff run signoff/needlefish_bf.toml
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
 
 picture: $(FLOW_DIR)/needlefish_bf.placed.png
 

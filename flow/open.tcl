@@ -22,14 +22,15 @@ if {$previous_stage eq ""} {
   read_db $build_dir/$previous_stage.odb
 }
 
-foreach flavor {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${flavor}_SS_nldm_2*.lib.gz]
+# A stage that repairs hold names its corners before it sources this
+# file. The slow corner comes first, since its library sets the units.
+if {![info exists stage_corners]} { set stage_corners slow }
+if {[llength $stage_corners] > 1} { define_corners {*}$stage_corners }
+foreach corner $stage_corners {
+  set corner_option [expr {[llength $stage_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach file [liberty_files $corner] {
+    read_liberty {*}$corner_option $file
   }
-}
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
 }
 
 if {$previous_stage eq ""} {
@@ -42,10 +43,13 @@ if {$previous_stage eq ""} {
 # ----------------------------------------------------------------------
 
 # Every name in the constraints must match, so a warning of the timer
-# while they are read stops the stage.
+# while they are read stops the stage. The fast RVT XOR and XNOR cells
+# have a non-unate arc more than the slow ones (STA-1122), which is the
+# library's and not the constraints' fault.
 with_output_to_variable sdc_log { read_sdc $sdc_file }
 puts $sdc_log
-if {[regexp -nocase {warning|error} $sdc_log]} {
+set sdc_faults [lsearch -all -inline -not [split $sdc_log \n] {*STA-1122*}]
+if {[regexp -nocase {warning|error} [join $sdc_faults \n]]} {
   error "the constraints did not read cleanly"
 }
 
@@ -59,9 +63,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # Stage checks
 # ----------------------------------------------------------------------
 
+# Inputs that drive nothing (paddr[1:0] and most of pwdata) count as
+# unconstrained endpoints once port delays follow the tree, so they are
+# passed over here.
 proc require_constrained {} {
   with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops }
-  if {[string trim $report] ne ""} {
+  set faults {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints} $name]} continue
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] == 0} continue
+    lappend faults $line
+  }
+  if {[llength $faults]} {
     puts $report
     error "the timing setup is not clean"
   }
@@ -84,4 +100,17 @@ proc require_supplies {{grid_only 0}} {
       error "the grid of $net is not connected"
     }
   }
+}
+
+# One line each for setup and hold at every corner loaded, in ps.
+proc report_stage_timing {label} {
+  foreach corner $::stage_corners {
+    foreach {side name} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+      set worst [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : 0.0}]
+      puts [format "timing %-10s %-8s %-6s worst %8.1f ps" $label $corner $name $worst]
+    }
+  }
+  report_tns -digits 1
+  report_tns -min -digits 1
 }

@@ -20,6 +20,29 @@ set macro_masters {fakeram7_256x256 fakeram7_256x32 fakeram7_128x64}
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
 
 # ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+set corner_process {slow SS typical TT fast FF}
+set family_dates   {SEQ 220123 AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+
+# The SRAM Liberty is typical only, so every corner reads the same file.
+proc liberty_files {corner} {
+  set process [dict get $::corner_process $corner]
+  set files {}
+  foreach flavor {RVT LVT SLVT} {
+    dict for {family date} $::family_dates {
+      set suffix [expr {$family eq "SEQ" ? "lib" : "lib.gz"}]
+      lappend files $::lib_dir/asap7sc7p5t_${family}_${flavor}_${process}_nldm_$date.$suffix
+    }
+  }
+  foreach macro $::macro_masters {
+    lappend files $::lib_dir/$macro.lib
+  }
+  return $files
+}
+
+# ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
 
@@ -88,3 +111,43 @@ set scan_band     10.8           ;# height of a band in the serpentine order
 set min_layer     M2
 set max_layer     M7
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_layer       M5
+set cts_root_buffer   BUFx16f_ASAP7_75t_L
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew      20             ;# ps, the tree's own and the routing reserve
+set cts_max_slew      45             ;# ps at SS, for 60 ps at TT on every clock pin
+set sram_clock_pin    clk
+
+# ----------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------
+
+set repair_corners    {slow fast}   ;# setup at slow, hold at both
+set setup_margin      5              ;# ps
+set hold_margin       5              ;# ps
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+set clock_layers      M4-M7
+set route_adjustment  {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# ----------------------------------------------------------------------
+# Antennas and detailed route
+# ----------------------------------------------------------------------
+
+set antenna_margin    10             ;# percent under the allowed ratios
+set route_seed        1
+
+# ----------------------------------------------------------------------
+# Fill and final outputs
+# ----------------------------------------------------------------------
+
+set fill_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set final_name        $build_dir/$design.final

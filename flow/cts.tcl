@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# One clock tree from the notch corner
+# ----------------------------------------------------------------------
+
+set previous_stage 9_detail_place
+source flow/open.tcl
+
+set_routing_layers -signal $min_layer-$max_layer
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, far
+# earlier than the registers. Their clock pins come off now and join the
+# register tree once it stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $sram_clock_pin]
+  lappend sram_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -no_inverters
+
+# ----------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------
+
+# The buffers under a net that drive registers, through tree buffers but
+# never through a clock gate, each as {buffer x y}.
+proc leaf_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    lappend found {*}[leaf_buffers $output]
+    foreach load [$output getITerms] {
+      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend found [list $inst $x $y]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest leaf buffer, so that it is clocked with the
+# registers around it.
+set leaves {}
+foreach entry $sram_pins {
+  set root [lindex $entry 1]
+  if {![dict exists $leaves [$root getName]]} {
+    dict set leaves [$root getName] [leaf_buffers $root]
+  }
+}
+
+set index 0
+foreach entry $sram_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [dict get $leaves [$root getName]] {
+    lassign $leaf inst x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  set master [[$best getMaster] getName]
+  set name sram_clock_buffer_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x - round(3.0 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-50s %-26s %6.1f um from %s" [[$iterm getInst] getName] $master \
+    [expr {$best_distance / double($dbu)}] [$best getName]]
+  incr index
+}
+global_connect
+
+# ----------------------------------------------------------------------
+# Legal placement and checks
+# ----------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+
+write_db $build_dir/10_cts.odb
+write_def $build_dir/10_cts.def

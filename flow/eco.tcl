@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Last setup, hold and router repairs on the routed design
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+set clock_tree_built 1
+set stage_corners    $repair_corners
+set previous_stage   14_detail_route
+source flow/open.tcl
+
+# The routed stage's own extraction, since a new one would drop the
+# router's patches from the database that is written below.
+read_spef $build_dir/14_detail_route.spef
+read_sdc $sdc_file
+report_stage_timing routed
+
+# ----------------------------------------------------------------------
+# What is left to mend
+# ----------------------------------------------------------------------
+
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+set hold_misses  [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+detailed_route -check_only -output_drc $build_dir/15_eco_drc_before.rpt
+set router_faults [detailed_route_num_drvs]
+puts "eco: $setup_misses setup and $hold_misses hold endpoints missed, $router_faults router violations"
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Cells move only where repair adds or sizes them, and the router then
+# mends the nets whose pins changed.
+if {$setup_misses + $hold_misses + $router_faults > 0} {
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+  global_route -start_incremental
+  if {$setup_misses > 0} { repair_timing -setup -setup_margin 0 }
+  if {$hold_misses > 0}  { repair_timing -hold -hold_margin 0 }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/15_eco_drc.rpt -or_seed $route_seed \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+  puts "router violations after eco: [detailed_route_num_drvs]"
+} else {
+  puts "eco: nothing to repair"
+}
+
+write_db $build_dir/15_eco.odb
+write_def $build_dir/15_eco.def

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# final.tcl
+# Final checks, database, DEF and netlist
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+set clock_tree_built 1
+set stage_corners    $repair_corners
+set previous_stage   16_fill
+source flow/open.tcl
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+check_placement -verbose
+require_supplies
+require_constrained
+
+detailed_route -check_only -output_drc $build_dir/17_final_drc.rpt
+set router_faults [detailed_route_num_drvs]
+set antenna_faults [check_antennas -report_file $build_dir/17_final_antenna.rpt]
+set wiring_faults [check_wiring]
+puts "final: $router_faults router violations, $antenna_faults antenna violations, $wiring_faults wiring faults"
+if {$router_faults + $antenna_faults + $wiring_faults > 0} {
+  error "the routed design is not clean"
+}
+
+# ----------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------
+
+write_db $build_dir/17_final.odb
+write_def $build_dir/17_final.def
+write_db $final_name.odb
+write_def $final_name.def
+write_verilog -remove_cells $fill_masters $final_name.v
+
+# ----------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_name.spef
+read_spef $final_name.spef
+read_sdc $sdc_file
+report_stage_timing final
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_design_area
