@@ -67,6 +67,8 @@ module nf_image_mem #(
   logic [19*LANES-1:0] sum_i;
   logic [19*LANES-1:0] sum_q;
   logic [3:0]          held_targets;
+  logic                held_row;
+  logic                held_column;
   logic [7:0]          held_address;
   logic                held_overwrite;
   logic                held_frame_end;
@@ -85,6 +87,8 @@ module nf_image_mem #(
     sum_i          <= blk_sum_i;
     sum_q          <= blk_sum_q;
     held_targets   <= block_targets;
+    held_row       <= blk_index[4];
+    held_column    <= blk_index[0];
     held_address   <= block_address;
     held_overwrite <= blk_overwrite;
     held_frame_end <= blk_frame_end;
@@ -199,9 +203,9 @@ module nf_image_mem #(
       if (held_overwrite) begin
         previous = '0;
       end else if (UNITS == 1) begin
-        previous = read_word[{held_targets[3] | held_targets[2], held_targets[3] | held_targets[1]}];
+        previous = read_word[{held_row, held_column}];
       end else begin
-        previous = read_word[2 * unit + ((held_targets[1] || held_targets[3]) ? 1 : 0)];
+        previous = read_word[{1'(unit), held_column}];
       end
     end
 
