@@ -135,7 +135,9 @@ free, and the next block of its kind writes the same buffer again.
 After every clk reset, and at power-up, the slice first discards beats
 up to and including the first ``in_last``, and then discards whole
 blocks until a transmit grid with the first-transmit flag. That block
-is taken, and operation goes on from it. The sender must therefore
+is taken, and operation goes on from it. Blocks discarded by this rule
+are not counted in ERRORS, but a malformed first-transmit grid is, and
+the search then goes on. The sender must therefore
 begin, and begin again after each reset of the slice, with a null block
 followed by the first transmit grid of a frame. This rule removes the
 case in which a reset that falls inside a block makes the rest of that
@@ -191,8 +193,12 @@ Offset  Name         Access  Clock  Contents
 bit. Counters saturate at their largest value and reset with clk.
 TX_CYCLES counts from the later of two events, the taking of the
 transmit's grid header and the end of the previous transmit, up to the
-image write of its last group. The ENABLE bit is read at each block
-header: clearing it stops the input at the next header.
+cycle in which the last block of its last group leaves the lanes, four
+cycles before that block's image write. The ENABLE bit is read when a
+header is taken: clearing it stops the input at the next header, after
+which at most one more beat is taken. CLK_RESET is set when the pclk
+side sees the clk domain enter reset; a clk reset that is already under
+way when presetn ends (as at power-up) sets nothing.
 
 An access is refused, ending with ``pslverr`` high and no effect, when
 its address is not in the table, when it writes a read-only register,
@@ -205,9 +211,13 @@ refused read returns 0.
 5.1 Resets
 ----------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and act after two
-cycles of their own clock, which must run. A clk reset lasts at least
-48 clk cycles after ``rst_n`` rises, so the pclk domain always sees it.
+``rst_n`` and ``presetn`` are asserted asynchronously and take effect
+within five cycles of their own clock, which must run: two synchronizer
+stages and the register of each unit's reset. ``in_ready`` and
+``img_valid`` fall at the fifth clk edge after ``rst_n`` falls, and
+``pready`` is held low from the fourth pclk edge after ``presetn``
+falls. A clk reset lasts at least 48 clk cycles after ``rst_n`` rises,
+so the pclk domain always sees it.
 
 ================== ============================================================
 Event              Outcome

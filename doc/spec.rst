@@ -226,6 +226,15 @@ Edge      Stage
 After the fourth element of a block, the lanes' sums go to the image
 memory with the block's number and flags.
 
+Both grid buffers of a group are freed when the receive word of its
+last cell is read, the transmit buffer only with the transmit's last
+group. The sample memory is free two cycles after the group's last
+sample read leaves the address register, so a trace write never meets
+a read. ``drain_busy`` rises the cycle after the block with
+``blk_frame_end`` and falls when the drain's last word leaves its read
+register, so the next frame's first write cannot overwrite a word that
+the drain still holds.
+
 3.3 Image memory
 ----------------
 
@@ -350,10 +359,13 @@ cannot change it while pclk captures it. The pclk side completes the
 access when it sees the acknowledge, and refuses it when it sees the clk
 domain in reset first.
 
-The events FRAME, ERROR and CLK_RESET cross as toggles, and the clk-in-
-reset level crosses as a synchronized level. While pclk sees the clk
-domain in reset it follows the toggles without raising events, since a
-clk reset clears them.
+The events FRAME and ERROR cross as toggles, and the clk-in-reset level
+crosses as a synchronized level whose rising edge in pclk sets
+CLK_RESET. While pclk sees the clk domain in reset it follows the
+toggles without raising events, since a clk reset clears them. The clk
+side registers the held request fields before it decodes them, and the
+pclk side registers the return data before its read multiplexer, so no
+logic sits between the domains.
 
 =============== ============== ===========================================
 Signal          Direction      Scheme
