@@ -1,0 +1,62 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Table of the layout and sign-off runs
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS,
+TNS and hold are at the slow corner in the ``func`` mode unless the
+record says otherwise; a dash means that the stage did not reach the
+figure. Areas are standard-cell areas without macros.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Record
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``01_synthesis_lanes``
+     - 9f8a5ec
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,711 (LANES = 4)
+   * - ``02_placement``
+     - 9f8a5ec
+     - detailed placement
+     - -14.2
+     - -25.6
+     - -
+     - -
+     - -
+     - 7,761
+   * - ``02_placement`` (second run)
+     - d99bfe3
+     - detailed placement
+     - -33.0
+     - -559.7
+     - -
+     - -
+     - -
+     - 7,761
+   * - ``03_function``
+     - d99bfe3
+     - RTL sign-off groups
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
