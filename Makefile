@@ -188,3 +188,73 @@ $(FLOW_DIR)/needlefish_bf.placed.png: $(FLOW_DIR)/9_detail_place.odb flow/pictur
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------
+# Equivalence and scan shift of the netlists
+# ----------------------------------------------------------------------
+
+include tools/equiv.mk tools/gatesim.mk
+
+EQUIV_STAGE  ?= 7_global_place
+EQUIV_DIR     = build/equiv
+SCAN_DIR      = build/scan
+
+# The routed netlist is simulated with SCAN_NETLIST=$(FINAL).v.
+SCAN_STAGE   ?= 9_detail_place
+SCAN_NETLIST ?= $(SCAN_DIR)/$(SCAN_STAGE).v
+SCAN_CELLS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MODELS   = $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v) $(SCAN_CELLS)/empty.v \
+                $(sort $(wildcard models/fakeram7_*.sv))
+SCAN_BENCH    = --top scan_tb tests/scan/scan_tb.sv $(SCAN_MODELS) $(SCAN_DIR)/cells/*.v
+
+.PHONY: equiv equiv-negative scan-sim scan-sim-negative
+
+define write_netlist
+	@mkdir -p $(dir $@)
+	NETLIST_STAGE=$* NETLIST_FILE=$@ $(LAYOUT) flow/netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+endef
+
+$(EQUIV_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
+	$(write_netlist)
+
+$(SCAN_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
+	$(write_netlist)
+
+equiv: $(EQUIV_DIR)/$(EQUIV_STAGE).v
+	@start=$$(date +%s); status=0; \
+	$(EQUIV_CHECK) $(EQUIV_DIR)/proof $< $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES) || status=$$?; \
+	echo "equivalence took $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The check must find a netlist whose irq port buffer is an inverter.
+equiv-negative: $(EQUIV_DIR)/$(EQUIV_STAGE).v
+	perl -0pe 's/\bBUFx\d+f?_ASAP7_75t_\w+(\s+\S+\s+\(\.A\([^()]*\),\s*\.Y\(irq\)\))/INVx2_ASAP7_75t_R$$1/' \
+	  $< > $(EQUIV_DIR)/inverted_irq.v
+	@! cmp -s $< $(EQUIV_DIR)/inverted_irq.v
+	$(EQUIV_CHECK) --expect-difference $(EQUIV_DIR)/negative $(EQUIV_DIR)/inverted_irq.v \
+	  $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES)
+
+# The kit models its RVT cells alone, so LVT and SLVT get renamed copies.
+$(SCAN_DIR)/cells/copied:
+	@mkdir -p $(dir $@)
+	@for model in $(filter $(SCAN_CELLS)/%,$(SCAN_MODELS)); do for vt in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(dir $@)$$(basename $$model .v)_$$vt.v; done; done
+	@touch $@
+
+$(SCAN_DIR)/chains.hex: $(FLOW_DIR)/8_scan_stitch.odb tests/scan/chains.py
+	python3 tests/scan/chains.py table $(FLOW_DIR)/scan_chains.txt $@
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copied
+	@start=$$(date +%s); status=0; \
+	$(GATE_SIMULATOR) $(SCAN_BENCH) $(SCAN_NETLIST) +chains=$(SCAN_DIR)/chains.hex > $(SCAN_DIR)/shift.log 2>&1 \
+	  || status=$$?; grep -E '^(pass|fail)' $(SCAN_DIR)/shift.log; \
+	echo "scan shift took $$(( $$(date +%s) - start )) s"; tail -1 $(SCAN_DIR)/shift.log; exit $$status
+
+# The bench must fail on two crossed chains, and on a wrong inversion.
+scan-sim-negative: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copied
+	python3 tests/scan/chains.py swap $(FLOW_DIR)/scan_chains.txt $(SCAN_NETLIST) $(SCAN_DIR)/crossed.v
+	! $(GATE_SIMULATOR) $(SCAN_BENCH) $(SCAN_DIR)/crossed.v +chains=$(SCAN_DIR)/chains.hex > $(SCAN_DIR)/crossed.log 2>&1
+	@grep -E '^fail' $(SCAN_DIR)/crossed.log
+	python3 tests/scan/chains.py table --flip 3 $(FLOW_DIR)/scan_chains.txt $(SCAN_DIR)/wrong_inversion.hex
+	! $(GATE_SIMULATOR) $(SCAN_BENCH) $(SCAN_NETLIST) +chains=$(SCAN_DIR)/wrong_inversion.hex > $(SCAN_DIR)/wrong_inversion.log 2>&1
+	@grep -E '^fail' $(SCAN_DIR)/wrong_inversion.log
+	@echo "the scan bench rejects crossed chains and a wrong inversion"
