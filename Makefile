@@ -20,7 +20,7 @@ export FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_NETLIST = $(NETLIST)
 
-.PHONY: synth floorplan place route signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
+.PHONY: synth floorplan place route views signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -175,6 +175,46 @@ $(FLOW_DIR)/needlefish_bf.routed.png: $(FLOW_DIR)/17_final.odb flow/picture.tcl
 
 signoff: route
 	signoff run signoff/needlefish_bf.toml
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+VIEW_DIR     ?= build/views
+VIEW_CORNERS  = slow typical fast
+SDC_NAMES     = $(notdir $(SDC_FILES))
+VIEW_SDC      = $(VIEW_DIR)/model_sdc/needlefish_bf.func.sdc
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/needlefish_bf.$(corner).lib) \
+       $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt $(VIEW_DIR)/needlefish_bf.v \
+       $(addprefix $(VIEW_DIR)/sdc/,$(SDC_NAMES))
+
+$(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The timing models are written without the driving cells, which would
+# otherwise count into every arc of the model.
+$(VIEW_DIR)/model_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed -e '/set_driving_cell/d' -e 's|constraints/|$(VIEW_DIR)/model_sdc/|' $< > $@
+
+$(VIEW_DIR)/needlefish_bf.%.lib: $(FLOW_DIR)/17_final.odb flow/views.tcl $(FLOW_COMMON) \
+    $(addprefix $(VIEW_DIR)/model_sdc/,$(SDC_NAMES))
+	@echo "views at the $* corner"
+	@VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) FLOW_SDC=$(VIEW_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	  || { grep -v '^read ' $(VIEW_DIR)/views_$*.log | tail -20; exit 1; }
+	@grep '^timing' $(VIEW_DIR)/views_$*.log
+
+$(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt: $(FLOW_DIR)/17_final.odb flow/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR)
+	@echo "abstract and pin order"
+	@VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
+	  || { grep -v '^read ' $(VIEW_DIR)/abstract.log | tail -20; exit 1; }
+
+$(VIEW_DIR)/needlefish_bf.v: $(FLOW_DIR)/17_final.odb
+	@mkdir -p $(dir $@)
+	cp $(FINAL).v $@
 
 # ----------------------------------------------------------------------
 # Pictures

@@ -57,9 +57,9 @@ proc leaf_buffers {net} {
   return $found
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest leaf buffer, so that it is clocked with the
-# registers around it.
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest to
+# its clock pin, fed from the same net, so that it is clocked with the
+# registers of that leaf and the feeding net barely changes.
 set leaves {}
 foreach entry $sram_pins {
   set root [lindex $entry 1]
@@ -82,19 +82,15 @@ foreach entry $sram_pins {
       set best_distance $distance
     }
   }
-  set feed [[$best findITerm A] getNet]
-  set master [[$best getMaster] getName]
-  set name sram_clock_buffer_$index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {$pin_x - round(3.0 * $dbu)}] $pin_y
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "%-50s %-26s %6.1f um from %s" [[$iterm getInst] getName] $master \
-    [expr {$best_distance / double($dbu)}] [$best getName]]
+  puts [format "%-50s %6.1f um from %s" [[$iterm getInst] getName] [expr {$best_distance / double($dbu)}] [$best getName]]
   incr index
 }
 global_connect

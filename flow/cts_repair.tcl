@@ -22,7 +22,12 @@ report_stage_timing before
 # Repair
 # ----------------------------------------------------------------------
 
-repair_design
+# The timer leaves the scan_en tree untimed under case analysis, while
+# sign-off holds its slews to the limits too, so the nets are repaired
+# with the mode lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+read_sdc $sdc_file
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect

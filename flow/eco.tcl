@@ -23,7 +23,12 @@ set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group
 set hold_misses  [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
 detailed_route -check_only -output_drc $build_dir/15_eco_drc_before.rpt
 set router_faults [detailed_route_num_drvs]
-puts "eco: $setup_misses setup and $hold_misses hold endpoints missed, $router_faults router violations"
+
+# Slews are counted with the mode lifted, as sign-off counts them.
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+read_sdc $sdc_file
+puts "eco: $setup_misses setup and $hold_misses hold endpoints missed, $slew_misses slews over, $router_faults router violations"
 
 # ----------------------------------------------------------------------
 # Repair
@@ -31,9 +36,14 @@ puts "eco: $setup_misses setup and $hold_misses hold endpoints missed, $router_f
 
 # Cells move only where repair adds or sizes them, and the router then
 # mends the nets whose pins changed.
-if {$setup_misses + $hold_misses + $router_faults > 0} {
+if {$setup_misses + $hold_misses + $slew_misses + $router_faults > 0} {
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
   global_route -start_incremental
+  if {$slew_misses > 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin
+    read_sdc $sdc_file
+  }
   if {$setup_misses > 0} { repair_timing -setup -setup_margin 0 }
   if {$hold_misses > 0}  { repair_timing -hold -hold_margin 0 }
   global_connect

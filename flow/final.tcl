@@ -47,5 +47,7 @@ read_sdc $sdc_file
 report_stage_timing final
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+puts "final: [sta::max_slew_violation_count] slews over with scan_en free"
 report_design_area

@@ -106,7 +106,8 @@ proc require_supplies {{grid_only 0}} {
 proc report_stage_timing {label} {
   foreach corner $::stage_corners {
     foreach {side name} {max setup min hold} {
-      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+      set scene [expr {[llength $::stage_corners] > 1 ? [list -scenes $corner] : {}}]
+      set paths [find_timing_paths -path_delay $side {*}$scene -group_path_count 1 -sort_by_slack]
       set worst [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : 0.0}]
       puts [format "timing %-10s %-8s %-6s worst %8.1f ps" $label $corner $name $worst]
     }

@@ -7,7 +7,7 @@ set design        needlefish_bf
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist       [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/needlefish_bf.synth.v"}]
-set sdc_file      constraints/needlefish_bf.func.sdc
+set sdc_file      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/needlefish_bf.func.sdc"}]
 set thread_count  8
 
 # ----------------------------------------------------------------------
@@ -122,6 +122,7 @@ set cts_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 set cts_max_skew      20             ;# ps, the tree's own and the routing reserve
 set cts_max_slew      45             ;# ps at SS, for 60 ps at TT on every clock pin
 set sram_clock_pin    clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Repair after the tree
@@ -129,6 +130,7 @@ set sram_clock_pin    clk
 
 set repair_corners    {slow fast}   ;# setup at slow, hold at both
 set setup_margin      5              ;# ps
+set slew_margin       15             ;# percent of each slew limit
 set hold_margin       5              ;# ps
 
 # ----------------------------------------------------------------------
@@ -151,3 +153,9 @@ set route_seed        1
 
 set fill_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set final_name        $build_dir/$design.final
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+set view_dir          [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
