@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
+include tests/tests.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -113,8 +114,15 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 	  --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl --legal --chains | tee $@.tmp
 	@mv $@.tmp $@
 
-# The CI entry, which other test targets join as they come.
-ci: ci-flow
+# The CI entry: sign-off groups on the RTL, unit benches and the reset
+# check, then the flow through global placement with its checks, the
+# equivalence of its netlist and the early sign-off of its constraints.
+ci:
+	$(MAKE) ci-function
+	$(MAKE) ci-tests
+	$(MAKE) ci-flow
+	$(MAKE) equiv equiv-negative
+	$(MAKE) ci-early
 
 # CI runs synthesis through global placement, with the stage checks (clean
 # constraints and timing setup, connected supplies) and the floorplan

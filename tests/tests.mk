@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# tests.mk
+# Simulation targets and the functional part of CI
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/needlefish_bf.toml
+RESET_DIR      = build/reset
+RESET_FILES    = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) tests/reset/reset_tb.sv
+
+.PHONY: unit-gather unit-image reset-sim ci-function ci-early ci-tests
+
+# ----------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------
+
+# Each bench must pass, and must fail on its deliberate bad input.
+unit-gather:
+	$(MAKE) -C tests/gather run fail
+
+unit-image:
+	bash tests/image/run.sh 4
+	bash tests/image/run.sh 8
+	! bash tests/image/run.sh 4 +corrupt=100 > $(RESET_DIR).image_negative.log 2>&1
+
+# ----------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------
+
+# No control output may be unknown after either reset. The second run
+# forces in_ready unknown and must fail.
+reset-sim:
+	@mkdir -p $(RESET_DIR)
+	$(SIMULATOR) --timescale 1ns/1ps --top reset_tb $(RESET_FILES) > $(RESET_DIR)/reset.log 2>&1 \
+	  || { tail -20 $(RESET_DIR)/reset.log; exit 1; }
+	@tail -1 $(RESET_DIR)/reset.log
+	! $(SIMULATOR) --timescale 1ns/1ps --top reset_tb $(RESET_FILES) +break_reset > $(RESET_DIR)/negative.log 2>&1
+	@grep -q "unknown control outputs" $(RESET_DIR)/negative.log
+
+# ----------------------------------------------------------------------
+# Sign-off groups run in CI
+# ----------------------------------------------------------------------
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+
+ci-early: $(FLOW_DIR)/7_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global_place.def --out build/signoff/ci-early
+
+ci-tests: unit-gather unit-image reset-sim
