@@ -59,9 +59,14 @@ blocks and their count, the two buffers of each kind and the frame's
 first and last transmits. It takes a list of beats, clk resets and
 check points, and returns the drained images with, at each check
 point, the number of images, FRAMES, ERRORS, the STALLS of the last
-transmit that ended at 4 and at 8 lanes, and that transmit's group
-count. STALLS is the sum over the transmit's rows of P - 1, where P is
-the largest number of distinct words that one sample bank must serve.
+transmit that ended at 4 and at 8 lanes, that transmit's group count,
+the number of its grid header in the stream and the image that it
+completed. Transmit-grid headers are numbered from 1 in stream order, by
+the model and the testbench alike, counting every beat of type 1 that
+opens a block (the first beat, and every beat after one with
+``in_last``), whether or not the slice takes it. STALLS is the sum over
+the transmit's rows of P - 1, where P is the largest number of distinct
+words that one sample bank must serve.
 ``python3 model/nf_model.py`` runs its self-test against hand-computed
 values of the phasor tables, the delay interpolation, the rotation
 (including a J of 42,426 that 16 bits would wrap to -23,110) and the
@@ -86,17 +91,32 @@ trace beats 1            in_last of the final beat in 512, seed in 31:0, constan
                          beat in 111:96, beat count in 127:112
 check point 2            images in 31:0, FRAMES in 63:32, ERRORS in 95:64, STALLS at
                          4 lanes in 127:96 and at 8 lanes in 159:128, groups of the
-                         last transmit in 191:160
+                         last transmit in 191:160, number of its grid header in
+                         223:192, number of the image it completed in 255:224 (from
+                         1, and 0 when it did not end a frame)
 event       3            kind in 31:0, argument in 63:32
 end         15           none
 =========== ============ ==========================================================
 
 At a check point the testbench stops the stream, waits for the images
 to be drained, waits 64 cycles and reads FRAMES, ERRORS, STALLS and
-TX_CYCLES. TX_CYCLES must be at least the transmit's groups times
-16,384 / LANES plus its STALLS, and 0 when no transmit has ended since
-the clk reset. The image file holds 2,048 beats of 128 bits per image,
-in drain order.
+TX_CYCLES. TX_CYCLES is 0 when no transmit has ended since the clk
+reset, and is otherwise bounded as follows for a transmit of G groups.
+
+=============== ================================================================
+Bound           Value
+=============== ================================================================
+lower           G x 16,384 / LANES + (G - 1) x 256 + STALLS, since every group
+                sweeps the sector and every group after the first waits for
+                its 256 trace beats
+upper           cycles from the acceptance of the transmit's grid header at the
+                port to the first ``img_valid`` of the image it completed,
+                since the count cannot start before the header is accepted and
+                ends before the image write
+upper, no gaps  the lower bound + 600 G + 3,000, in runs without input gaps
+=============== ================================================================
+
+The image file holds 2,048 beats of 128 bits per image, in drain order.
 
 2.3 Trace samples
 -----------------
@@ -156,7 +176,8 @@ workload          one transmit over 256 elements (64 groups) with smooth      R1
                   the transmit bound and the figures of section 4
 frames            a frame of one transmit (2 groups), a frame of two          R1, case 4
                   transmits (3 and 1 groups), a frame of one transmit
-                  (1 group)
+                  (33 groups) that, as the fourth transmit, is placed in the
+                  second transmit-grid buffer
 backpressure      a two-transmit frame and a one-transmit frame sent without  drain and
                   a pause, random gaps on ``in_valid`` and random             next frame
                   ``img_ready``; run with seeds 1 and 2
@@ -172,10 +193,12 @@ rst_mid           rst_n inside a trace block with the next beat held valid,   R4
 preset            presetn alone in mid-frame with a CTRL write in flight      R5
 apb_reset         rst_n falling at 24 offsets across a CTRL read and a CTRL   R5, case 3
                   write, with short and long pulses, then a frame
-malformed         indices at 1,023, at 1,024 and on a ramp past it; types 4   errors
-                  and 15, a long null block, a short transmit grid, a long
+malformed         indices at 1,023, at 1,024 and on a ramp past it; types 4   errors,
+                  and 15, a long null block, a short transmit grid, a long    TX_CYCLES
                   and a short receive-grids block, a short and a long trace
-                  group, each followed by a good block of its kind
+                  group, each followed by a good block of its kind; a pause
+                  of 300 cycles after the short transmit grid, and a second
+                  short transmit grid while a transmit computes
 registers         reset values, access rules, RW1C, ``irq``, STATUS bits,     registers
                   ENABLE at a header, and a clk reset at the end
 ================= =========================================================== ==========
@@ -255,3 +278,15 @@ The following are not covered, for the reasons given.
   checked. Every run sets ENABLE before it sends the stream.
 - Malformed blocks are sent only after a first transmit grid has been
   taken, since the restart rule discards blocks before it uncounted.
+- A lost reset of the unpacker's sample write valid cannot be seen at
+  the ports. The write that it would repeat comes from the beat taken
+  as the clk reset begins, and it reaches the sample memory in a cycle
+  in which that memory is itself in reset, since every unit takes its
+  reset from the same root in the same cycle. The ``rst_mid`` run has a
+  reset inside a trace block, and its next frame is exact either way.
+- An access to a clk register whose request stage sees the clk domain
+  enter reset is refused at once. Were it refused a cycle or two later,
+  after a request that the clk domain ignores while in reset or after
+  a second pass through the idle state, only the number of wait states
+  would change. The interface specification leaves that number open, so
+  no run checks it.

@@ -220,6 +220,9 @@ class Slice:
 
     def __init__(self):
         self.drained = []
+        self.block_start = True
+        self.header_count = 0
+        self.header_ordinal = 0
         self.reset()
 
     def reset(self):
@@ -235,10 +238,18 @@ class Slice:
         self.frames = 0
         self.last_stalls = {lanes: 0 for lanes in LANE_OPTIONS}
         self.last_groups = 0
+        self.last_header = 0
+        self.last_image = 0
 
     # Stream
 
     def push(self, data, last):
+        # Transmit-grid headers are numbered by their place in the stream,
+        # whatever the slice makes of them, as the testbench numbers them.
+        if self.block_start and data & 15 == BLOCK_TRANSMIT:
+            self.header_count += 1
+        self.block_start = bool(last)
+
         if self.mode == "flush":
             if last:
                 self.mode = "hunt"
@@ -278,6 +289,7 @@ class Slice:
 
         self.kind = kind
         self.header = data
+        self.header_ordinal = self.header_count
         self.payload = []
         if PAYLOAD_BEATS[kind] == 0:
             if last:
@@ -300,6 +312,7 @@ class Slice:
         if kind == BLOCK_TRANSMIT:
             transmit = decode_transmit(header, payload)
             transmit["group"] = 0
+            transmit["header"] = self.header_ordinal
             transmit["stalls"] = {lanes: 0 for lanes in LANE_OPTIONS}
             self.transmits.append(transmit)
         elif kind == BLOCK_RECEIVE:
@@ -331,9 +344,12 @@ class Slice:
         self.transmits.popleft()
         self.last_stalls = {lanes: min(n, COUNTER_MAX) for lanes, n in transmit["stalls"].items()}
         self.last_groups = transmit["groups"]
+        self.last_header = transmit["header"]
+        self.last_image = 0
         if transmit["last"]:
             self.drained.append(self.image.copy())
             self.frames = min(self.frames + 1, COUNTER_MAX)
+            self.last_image = len(self.drained)
 
     # Status
 
@@ -344,6 +360,8 @@ class Slice:
             "errors": self.errors,
             "stalls": dict(self.last_stalls),
             "groups": self.last_groups,
+            "header": self.last_header,
+            "image": self.last_image,
         }
 
 
@@ -442,6 +460,8 @@ def self_test():
     for data, last in [(first_grid, 0), (0, 0), (0, 0), (0, 1)]:
         model.push(data, last)
     _check("first transmit grid taken", (model.mode, len(model.transmits)), ("run", 1))
+    _check("transmit headers numbered in the stream",
+           (model.header_count, model.transmits[0]["header"]), (3, 3))
     for data, last in [(4, 1),                               # unknown type
                        (15, 0), (0, 0), (0, 1),              # unknown type, three beats
                        (BLOCK_NULL, 0), (0, 1),              # long null

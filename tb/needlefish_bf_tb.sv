@@ -26,6 +26,7 @@ module needlefish_bf_tb;
   localparam int STREAM_WORDS  = 4096;
   localparam int IMAGE_BEATS   = 2048;
   localparam int IMAGE_LIMIT   = 4;
+  localparam int HEADER_LIMIT  = 256;
   localparam logic [127:0] UNLOADED = {4{32'hDEADBEEF}};
 
   localparam logic [3:0] OP_BEAT  = 4'd0;
@@ -43,6 +44,7 @@ module needlefish_bf_tb;
   localparam int EVENT_ENABLE_TEST    = 7;
   localparam int EVENT_RESET_PLAIN    = 8;
   localparam int EVENT_REGISTERS      = 9;
+  localparam int EVENT_PAUSE          = 10;
 
   // Outputs may still be high this many cycles after rst_n falls.
   localparam int RESET_ACT_CYCLES = 8;
@@ -144,6 +146,9 @@ module needlefish_bf_tb;
   bit          expect_header  = 1'b1;
   longint      transmit_accept_cycle = 0;
   int          transmit_elements     = 0;
+  int          header_count   = 0;
+  longint      header_accept [HEADER_LIMIT] = '{default: 0};
+  longint      drain_start [IMAGE_LIMIT] = '{default: 0};
 
   int          image_index    = 0;
   int          beat_index     = 0;
@@ -426,9 +431,13 @@ module needlefish_bf_tb;
     in_last  = last;
     forever begin
       if (in_ready === 1'b1) begin
-        if (expect_header && data[3:0] == 4'd1 && transmit_accept_cycle == 0) begin
-          transmit_accept_cycle = cycle + 1;
-          transmit_elements = 4 * (int'(data[21:16]) + 1);
+        if (expect_header && data[3:0] == 4'd1) begin
+          header_count++;
+          if (header_count < HEADER_LIMIT) header_accept[header_count] = cycle + 1;
+          if (transmit_accept_cycle == 0) begin
+            transmit_accept_cycle = cycle + 1;
+            transmit_elements = 4 * (int'(data[21:16]) + 1);
+          end
         end
         expect_header = last;
         beats_taken++;
@@ -504,6 +513,9 @@ module needlefish_bf_tb;
   always @(negedge clk) begin
     if (init_done) begin
       if (first_valid_cycle == 0 && img_valid === 1'b1) first_valid_cycle = cycle;
+      if (img_valid === 1'b1 && beat_index == 0 && image_index < IMAGE_LIMIT &&
+          drain_start[image_index] == 0)
+        drain_start[image_index] = cycle;
 
       // held beat must not change
       if (last_valid && !last_ready && rst_n && cycle > rise_cycle + RESET_HOLD_CYCLES + 10) begin
@@ -534,6 +546,8 @@ module needlefish_bf_tb;
     logic [31:0] errors;
     logic [31:0] stalls;
     logic [31:0] groups;
+    int          header;
+    int          image;
     logic [31:0] value;
     longint      floor_cycles;
     longint      ceiling_cycles;
@@ -544,6 +558,8 @@ module needlefish_bf_tb;
     errors = word[95:64];
     stalls = lanes == 4 ? word[127:96] : word[159:128];
     groups = word[191:160];
+    header = int'(word[223:192]);
+    image  = int'(word[255:224]);
 
     wait (image_index >= images && beat_index == 0);
     repeat (64) @(negedge clk);
@@ -552,14 +568,30 @@ module needlefish_bf_tb;
     read_expect(ADDR_ERRORS, errors, '1, $sformatf("ERRORS at check %0d", check_number));
     read_expect(ADDR_STALLS, stalls, '1, $sformatf("STALLS at check %0d", check_number));
     read_value(ADDR_TX_CYCLES, value, "TX_CYCLES");
-    floor_cycles = longint'(groups) * 16384 / lanes + longint'(stalls);
     if (groups == 0 && value != 0)
       fail($sformatf("TX_CYCLES %0d with no transmit since reset", value));
+
+    // Every group sweeps, and every group after the first waits for its 256 trace beats.
+    floor_cycles = longint'(groups) * 16384 / lanes + longint'(stalls);
+    if (groups > 1) floor_cycles += (longint'(groups) - 1) * 256;
     if (longint'(value) < floor_cycles)
       fail($sformatf("TX_CYCLES %0d below %0d for %0d groups", value, floor_cycles, groups));
 
-    // A transmit without input gaps needs at most a trace load and a pipeline fill per
-    // group beyond its sweep, and may first wait for the previous frame's drain.
+    // The count starts no earlier than the header's acceptance at the port and ends
+    // before the frame's image write, so before the drain's first beat.
+    if (image > 0 && header > 0 && header < HEADER_LIMIT && image <= IMAGE_LIMIT) begin
+      ceiling_cycles = drain_start[image - 1] - header_accept[header];
+      if (drain_start[image - 1] == 0 || header_accept[header] == 0)
+        fail($sformatf("transmit header %0d or drain of image %0d not seen", header, image - 1));
+      if (longint'(value) > ceiling_cycles)
+        fail($sformatf("TX_CYCLES %0d above %0d, from header %0d to the drain of image %0d",
+                       value, ceiling_cycles, header, image - 1));
+      $display("check %0d: TX_CYCLES %0d within %0d to %0d", check_number, value,
+               floor_cycles, ceiling_cycles);
+    end
+
+    // Without input gaps a transmit needs little beyond its floor, a pipeline fill per
+    // group and its first group's loads, but may first wait for the previous drain.
     ceiling_cycles = floor_cycles + longint'(groups) * 600 + 3000;
     if (!random_gaps && longint'(value) > ceiling_cycles)
       fail($sformatf("TX_CYCLES %0d above %0d for %0d groups", value, ceiling_cycles, groups));
@@ -942,6 +974,11 @@ module needlefish_bf_tb;
     served++;
   endtask
 
+  task automatic event_pause(input int idle_cycles);
+    repeat (idle_cycles) @(negedge clk);
+    served++;
+  endtask
+
   task automatic handle_event(input logic [527:0] word);
     int kind;
     int argument;
@@ -957,6 +994,7 @@ module needlefish_bf_tb;
       EVENT_ENABLE_TEST:    event_enable_test(argument);
       EVENT_RESET_PLAIN:    event_reset_plain(argument);
       EVENT_REGISTERS:      event_registers();
+      EVENT_PAUSE:          event_pause(argument);
       default:              fail($sformatf("unknown event %0d", kind));
     endcase
   endtask

@@ -40,6 +40,7 @@ EVENT_STATUS_DRAIN   = 6
 EVENT_ENABLE_TEST    = 7
 EVENT_RESET_PLAIN    = 8
 EVENT_REGISTERS      = 9
+EVENT_PAUSE          = 10
 
 CLK_RESET_EVENTS = (EVENT_RESET_HOLD, EVENT_RESET_DRAIN, EVENT_APB_TRIALS, EVENT_RESET_PLAIN)
 
@@ -240,11 +241,12 @@ class Stream:
                 snap = next(checks)
                 data = pack([(snap["images"], 32), (snap["frames"], 32), (snap["errors"], 32),
                              (snap["stalls"][4], 32), (snap["stalls"][8], 32),
-                             (snap["groups"], 32)])
+                             (snap["groups"], 32), (snap["header"], 32), (snap["image"], 32)])
                 word |= data
                 lines.append(f"// images {snap['images']}, frames {snap['frames']}, "
                              f"errors {snap['errors']}, stalls {snap['stalls'][4]} at 4 lanes "
-                             f"and {snap['stalls'][8]} at 8, groups {snap['groups']}")
+                             f"and {snap['stalls'][8]} at 8, groups {snap['groups']}, "
+                             f"transmit header {snap['header']}, image {snap['image']}")
             lines.append(f"{word:0132x}")
         lines.append("// end of stream")
         lines.append(f"{OP_END << 524:0132x}")
@@ -327,7 +329,9 @@ def run_frames():
     smooth_transmit(s, 70, True, False, 3, element_start=100, phase=0.7)
     smooth_transmit(s, 130, False, True, 1, element_start=200, phase=1.3)
     s.check()
-    smooth_transmit(s, 200, True, True, 1, element_start=60, phase=2.1)
+
+    # over 32 groups, in the second transmit-grid buffer
+    smooth_transmit(s, 200, True, True, 33, element_start=60, phase=2.1)
     s.check()
     return s
 
@@ -467,6 +471,9 @@ def run_malformed():
     # broken blocks, each followed by a good one of its kind
     ttx = leg(140, 0.2)
     s.beats(s.blocks.transmit(ttx, True, True, 2)[:2], comment="transmit grid, short")
+
+    # The pause shows in TX_CYCLES if the short grid's header starts the count.
+    s.event(EVENT_PAUSE, 300)
     s.transmit(ttx, True, True, 2)
     s.receive(receive_legs(0, 0.2), apodization(0, 140), ending="long")
     s.beats(s.blocks.receive(receive_legs(0, 0.2), apodization(0, 140))[:1],
@@ -480,6 +487,13 @@ def run_malformed():
     s.trace(s.rng.getrandbits(32), element_base=4, count=256, last=False)
     s.beat(s.blocks.noise(512), True)
     s.trace_group(element_base=4)
+    s.check()
+
+    # short transmit grid while a transmit computes
+    ttx = leg(210, 0.8)
+    s.transmit(ttx, True, True, 1)
+    s.group(receive_legs(24, 0.8), apodization(24, 210), 24)
+    s.beats(s.blocks.transmit(ttx, True, True, 1)[:3], comment="transmit grid, short")
     s.check()
     return s
 
