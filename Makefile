@@ -21,7 +21,7 @@ export FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_NETLIST = $(NETLIST)
 
-.PHONY: synth floorplan place route views signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
+.PHONY: synth floorplan place route views clock-report clock-negative signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -163,7 +163,7 @@ CELL_LEFS   = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS    = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-route: $(FINAL).gds $(FLOW_DIR)/needlefish_bf.routed.png
+route: $(FINAL).gds $(FLOW_DIR)/needlefish_bf.routed.png $(FLOW_DIR)/clock_report.txt
 
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef: $(FLOW_DIR)/17_final.odb
 
@@ -180,6 +180,31 @@ $(FINAL).gds: $(FLOW_DIR)/17_final.odb scripts/merge_gds.py
 $(FLOW_DIR)/needlefish_bf.routed.png: $(FLOW_DIR)/17_final.odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
+
+# Skew and insertion delay of clk at SS and FF, against the budgets in
+# the script.
+clock-report: $(FLOW_DIR)/clock_report.txt
+
+$(FLOW_DIR)/clock_report.txt: $(FLOW_DIR)/17_final.odb scripts/clock_report.tcl
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef \
+	    $(LAYOUT) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^clock clk/,$$p' $(FLOW_DIR)/clock_report_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done > $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep -E '^(pass|FAIL|clock)' $@
+
+# The clock report must reject the routed design with every second leaf
+# buffer of the tree cut to the smallest drive.
+clock-negative: $(FLOW_DIR)/17_final.odb scripts/clock_report.tcl
+	perl -pe 's/^(\s+- clkbuf_leaf_\d*[02468]_clk )BUF\w+/$${1}BUFx2_ASAP7_75t_L/' $(FINAL).def \
+	  > $(FLOW_DIR)/weak_leaves.def
+	@if CLOCK_CORNER=slow CLOCK_DEF=$(FLOW_DIR)/weak_leaves.def CLOCK_SPEF=$(FINAL).spef \
+	    $(LAYOUT) scripts/clock_report.tcl > $(FLOW_DIR)/weak_leaves.txt 2>&1; then \
+	  echo "the clock report passed weakened leaf buffers"; exit 1; fi
+	@grep -F 'FAIL' $(FLOW_DIR)/weak_leaves.txt
+	@echo "the clock report rejects weakened leaf buffers"
 
 signoff: route
 	signoff run signoff/needlefish_bf.toml

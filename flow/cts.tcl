@@ -58,8 +58,9 @@ proc leaf_buffers {net} {
 }
 
 # Each SRAM gets a buffer of its own beside the leaf buffer nearest to
-# its clock pin, fed from the same net, so that it is clocked with the
-# registers of that leaf and the feeding net barely changes.
+# its clock pin. It is fed one level above that leaf, since its own load
+# (25 fF and the wire to the pin) would else clock the SRAM some 40 ps
+# after the registers.
 set leaves {}
 foreach entry $sram_pins {
   set root [lindex $entry 1]
@@ -85,7 +86,13 @@ foreach entry $sram_pins {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  foreach driver [$feed getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation {*}[$best getLocation]

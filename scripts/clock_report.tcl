@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------
+# clock_report.tcl
+# Skew and insertion delay of clk on the routed design
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+set corner     $::env(CLOCK_CORNER)
+set def_file   $::env(CLOCK_DEF)
+set spef_file  $::env(CLOCK_SPEF)
+set clock_name clk
+
+# ----------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean arrival, so a stream register off the
+# mean by d loses d from its port path. Sign-off allows 5% of the period
+# (47 ps), and the same bound holds for all registers and for the SRAM
+# clock pins, whose offset moves hold and setup on every macro pin. The
+# insertion delay is bounded by eight buffer levels of 30 ps and the
+# 270 um trunk from the notch corner (40 ps) at SS, with a quarter more
+# as margin, and by the same scaled to FF (0.57 of SS on this tree).
+set period         941.0
+set skew_budget    [expr {0.05 * $period}]
+set latency_budget [dict get {slow 350.0 fast 200.0} $corner]
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach flavor $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach file [liberty_files $corner] {
+  read_liberty $file
+}
+read_def $def_file
+read_spef $spef_file
+
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------
+
+# The rising arrival at a clock pin in ps, midway between early and late.
+proc arrival {pin} {
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || $late < -1e20} {
+    error "[get_full_name $pin] has no clock arrival"
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+set registers {}
+set macros {}
+foreach pin [all_registers -clock $clock_name -rise_clock $clock_name -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master]} continue
+  if {[string match fakeram* $master]} {
+    dict set macros [get_full_name $cell] [arrival $pin]
+  } else {
+    dict set registers [get_full_name $cell] [arrival $pin]
+  }
+}
+if {[dict size $registers] == 0} {
+  error "no register of $clock_name has a clock arrival"
+}
+
+set times   [dict values $registers]
+set mean    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set early   [tcl::mathfunc::min {*}$times]
+set late    [tcl::mathfunc::max {*}$times]
+
+# Registers on the stream ports, from their inputs and to their outputs.
+set stream_inputs  [get_ports {in_valid in_last in_data[*] img_ready}]
+set stream_outputs [get_ports {in_ready img_valid img_last img_data[*]}]
+set stream {}
+foreach pin [get_fanout -from $stream_inputs -endpoints_only] {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $registers $cell]} { dict set stream $cell [dict get $registers $cell] }
+}
+foreach pin [get_fanin -to $stream_outputs -startpoints_only] {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $registers $cell]} { dict set stream $cell [dict get $registers $cell] }
+}
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+set failures 0
+proc verdict {name value limit} {
+  set pass [expr {$value <= $limit}]
+  if {!$pass} { incr ::failures }
+  puts [format "%-4s %-40s %8.1f ps  limit %6.1f ps" [expr {$pass ? "pass" : "FAIL"}] $name $value $limit]
+}
+
+puts [format "clock %s at %s: %d registers, %d SRAM clock pins, %d stream registers" \
+  $clock_name $corner [dict size $registers] [dict size $macros] [dict size $stream]]
+puts [format "     %-40s %8.1f ps" "earliest register" $early]
+puts [format "     %-40s %8.1f ps" "latest register" $late]
+verdict "mean insertion delay" $mean $latency_budget
+verdict "register skew, latest less earliest" [expr {$late - $early}] $skew_budget
+
+# Each group's worst offset from the mean, with its instance.
+foreach {label group} [list "stream register" $stream "SRAM clock pin" $macros] {
+  set worst 0.0
+  set worst_name none
+  dict for {name time} $group {
+    if {abs($time - $mean) > $worst} {
+      set worst [expr {abs($time - $mean)}]
+      set worst_name $name
+    }
+  }
+  verdict "$label off the mean" $worst $skew_budget
+  puts "     at $worst_name"
+}
+
+foreach name [lsort [dict keys $macros]] {
+  puts [format "     %-50s %+7.1f ps" $name [expr {[dict get $macros $name] - $mean}]]
+}
+
+if {$failures > 0} {
+  error "$failures clock checks failed at $corner"
+}
+puts "clock checks passed at $corner"
