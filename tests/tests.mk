@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 SIGNOFF_CONFIG = signoff/needlefish_bf.toml
+FLOW_DIR      ?= build/flow
 RESET_DIR      = build/reset
 RESET_FILES    = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) tests/reset/reset_tb.sv
 
