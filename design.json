@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/needlefish_bf.func.sdc",
-      "constraints/needlefish_bf.shift.sdc"
+      "constraints/needlefish_bf.func.sdc"
     ]
   },
   "goal": {
