@@ -44,11 +44,11 @@ if {$previous_stage eq ""} {
 
 # Every name in the constraints must match, so a warning of the timer
 # while they are read stops the stage. The fast RVT XOR and XNOR cells
-# have a non-unate arc more than the slow ones (STA-1122), which is the
-# library's and not the constraints' fault.
+# have a non-unate arc that the slow ones lack, and the timer notes it
+# when it links the corners, which is no fault of the constraints.
 with_output_to_variable sdc_log { read_sdc $sdc_file }
 puts $sdc_log
-set sdc_faults [lsearch -all -inline -not [split $sdc_log \n] {*STA-1122*}]
+set sdc_faults [lsearch -all -inline -not [split $sdc_log \n] {*SIMPLE_RVT_FF_nldm_*/X*OR2*}]
 if {[regexp -nocase {warning|error} [join $sdc_faults \n]]} {
   error "the constraints did not read cleanly"
 }
