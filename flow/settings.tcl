@@ -131,7 +131,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set repair_corners    {slow fast}   ;# setup at slow, hold at both
 set setup_margin      5              ;# ps
 set slew_margin       15             ;# percent of each slew limit
-set hold_margin       5              ;# ps
+set hold_margin       10             ;# ps, for 4 to 6 ps worse hold once the block sits in the top
 
 # ----------------------------------------------------------------------
 # Global route

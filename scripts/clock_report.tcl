@@ -75,10 +75,11 @@ if {[dict size $registers] == 0} {
   error "no register of $clock_name has a clock arrival"
 }
 
-set times   [dict values $registers]
-set mean    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-set early   [tcl::mathfunc::min {*}$times]
-set late    [tcl::mathfunc::max {*}$times]
+set ranked [lsort -real -stride 2 -index 1 $registers]
+set times  [dict values $registers]
+set mean   [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+lassign [lrange $ranked 0 1] early_name early
+lassign [lrange $ranked end-1 end] late_name late
 
 # Registers on the stream ports, from their inputs and to their outputs.
 set stream_inputs  [get_ports {in_valid in_last in_data[*] img_ready}]
@@ -106,8 +107,8 @@ proc verdict {name value limit} {
 
 puts [format "clock %s at %s: %d registers, %d SRAM clock pins, %d stream registers" \
   $clock_name $corner [dict size $registers] [dict size $macros] [dict size $stream]]
-puts [format "     %-40s %8.1f ps" "earliest register" $early]
-puts [format "     %-40s %8.1f ps" "latest register" $late]
+puts [format "     %-40s %8.1f ps  %s" "earliest register" $early $early_name]
+puts [format "     %-40s %8.1f ps  %s" "latest register" $late $late_name]
 verdict "mean insertion delay" $mean $latency_budget
 verdict "register skew, latest less earliest" [expr {$late - $early}] $skew_budget
 
