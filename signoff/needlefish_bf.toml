@@ -3,7 +3,7 @@
 # Sign-off configuration of the needlefish_bf slice
 # ----------------------------------------------------------------------
 
-include = "signoff/needlefish_bf.limits.toml"
+include = ["signoff/needlefish_bf.limits.toml", "signoff/needlefish_bf.power.toml"]
 design  = "design.json"
 
 [files]
@@ -102,3 +102,27 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["clk", "pclk", "rst_n", "presetn"]
 driver    = "BUFx2_ASAP7_75t_R"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request", "u_apb_regs.ack", "u_apb_regs.frame_toggle", "u_apb_regs.error_toggle", "u_reset.root"]
+reason = "handshake request and acknowledge, event toggles and the clk-in-reset level, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.held_write", "u_apb_regs.held_index", "u_apb_regs.held_data"]
+reason = "held by the pclk side while its request is high, and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.return_data"]
+reason = "loaded before the acknowledge rises and held until the request falls, taken on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "penable", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-aligned and at most three bits wide, and a transfer is taken in its setup phase"
