@@ -466,6 +466,15 @@ Signals use M1 to M7. The power grid has rails on M1 and M2, straps on
 M5 and M6 over the core and across every macro, and M7 straps as the
 block's top grid. M8 and M9 carry chip power above the block.
 
+The chip's power reaches the block's M7 straps through vias from its
+own M8 straps. The M8 straps of each net cross the block every 43.2 um,
+and their vias land on every second M7 strap of that net, 21.6 um
+apart. Static IR drop is analysed with the supply fed at exactly those
+points (``signoff/needlefish_bf.power.toml``, written by
+``scripts/power_sources.py`` from the routed layout), not along whole
+straps, which would hide the drop. The limit of 3% per rail is the
+block's own share; the chip grid's drop comes on top of it.
+
 8 Timing budgets
 ================
 
