@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# layout_hooks.tcl
+# Options and checks that only laypnr has
+# ----------------------------------------------------------------------
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+# -max_slew aims the register clock pins, and -no_inverters keeps the
+# tree to the buffers given.
+proc clock_tree_bounds {max_skew max_slew} {
+  return [list -max_skew $max_skew -max_slew $max_slew -no_inverters]
+}
+
+# The router's rule check on the wires as they stand, with its report.
+proc count_router_faults {report} {
+  detailed_route -check_only -output_drc $report
+  return [detailed_route_num_drvs]
+}
+
+# Opens, dead ends and loops by metal alone.
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
