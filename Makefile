@@ -63,7 +63,7 @@ cell-counts:
 
 STAGES = 1_floorplan 2_pins 3_macros 4_tapcells 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
          10_cts 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_eco 16_fill 17_final
-FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
+FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk tools/layout_hooks.tcl
 
 # Each stage reads the database of the one before it.
 define layout_stage

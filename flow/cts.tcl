@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew -no_inverters
+  {*}[clock_tree_bounds $cts_max_skew $cts_max_slew]
 
 # ----------------------------------------------------------------------
 # SRAM clock pins on the register tree

@@ -21,8 +21,7 @@ report_stage_timing routed
 
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
 set hold_misses  [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
-detailed_route -check_only -output_drc $build_dir/15_eco_drc_before.rpt
-set router_faults [detailed_route_num_drvs]
+set router_faults [count_router_faults $build_dir/15_eco_drc_before.rpt]
 
 # Slews are counted with the mode lifted, as sign-off counts them.
 unset_case_analysis [get_ports scan_en]

@@ -17,10 +17,9 @@ check_placement -verbose
 require_supplies
 require_constrained
 
-detailed_route -check_only -output_drc $build_dir/17_final_drc.rpt
-set router_faults [detailed_route_num_drvs]
+set router_faults  [count_router_faults $build_dir/17_final_drc.rpt]
 set antenna_faults [check_antennas -report_file $build_dir/17_final_antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults  [count_wiring_faults]
 puts "final: $router_faults router violations, $antenna_faults antenna violations, $wiring_faults wiring faults"
 if {$router_faults + $antenna_faults + $wiring_faults > 0} {
   error "the routed design is not clean"

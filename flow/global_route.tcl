@@ -26,6 +26,7 @@ report_stage_timing routed
 # ----------------------------------------------------------------------
 
 global_route -start_incremental
+
 # The timer leaves the scan_en tree untimed under case analysis, while
 # sign-off holds its slews to the limits too, so the nets are repaired
 # with the mode lifted.

@@ -6,6 +6,9 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
+# Options and checks that only the layout tool has.
+source [expr {[info exists ::env(LAYOUT_HOOKS)] ? $::env(LAYOUT_HOOKS) : "tools/layout_hooks.tcl"}]
+
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
