@@ -163,7 +163,7 @@ CELL_LEFS   = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS    = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-route: $(FINAL).gds $(FLOW_DIR)/needlefish_bf.routed.png $(FLOW_DIR)/clock_report.txt
+route: $(FINAL).gds $(FLOW_DIR)/needlefish_bf.routed.png
 
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef: $(FLOW_DIR)/17_final.odb
 
