@@ -60,3 +60,21 @@ figure. Areas are standard-cell areas without macros.
      - -
      - -
      - -
+   * - ``04_route`` (run 3)
+     - b4c967a
+     - GDS
+     - +33.5
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - not read
+   * - ``04_route`` (run 5)
+     - 86145d5
+     - GDS
+     - +35.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,845
