@@ -25,7 +25,7 @@ equiv-negative      irq buffer made an       not equivalent, "difference for PO:
                     inverter                 irq"
 scan-sim            placed netlist           16 passed, 0 failed                     1 s
 scan-sim            routed netlist           16 passed, 0 failed                     1 s
-scan-sim-negative   chains 5 and 6 crossed;  chains 5, 6 and 3 fail                 3 s
+scan-sim-negative   chains 5 and 6 crossed;  chains 5, 6 and 3 fail                  3 s
                     chain 3's parity wrong
 =================== ======================== ======================================= ========
 
