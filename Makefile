@@ -21,7 +21,7 @@ export FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_BUILD   = $(FLOW_DIR)
 export FLOW_NETLIST = $(NETLIST)
 
-.PHONY: synth floorplan place route views clock-report clock-negative signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
+.PHONY: synth floorplan place route views clock-report clock-negative own-checks signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -206,8 +206,25 @@ clock-negative: $(FLOW_DIR)/17_final.odb scripts/clock_report.tcl
 	@grep -F 'FAIL' $(FLOW_DIR)/weak_leaves.txt
 	@echo "the clock report rejects weakened leaf buffers"
 
-signoff: route
-	signoff run signoff/needlefish_bf.toml
+# The project's own checks on the routed design: shift through every
+# chain, four-state reset, clock skew and insertion delay, floorplan and
+# chains, SLVT share and gather latency, each beside its failing case.
+own-checks: route
+	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(FINAL).v
+	$(MAKE) clock-report clock-negative
+	python3 scripts/check_floorplan.py --def $(FINAL).def --outline $(FLOW_DIR)/outline.txt \
+	  --settings flow/settings.tcl --legal --chains | tail -1
+	python3 scripts/vt_share.py $(FINAL).def
+	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(FINAL).def > $(FLOW_DIR)/all_slvt.def
+	! python3 scripts/vt_share.py $(FLOW_DIR)/all_slvt.def
+	$(MAKE) reset-sim unit-gather
+
+# Sign-off runs even where an own check fails, and the target then fails.
+signoff: route views
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/needlefish_bf.toml || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Views
