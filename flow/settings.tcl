@@ -49,7 +49,7 @@ proc liberty_files {corner} {
 # The box is twice as high as it is wide, and its north-east quarter is
 # the notch.
 set utilization   0.52
-set box_width     {}             ;# from the netlist's area after scan when empty
+set box_width     183.06         ;# fixed at RTL freeze; 52% over the L of that netlist
 set box_step      0.54           ;# two rows, ten sites
 set core_margin   1.08
 set site_name     asap7sc7p5t
@@ -95,7 +95,7 @@ set m6_width      0.288
 set m6_pitch      5.4
 set m6_offset     0.513
 set m7_width      0.544
-set m7_pitch      10.8
+set m7_pitch      5.4
 set m7_offset     2.0
 set m7_cut_pitch  {0.078 0.078}
 
