@@ -78,3 +78,21 @@ figure. Areas are standard-cell areas without macros.
      - 0
      - 0
      - 8,845
+   * - ``06_signoff`` (first)
+     - d99bfe3 (flow 5afb571)
+     - whole sign-off
+     - +35.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,845
+   * - ``06_signoff`` (second)
+     - d99bfe3 (flow 7ac622d)
+     - whole sign-off
+     - +42.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,857
