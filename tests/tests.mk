@@ -42,7 +42,7 @@ reset-sim:
 # ----------------------------------------------------------------------
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-early: $(FLOW_DIR)/7_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global_place.def --out build/signoff/ci-early
