@@ -12,7 +12,8 @@ needlefish_bf design review
 
 The plan was reviewed against the requirements before design work, in
 three independent reviews (ordinary operation, limits and errors, and
-budgets), and read again later for hazards at the block's edges. Each
+budgets), giving R1 to R8. A second reading of the plan gave cases C1
+to C4, which the specification settled before the RTL was written. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Bench
 runs are named as in the test plan (``verification.rst``).
@@ -40,7 +41,7 @@ runs are named as in the test plan (``verification.rst``).
      - The estimates give 39,300 cells at 4 lanes and 55,300 at 8, so the sizing rule picks 8
      - medium
      - LANES is chosen from the first synthesized counts.
-     - Cell counts at 4 and 8 in the first synthesis run record (``runs/``).
+     - Cell counts at 4 and 8 in the first synthesis run record (``runs/01_synthesis_lanes``): 45,509 and 70,673, so LANES = 4.
    * - R4
      - A closed clock gate keeps the synchronous reset from its flip-flops
      - medium
@@ -55,12 +56,12 @@ runs are named as in the test plan (``verification.rst``).
      - The north arm could not hold the image column and a 2 x 4 bank array
      - medium
      - Image memory 2 x 2 in the north arm, sample memory 4 x 4 in the south-east arm (spec 7).
-     - Floorplan run record. CI check of the placed design against the floorplan.
+     - Placement run record (``runs/02_placement``). CI check of the placed design against the floorplan.
    * - R7
      - The SRAM Liberty is typical-only. About 3,000 hold buffers and a 316 ps access at SS are needed
      - low
      - 10% derate on the macros and a 316 ps access in the budget (spec 8).
-     - SRAM path slack and hold-buffer count in the first routed run record.
+     - SRAM path slack and hold-buffer count in the routed run record (``runs/04_route``): about 7,400 hold buffers, hold at FF +9.1 ps.
    * - R8
      - Full products of 2^30 saturate the 32-bit accumulators after 64 elements
      - medium
