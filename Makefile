@@ -331,6 +331,7 @@ $(SCAN_DIR)/cells/copied:
 	@touch $@
 
 $(SCAN_DIR)/chains.hex: $(FLOW_DIR)/8_scan_stitch.odb tests/scan/chains.py
+	@mkdir -p $(dir $@)
 	python3 tests/scan/chains.py table $(FLOW_DIR)/scan_chains.txt $@
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copied
