@@ -96,3 +96,12 @@ figure. Areas are standard-cell areas without macros.
      - 0
      - 0
      - 8,857
+   * - ``07_release``
+     - d99bfe3 (flow 52d6689)
+     - SIGNOFF PASS
+     - +42.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,857
