@@ -117,12 +117,16 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 # The CI entry: sign-off groups on the RTL, unit benches and the reset
 # check, then the flow through global placement with its checks, the
 # equivalence of its netlist and the early sign-off of its constraints.
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS = ci-function ci-tests ci-flow equiv,equiv-negative ci-early
+
 ci:
-	$(MAKE) ci-function
-	$(MAKE) ci-tests
-	$(MAKE) ci-flow
-	$(MAKE) equiv equiv-negative
-	$(MAKE) ci-early
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $${step//,/ }; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # CI runs synthesis through global placement, with the stage checks (clean
 # constraints and timing setup, connected supplies) and the floorplan
