@@ -51,3 +51,10 @@ has no antenna rules), ``rebuilt`` (no committed view), ``levels`` (no
 hardened block inside) and ``faults`` (no project-specific fault is
 listed). The DRC deck ran on 141 of the die's 703 windows, as the
 command draws them.
+
+The whole release run was then repeated from a fresh clone of commit
+42cddc1, which carries that fix. ``make signoff`` rebuilt everything,
+ran the project's own checks (all passed, each bad input failed) and
+the sign-off command, gave ``SIGNOFF PASS`` with the same 29 checks and
+the same figures, and exited 0 after 27 min 1 s
+(``excerpts/07_release_final.txt``).

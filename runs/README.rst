@@ -105,3 +105,12 @@ figure. Areas are standard-cell areas without macros.
      - 0
      - 0
      - 8,857
+   * - ``07_release`` (repeated)
+     - d99bfe3 (flow 42cddc1)
+     - SIGNOFF PASS, own checks pass
+     - +42.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,857
