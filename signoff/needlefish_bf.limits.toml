@@ -97,3 +97,13 @@ max    = 1.0
 [[goal]]
 figure = "bench_transmit_elements"
 min    = 256
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# box of 183.06 x 366.12 um with the north-east quarter notched,
+# 52% utilization over the L of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 67022
