@@ -239,9 +239,11 @@ VIEW_CORNERS  = slow typical fast
 SDC_NAMES     = $(notdir $(SDC_FILES))
 VIEW_SDC      = $(VIEW_DIR)/model_sdc/needlefish_bf.func.sdc
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/needlefish_bf.$(corner).lib) \
-       $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt $(VIEW_DIR)/needlefish_bf.v \
-       $(addprefix $(VIEW_DIR)/sdc/,$(SDC_NAMES))
+VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/needlefish_bf.$(corner).lib)
+VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt
+VIEW_SDCS     = $(addprefix $(VIEW_DIR)/sdc/,$(SDC_NAMES))
+
+views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_DIR)/needlefish_bf.v
 
 $(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
