@@ -10,29 +10,35 @@ needlefish_bf integration notes
 1 Hand-off views
 ================
 
-The block is delivered as the views below, built from a clean checkout
-by ``make route views`` into ``build/flow`` and ``build/views``. None
-of them is committed; each is rebuilt from the RTL, the constraints and
-the layout scripts.
+The block is delivered as the views below. ``make route views`` builds
+each of them from a clean checkout into ``build/flow`` and
+``build/views``. The abstract, the timing views, the pin order and the
+hand-off constraints are also committed under ``views/``, each marked
+as generated, and the sign-off run compares every committed view with
+the one just built. GDS, netlist and parasitics are not committed.
 
-============================== ================================================
+============================== ==================================================
 View                           File
-============================== ================================================
+============================== ==================================================
 GDS                            build/flow/needlefish_bf.final.gds
 Scan-inserted netlist          build/views/needlefish_bf.v
-Abstract                       build/views/needlefish_bf.lef
-Timing views, SS, TT and FF    build/views/needlefish_bf.{slow,typical,fast}.lib
-Parasitics                     build/views/needlefish_bf.{slow,typical,fast}.spef
-Constraints by mode            build/views/sdc/needlefish_bf.{func,shift}.sdc
-Pin order                      build/views/needlefish_bf.pins.txt
-============================== ================================================
+Abstract                       views/needlefish_bf.lef
+Timing views, SS, TT and FF    views/needlefish_bf.{slow,typical,fast}.lib
+Parasitics, SS, TT and FF      build/views/needlefish_bf.{slow,typical,fast}.spef
+Constraints by mode            views/needlefish_bf.{func,shift}.sdc
+Pin order                      views/needlefish_bf.pins.txt
+============================== ==================================================
 
 Each timing view is written in a session with its own corner alone,
 from constraints without the driving cells, so that the fast view keeps
-the fast clock-to-output and no arc counts a driver twice. ASAP7 has
-one set of RC rules, so the three parasitic files are equal. Paths
-through the SRAM macros rest on the kit's typical-only views with a 10%
-derate, and their figures are estimates.
+the fast clock-to-output and no arc counts a driver twice. The views
+are compared with the flat routed block at SS and FF
+(``runs/09_handoff_timing``). ASAP7
+has one set of RC rules, so the three parasitic files are equal. The
+hand-off constraints are plain SDC and read no other file. Their port
+delays count from a named register clock pin of the layout
+(``-reference_pin``), so they serve flat timing of this netlist with its
+parasitics.
 
 2 Outline and pins
 ==================
@@ -59,21 +65,23 @@ M7, and all lie on the routing tracks.
 
 ``clk`` enters at the notch corner and feeds one tree, which also
 clocks the SRAM macros. The project's clock report on the routed block
-gives the figures below.
+of the release run (``runs/07_release``) gives the figures below.
 
 ========================== ========== ==========
 Figure                     SS         FF
 ========================== ========== ==========
-Mean insertion delay       261 ps     149 ps
-Register skew              46.2 ps    27.4 ps
-Stream registers off mean  31.2 ps    16.6 ps
+Mean insertion delay       241.0 ps   138.3 ps
+Register skew              35.6 ps    22.3 ps
+Stream registers off mean  14.6 ps    10.2 ps
+SRAM clock pins off mean   26.2 ps    22.2 ps
 ========================== ========== ==========
 
 The port budgets count from the mean clock arrival at the registers,
 so a top that balances its own clock to the block's insertion delay
 meets them. Input and output stream ports are registered next to the
-pins: 330 ps of each 941 ps period is left to the router on the input
-stream, 470 ps on the image stream, and 4.5 ns of 10 ns on APB.
+pins. Of each 941 ps period, 330 ps are left to the router on the
+input stream and 470 ps on the image stream, and 4.5 ns of 10 ns on
+APB.
 
 ``pclk`` is asynchronous to ``clk``. Crossings inside the block are
 synchronized and need no exception at the top. ``rst_n`` and
@@ -83,12 +91,41 @@ its own domain.
 4 Power
 =======
 
-The supplies are VDD and VSS, with the block's top grid on M7 (straps
-0.544 um wide on a 10.8 um pitch, VDD and VSS in pairs), exposed as
-pins. The block uses no M8 or M9. The chip's M8 straps must cross the
-block and drop vias onto the M7 straps; the IR analysis of the block
-assumes M8 straps of each net every 43.2 um with vias on every second
-M7 strap of that net. A coarser chip grid raises the block's drop.
+The supplies are VDD and VSS. The block's top grid is on M7, with
+straps 0.544 um wide, VDD and VSS in pairs, and the straps of each net
+5.4 um apart (``flow/settings.tcl``). They are exposed as pins. The
+block uses no M8 or M9, and the chip's M8 straps cross it and drop vias
+onto the M7 straps.
+
+The block's static IR analysis takes its supply from fixed feed points
+on M7, which ``scripts/power_sources.py`` writes into
+``signoff/needlefish_bf.power.toml``. They lie on every second M7 strap
+of each net, 10.8 um apart across the block, and every 43.2 um along
+the straps, where the chip's M8 straps of that net are assumed. At
+those points, with every macro at its stated full-rate power, the
+release run (``runs/07_release``) measured the block's own worst drop
+at 2.29% of the 0.7 V supply on VDD (16.0 mV) and 2.24% on VSS, against
+the specification's 3% for each rail.
+
+The chip's own drop to the feed points adds to the block's, so the
+chip's grid must keep to the rule below.
+
+========================= ================================================
+Item                      Rule for the chip grid
+========================= ================================================
+Layer                     M8 straps of each net, with V7 vias onto the
+                          block's M7 supply pins
+Pitch along the straps    43.2 um or less for each net, on the points of
+                          the feed table
+Vias across the block     on every second M7 strap of each net, 10.8 um
+                          apart or closer
+Drop it may add           0.71% of the supply (5.0 mV) on VDD and 0.76%
+                          (5.3 mV) on VSS at the feed points, at the
+                          block's full-rate activity
+========================= ================================================
+
+A coarser chip grid, or a larger drop at the feed points, takes the
+block over the limit.
 
 5 Scan
 ======
@@ -100,3 +137,24 @@ each) and chain 15 the ``pclk`` flip-flops. Every scan flip-flop of the
 kit drives only its inverted output, so a chain of odd length inverts
 the shifted data; ``build/flow/scan_chains.txt`` gives each chain's
 length. ``scan_en`` must be 0 in operation.
+
+6 Estimates and what was not run
+================================
+
+The notes rest on the items below, which were estimated or not run.
+
+======================================= ================================================
+Item                                    Status
+======================================= ================================================
+SRAM timing                             Typical-only views of the kit with a 10%
+                                        derate, so paths through macros are estimates
+SRAM power, IR drop and total power     Rest on the stated full-rate macro powers
+                                        (2, 1.5 and 6 mW), which are estimates
+SRAM layout                             Black boxes in the GDS, in DRC and in LVS,
+                                        since the kit ships no macro layout
+Chip-level timing                       Not run. The timing views were compared with
+                                        the flat block at block level only
+Chip placement in the notch             Not run. The abstract was read back alone
+Chip grid and its drop                  Not run. The rule of section 4 is derived
+                                        from the block's analysis
+======================================= ================================================

@@ -9,7 +9,7 @@ import re
 import sys
 
 # The chip's M8 straps of each net cross the block every 43.2 um, and the
-# chip's vias land on every second M7 strap of that net, 21.6 um apart.
+# chip's vias land on every second M7 strap of that net, 10.8 um apart.
 CROSSING_PITCH_UM = 43.2
 STRAP_STEP        = 2
 
