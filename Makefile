@@ -224,10 +224,13 @@ own-checks: route
 	$(MAKE) reset-sim unit-gather
 
 # Sign-off runs even where an own check fails, and the target then fails.
+# A release takes SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 signoff: route views
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/needlefish_bf.toml || status=1; \
+	signoff run signoff/needlefish_bf.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
