@@ -207,7 +207,7 @@ clock-negative: $(FLOW_DIR)/17_final.odb scripts/clock_report.tcl
 	@if CLOCK_CORNER=slow CLOCK_DEF=$(FLOW_DIR)/weak_leaves.def CLOCK_SPEF=$(FINAL).spef \
 	    $(LAYOUT) scripts/clock_report.tcl > $(FLOW_DIR)/weak_leaves.txt 2>&1; then \
 	  echo "the clock report passed weakened leaf buffers"; exit 1; fi
-	@grep -F 'FAIL' $(FLOW_DIR)/weak_leaves.txt
+	@grep -F 'FAIL' $(FLOW_DIR)/weak_leaves.txt | sed 's/^/bad input, weak leaf buffers: /'
 	@echo "the clock report rejects weakened leaf buffers"
 
 # The project's own checks on the routed design: shift through every
@@ -220,7 +220,7 @@ own-checks: route
 	  --settings flow/settings.tcl --legal --chains | tail -1
 	python3 scripts/vt_share.py $(FINAL).def
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(FINAL).def > $(FLOW_DIR)/all_slvt.def
-	! python3 scripts/vt_share.py $(FLOW_DIR)/all_slvt.def
+	! python3 scripts/vt_share.py $(FLOW_DIR)/all_slvt.def | sed 's/^/bad input, every cell SLVT: /'
 	$(MAKE) reset-sim unit-gather
 
 # Sign-off runs even where an own check fails, and the target then fails.
@@ -353,8 +353,8 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copied
 scan-sim-negative: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copied
 	python3 tests/scan/chains.py swap $(FLOW_DIR)/scan_chains.txt $(SCAN_NETLIST) $(SCAN_DIR)/crossed.v
 	! $(GATE_SIMULATOR) $(SCAN_BENCH) $(SCAN_DIR)/crossed.v +chains=$(SCAN_DIR)/chains.hex > $(SCAN_DIR)/crossed.log 2>&1
-	@grep -E '^fail' $(SCAN_DIR)/crossed.log
+	@grep -E '^fail' $(SCAN_DIR)/crossed.log | sed 's/^/bad input, crossed chains: /'
 	python3 tests/scan/chains.py table --flip 3 $(FLOW_DIR)/scan_chains.txt $(SCAN_DIR)/wrong_inversion.hex
 	! $(GATE_SIMULATOR) $(SCAN_BENCH) $(SCAN_NETLIST) +chains=$(SCAN_DIR)/wrong_inversion.hex > $(SCAN_DIR)/wrong_inversion.log 2>&1
-	@grep -E '^fail' $(SCAN_DIR)/wrong_inversion.log
+	@grep -E '^fail' $(SCAN_DIR)/wrong_inversion.log | sed 's/^/bad input, wrong inversion: /'
 	@echo "the scan bench rejects crossed chains and a wrong inversion"
