@@ -145,3 +145,13 @@ fails = "bench:run/test=frames"
 name  = "ready_in_reset"
 patch = "tests/faults/ready_in_reset.patch"
 fails = "bench:run/test=rst_mid"
+
+# make remakes nothing behind the routed netlist here, since a copy of
+# the project lacks the layout databases that it was made from.
+[[fault]]
+name    = "cut_scan_chain"
+patch   = "tests/faults/cut_scan_chain.patch"
+build   = "python3 tests/faults/cut_chain.py --chain 9 --position 369 build/flow/scan_chains.txt build/flow/needlefish_bf.final.v build/flow/needlefish_bf.final.v"
+command = "make scan-sim SCAN_NETLIST=build/flow/needlefish_bf.final.v -o build/flow/17_final.odb -o build/flow/8_scan_stitch.odb"
+says    = "fail: chain  9"
+needs   = ["build/flow/needlefish_bf.final.v"]
