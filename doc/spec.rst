@@ -484,18 +484,101 @@ Liberty is typical-only (218 ps clock to output, 50 ps setup and hold),
 so the macros carry a 10% derate, and the budget takes 1.45 x 218 =
 316 ps at SS, the kit's SS to TT ratio.
 
-=========================================== =========
-Path                                        Budget
-=========================================== =========
-stream input to first register              941 - 330 - 30 = 581 ps
-first register to stream output             941 - 330 - 30 = 581 ps
-img_ready to the image output register      941 - 470 - 30 = 441 ps
-SRAM clock to its read register             316 + 50 setup margin, about 550 ps left for wire
-register to SRAM input                      941 - 30 - 50 = 861 ps
-gather bank to return repeater (about 135   one cycle each way
-um), repeater to lane
-=========================================== =========
+The budget of each path class is listed below. A budget is the time
+left for the launch, logic, wire, clock skew and the capturing
+register's setup.
+
+====================================== =========================================
+Path                                   Budget
+====================================== =========================================
+register to register                   941 - 30 = 911 ps
+stream input to first register         941 - 330 - 30 = 581 ps
+first register to stream output        941 - 330 - 30 = 581 ps
+img_ready to the image output register 941 - 470 - 30 = 441 ps
+SRAM clock to its read register        941 - 30 - 316 - 50 setup margin = 545 ps
+                                       for wire and logic
+register to SRAM input                 941 - 30 - 50 = 861 ps
+gather bank to return repeater (about  one cycle each way
+135 um), repeater to lane
+====================================== =========================================
 
 The gather path gives the farthest bank (about 270 um from the lanes
 around the elbow) two register stages each way, so no stage carries
 more than about 140 um of wire.
+
+8.1 Margins of the named risks
+------------------------------
+
+Three paths were named as risks of the floorplan: the return of the
+farthest sample bank to its lane through the gather crossbar, the
+512-bit load bus from the notch to the farthest bank, and the image
+memory's 256-bit read-modify-write, which shares the cycle with the
+lanes' complex multipliers. Each was timed stage by stage on the
+routed layout with the sign-off corners (``runs/10_paths``, within
+0.9 ps of sign-off's worst slacks). A stage's margin is its budget
+less the time that it uses, which for a register stage is its setup
+slack at SS. A stage from an SRAM is charged the 316 ps estimate in
+place of the 240 ps that the typical view gives at SS, so its margin
+is smaller than its slack. Hold is met at 0 ps after the 8 ps
+uncertainty, so its margin is the hold slack.
+
+The margins are listed below in ps, each at the worst bank, macro or
+lane of the stage, with the wire of that path.
+
+====================================== ====== ===== ====== ====== ======= =======
+Stage                                  Budget Used  Margin Wire   Hold SS Hold FF
+                                                           (um)
+====================================== ====== ===== ====== ====== ======= =======
+*Gather crossbar*
+arbiter to address repeater            911    435   476    112    73      29
+address repeater to SRAM               861    443   418    116    119     24
+SRAM to read register                  545    76    470    20     168     175
+read register to return repeater       911    460   451    11     72      23
+return repeater to lane select         911    669   242    68     176     76
+lane select to rotator input           911    484   427    12     63      24
+*Load bus*
+in_data to edge register               581    231   350    36     45      10
+edge and skid to payload register      911    640   271    113    58      20
+payload to bank write register         911    693   218    144    85      28
+bank write register to SRAM            861    438   423    34     110     19
+unpacker to grid write register        911    567   344    103    83      23
+grid write register to grid SRAM       861    362   499    89     85      12
+*Image read-modify-write*
+SRAM to read register                  545    123   422    114    136     161
+read register through the adder        911    832   79     135    108     46
+write word to SRAM                     861    544   317    177    82      23
+*Lanes*
+weight products                        911    863   48     17     78      34
+rotation products                      911    869   42     16     64      29
+product sums                           911    860   51     23     60      22
+====================================== ====== ===== ====== ====== ======= =======
+
+The farthest bank from the lanes is bank 15, in the south-east corner.
+The rotator inputs of the lanes were placed at the west edge of the
+sample memory, so it lies 152 um from them, not the 270 um that the
+plan allowed for. Its worst gather stage (return repeater to lane select)
+has 402 ps of margin, and no gather path of any bank carries more than
+116 um of wire, within the 140 um of the plan. The gather crossbar
+therefore needs no further stage. The load bus is bound by its write
+valid, which selects the write registers of all sixteen banks through
+144 um of buffered wire, with 218 ps of margin. Its in_data inputs
+hold the least hold margin of the block, 9.7 ps at FF (sign-off). The
+image adder has the least setup margin of the three risks, 79 ps, on a
+path with 135 um of wire.
+
+8.2 Clock period
+----------------
+
+The lanes' slice products set the clock period. The worst setup path,
+42.3 ps at SS (sign-off), runs from d_8 to k2_part_9 of lane 0, a 16 x 5
+slice of 23 cells with 739 ps in cells, 2 ps in 16 um of wire and
+13.5 ps lost to the skew between two leaves of the lane's gated clock
+tree. All 64 setup endpoints within 20 ps of the worst are lane product
+registers, so setup at SS would hold down to a period of about
+899 ps with no other change.
+Because the wire takes almost nothing, only the logic and the clock
+move this path: narrower slices or a faster final adder in the slice
+products, or a lane tree balanced to recover the 13.5 ps of skew. The
+next class, the delay unit's interpolation (left_7, 55.2 ps), lies
+13 ps behind, so a gain in the lanes alone is worth at most 13 ps of
+period.

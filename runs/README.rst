@@ -114,3 +114,12 @@ figure. Areas are standard-cell areas without macros.
      - 0
      - 0
      - 8,857
+   * - ``10_paths``
+     - d99bfe3 (layout of ``07_release``)
+     - sign-off timing, risk paths
+     - +42.3
+     - 0
+     - +9.7
+     - -
+     - -
+     - -
