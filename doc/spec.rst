@@ -175,10 +175,15 @@ gates and synchronizers are used only through ``nf_sram_256x32``,
 
 The gather path takes seven clock edges from the lane address register
 to the rotator input, for every bank, whatever its distance. Each edge
-below is counted from the lane address register.
+below is counted from the lane address register. The last column gives
+the place that the plan intends. The placer is not held to it, and in
+the routed layout each bank read register lies beside its return
+repeater, up to 66 um from its SRAM, and the return repeaters lie 10 to
+75 um from their banks (``runs/10_paths``). Section 8 gives each
+stage's slack.
 
 ===== ===================================================== ===============
-Edge  Register                                              Placed at
+Edge  Register                                              Planned place
 ===== ===================================================== ===============
 0     lane address: index, frac, bank, pass, in-range        notch corner
 1     arbiter: per-bank word and enable, per-lane bank and   notch corner
