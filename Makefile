@@ -243,7 +243,7 @@ SDC_NAMES     = $(notdir $(SDC_FILES))
 VIEW_SDC      = $(VIEW_DIR)/model_sdc/needlefish_bf.func.sdc
 
 VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/needlefish_bf.$(corner).lib)
-VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt
+VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt build/abstract/check.txt
 VIEW_SDCS     = $(addprefix $(VIEW_DIR)/sdc/,$(SDC_NAMES))
 
 views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_DIR)/needlefish_bf.v
@@ -265,15 +265,63 @@ $(VIEW_DIR)/needlefish_bf.%.lib: $(FLOW_DIR)/17_final.odb flow/views.tcl $(FLOW_
 	  || { grep -v '^read ' $(VIEW_DIR)/views_$*.log | tail -20; exit 1; }
 	@grep '^timing' $(VIEW_DIR)/views_$*.log
 
-$(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt: $(FLOW_DIR)/17_final.odb flow/abstract.tcl $(FLOW_COMMON)
+$(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt &: $(FLOW_DIR)/17_final.odb flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR)
 	@echo "abstract and pin order"
 	@VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 	  || { grep -v '^read ' $(VIEW_DIR)/abstract.log | tail -20; exit 1; }
+	@sed -n '/^read-back of/,$$p' $(VIEW_DIR)/abstract.log | grep -E '^(read-back|\[(WARNING|ERROR))'
 
 $(VIEW_DIR)/needlefish_bf.v: $(FLOW_DIR)/17_final.odb
 	@mkdir -p $(dir $@)
 	cp $(FINAL).v $@
+
+# ----------------------------------------------------------------------
+# Abstract check
+# ----------------------------------------------------------------------
+
+ABSTRACT_DIR   = build/abstract
+ABSTRACT_LEF   = $(VIEW_DIR)/needlefish_bf.lef
+ABSTRACT_PINS  = $(VIEW_DIR)/needlefish_bf.pins.txt
+# Width, spacing and wide-shape spacing of the notch pin layers, in um
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --pins $(ABSTRACT_PINS) \
+                   --rule M4:0.024:0.024:0.072 --rule M5:0.024:0.024:0.072
+
+# Commit 90c969b holds the last abstract script that closed the whole
+# box, and the notch on every layer.
+ABSTRACT_CLOSED = 90c969b
+
+.PHONY: abstract-negative
+
+$(ABSTRACT_DIR)/check.txt: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstract.py
+	@mkdir -p $(dir $@)
+	@$(ABSTRACT_CHECK) --lef $(ABSTRACT_LEF) > $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@tail -1 $@
+
+# Each bad copy must fail for its own reason.
+define abstract_fault
+	perl -0pe '$(2)' $(ABSTRACT_LEF) > $(ABSTRACT_DIR)/$(1).lef
+	@! cmp -s $(ABSTRACT_LEF) $(ABSTRACT_DIR)/$(1).lef
+	@if $(ABSTRACT_CHECK) --lef $(ABSTRACT_DIR)/$(1).lef > $(ABSTRACT_DIR)/$(1).txt; then \
+	  echo "the abstract check passed $(1)"; exit 1; fi
+	@grep -F 'FAIL  $(3)' $(ABSTRACT_DIR)/$(1).txt | sed 's/^/bad input, $(1): /'
+endef
+
+abstract-negative: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstract.py
+	@mkdir -p $(ABSTRACT_DIR)/closed
+	git show $(ABSTRACT_CLOSED):flow/abstract.tcl > $(ABSTRACT_DIR)/closed/abstract.tcl
+	VIEW_DIR=$(ABSTRACT_DIR)/closed $(LAYOUT) $(ABSTRACT_DIR)/closed/abstract.tcl > $(ABSTRACT_DIR)/closed/abstract.log 2>&1
+	@if $(ABSTRACT_CHECK) --lef $(ABSTRACT_DIR)/closed/needlefish_bf.lef > $(ABSTRACT_DIR)/closed.txt; then \
+	  echo "the abstract check passed the closed abstract"; exit 1; fi
+	@for fault in 'no obstruction inside the notch' 'no obstruction on M8' 'no obstruction covers a notch pin' 'the OVERLAP shapes'; do \
+	  grep -F "FAIL  $$fault" $(ABSTRACT_DIR)/closed.txt || exit 1; done | sed 's/^/bad input, closed abstract: /'
+	$(call abstract_fault,notch_obstruction,s/(\n  END\nEND needlefish_bf)/\n    LAYER M3 ;\n     RECT  120 250 121 251 ;$$1/,no obstruction inside the notch)
+	$(call abstract_fault,strap_obstruction,s/(\n  END\nEND needlefish_bf)/\n    LAYER M8 ;\n     RECT  40 0 41 183.06 ;$$1/,no obstruction on M8)
+	$(call abstract_fault,covered_pin,s/(\n  END\nEND needlefish_bf)/\n    LAYER M5 ;\n     RECT  92.6 182.8 92.8 183.06 ;$$1/,no obstruction covers a notch pin)
+	$(call abstract_fault,no_shape,s/\n    LAYER OVERLAP ;\n[^\n]*//,the OVERLAP shapes)
+	$(call abstract_fault,unknown_statement,s/(\n  SIZE )/\n  PROPERTY lifetime 10 ;$$1/,line)
+	@echo "the abstract check rejects the closed abstract and each bad copy"
 
 # ----------------------------------------------------------------------
 # Pictures
