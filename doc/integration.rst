@@ -45,20 +45,88 @@ parasitics.
 
 The outline is an L in a box of 183.06 x 366.12 um (67,022 um2), with
 the north-east quarter (91.53 x 183.06 um) notched for the network
-router shared with the neighboring slice. The L covers 50,266 um2. The
-abstract closes the notch with obstructions on every layer, so the
-router's wiring in the notch cannot reach the block except at its pins.
+router shared with the neighboring slice. The L covers 50,266 um2.
 
 The input stream's pins lie on the notch's inner edges: ``in_data`` on
 the horizontal inner edge over the sample memory, each column of four
 banks taking its four 32-bit slices in bank order, and ``in_valid``,
 ``in_last``, ``in_ready``, ``clk`` and ``rst_n`` on the vertical inner
-edge next to the notch corner. They are meant to abut the router's own
-pins; a top-level wire into the notch is not possible. The image stream
-leaves on the west edge beside the image memory, and APB, the
-interrupt, ``pclk``, ``presetn`` and the scan ports on the south edge.
-Pins on vertical edges are on M4 or M6, on horizontal edges on M5 or
-M7, and all lie on the routing tracks.
+edge next to the notch corner. The router placed in the notch reaches
+them from the notch side. The image stream leaves on the west edge
+beside the image memory, and APB, the interrupt, ``pclk``, ``presetn``
+and the scan ports on the south edge. Pins on vertical edges are on M4
+or M6, on horizontal edges on M5 or M7, and all lie on the routing
+tracks.
+
+2.1 Abstract
+------------
+
+The abstract gives the block's size, ``CLASS BLOCK``, every signal pin
+with its routed shape and the VDD and VSS straps on M7 as supply pins.
+Its obstructions cover the L alone, and nothing lies in the notch on
+any layer. The table below lists the obstructions by layer.
+
+============================== ==============================================
+Layer                          Obstruction
+============================== ==============================================
+M1 to M3, M6, M7               the whole L
+M4, M5                         the whole L, less a hole at each notch pin
+LVTN to SLVTP (implants)       the whole L
+V0 to V6                       none, since M1 to M7 are closed
+V7, M8, V8, M9, V9, Pad        none
+OVERLAP                        the L, as one polygon
+============================== ==============================================
+
+The 517 notch pins (``in_data`` on M5, the other five on M4) are 0.2 um
+deep and touch the edge. On the pin's own layer the obstruction is cut
+back 0.096 um (two track pitches) from the pin's three inner sides,
+which leaves the 0.072 um that the kit asks between a wide shape and a
+wire landing on the pin. Along ``in_data`` the holes join into one
+strip 0.296 um deep. Seventeen wires of other ``in_data`` nets end
+inside it between pins. They stay covered, each by an obstruction of
+its own width (0.024 um), so the router keeps the minimum spacing to
+them. Every other layer stays closed above and below the pins, so a
+notch pin is reached on its own layer along its track from inside the
+notch. The abstract carries no antenna data.
+
+2.2 Use in the chip
+-------------------
+
+The kit's technology LEF has its OVERLAP layer commented out. The
+abstract was read back and placed beside a cell in the notch with the
+kit's LEF and with a run-time copy in which the layer is defined
+(``runs/08_abstract``). The table below gives the results.
+
+======================================== ============================ ============================
+Case                                     Kit's technology LEF         Copy with OVERLAP defined
+======================================== ============================ ============================
+Reading the abstract                     warning ODB-0176, the L is   the L is kept as two
+                                         dropped, the other           OVERLAP boxes
+                                         obstructions are kept
+``check_placement``, cell in the notch   overlap with the block       clean
+OpenROAD ``detailed_placement``          cell moved out of the notch  cell stays
+Layout tool's legalizer                  cell moved out of the notch  cell moved out of the notch
+Cell placed FIRM in the notch            stays                        stays
+======================================== ============================ ============================
+
+In the same run OpenROAD's detailed router joined cells in the notch to
+``clk`` and ``in_data[0]`` without a violation, and its grid generator
+ran M8 and M9 straps across the block and the notch with 421 V7 vias
+onto the M7 supply pins. OpenROAD's reader drops every obstruction that
+follows an undefined layer, so the abstract states the L last. The chip
+must do the following:
+
+- Define the OVERLAP layer (``LAYER OVERLAP``, ``TYPE OVERLAP``) in a
+  run-time copy of the technology LEF, so that the placement checks
+  see the L and not the box.
+- Legalize the router's cells in the notch with OpenROAD's
+  ``detailed_placement``, or place them FIRM before running the layout
+  tool named in ``tools/README.rst``, whose legalizer keeps cells out of
+  the whole box.
+- Route to each notch pin on the pin's own layer from the notch.
+- Keep M8 and M9 for its own supply grid, which may cross the block and
+  the notch freely, and join the block's M7 supply pins from M8 through
+  V7 as section 4 describes.
 
 3 Clocks and timing
 ===================

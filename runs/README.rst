@@ -114,6 +114,15 @@ figure. Areas are standard-cell areas without macros.
      - 0
      - 0
      - 8,857
+   * - ``08_abstract``
+     - d99bfe3 (layout of ``07_release``)
+     - L-shaped abstract, check passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``10_paths``
      - d99bfe3 (layout of ``07_release``)
      - sign-off timing, risk paths
