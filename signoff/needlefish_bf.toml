@@ -155,3 +155,12 @@ build   = "python3 tests/faults/cut_chain.py --chain 9 --position 369 build/flow
 command = "make scan-sim SCAN_NETLIST=build/flow/needlefish_bf.final.v -o build/flow/17_final.odb -o build/flow/8_scan_stitch.odb"
 says    = "fail: chain  9"
 needs   = ["build/flow/needlefish_bf.final.v"]
+
+# The synthesized netlist has no scan flops, so crossings also searches
+# the shift mode there and fails its unlisted item: the fault names the
+# synchronizer item alone.
+[[fault]]
+name  = "single_flop_request"
+patch = "tests/faults/single_flop_request.patch"
+build = "make fault-linked-def && mv build/faults/linked.def build/flow/needlefish_bf.final.def"
+fails = "crossings:synchroniser/u_apb_regs.request"

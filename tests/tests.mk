@@ -48,3 +48,21 @@ ci-early: $(FLOW_DIR)/7_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global_place.def --out build/signoff/ci-early
 
 ci-tests: unit-gather unit-image reset-sim
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+FAULT_DIR ?= build/faults
+
+.PHONY: fault-linked-def
+
+# The RTL as it stands, synthesized and linked unplaced into a DEF, so
+# that a planted fault in the RTL reaches the crossings check without a
+# layout.
+fault-linked-def:
+	$(MAKE) synth SYNTH_DIR=$(FAULT_DIR)/synth
+	FAULT_NETLIST=$(FAULT_DIR)/synth/needlefish_bf.synth.v FAULT_DEF=$(FAULT_DIR)/linked.def \
+	  $(LAYOUT) tests/faults/linked_def.tcl > $(FAULT_DIR)/linked_def.log 2>&1 \
+	  || { tail -20 $(FAULT_DIR)/linked_def.log; exit 1; }
+	@grep -m1 '^COMPONENTS' $(FAULT_DIR)/linked.def
