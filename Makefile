@@ -222,6 +222,7 @@ own-checks: route
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(FINAL).def > $(FLOW_DIR)/all_slvt.def
 	! python3 scripts/vt_share.py $(FLOW_DIR)/all_slvt.def | sed 's/^/bad input, every cell SLVT: /'
 	$(MAKE) reset-sim unit-gather
+	$(MAKE) abstract-negative
 
 # Sign-off runs even where an own check fails, and the target then fails.
 # A release takes SIGNOFF_FLAGS=--release.
@@ -406,3 +407,43 @@ scan-sim-negative: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copi
 	! $(GATE_SIMULATOR) $(SCAN_BENCH) $(SCAN_NETLIST) +chains=$(SCAN_DIR)/wrong_inversion.hex > $(SCAN_DIR)/wrong_inversion.log 2>&1
 	@grep -E '^fail' $(SCAN_DIR)/wrong_inversion.log | sed 's/^/bad input, wrong inversion: /'
 	@echo "the scan bench rejects crossed chains and a wrong inversion"
+
+# ----------------------------------------------------------------------
+# Worst and risk paths of a sign-off run
+# ----------------------------------------------------------------------
+
+# One timer session a mode and corner, on the layout and setup that the
+# sign-off run in PATHS_RUN timed.
+PATHS_RUN ?= build/signoff/needlefish_bf
+PATHS_DIR ?= build/paths
+
+.PHONY: paths paths-negative
+
+paths:
+	@mkdir -p $(PATHS_DIR)
+	@for mode in func shift; do for corner in SS TT FF; do \
+	  PATHS_RUN=$(PATHS_RUN) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_DIR)/$${mode}_$$corner.tsv \
+	    $(LAYOUT) scripts/risk_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { grep -E '^Error' $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/risk_summary.py $(PATHS_DIR) --out $(PATHS_DIR)/summary.rst
+
+# The session must refuse a run whose worst setup slack differs by 5 ps
+# from its own, and the summary a set of sessions that lacks one risk path.
+PATHS_BAD = $(PATHS_DIR)/negative
+
+paths-negative: paths
+	rm -rf $(PATHS_BAD) && mkdir -p $(PATHS_BAD)/run/timing/func/SS $(PATHS_BAD)/tables
+	ln -s $(realpath $(PATHS_RUN))/layout $(PATHS_BAD)/run/layout
+	ln -s $(realpath $(PATHS_RUN))/timing/func/SS/sta.tcl $(PATHS_BAD)/run/timing/func/SS/sta.tcl
+	awk -F'\t' -v OFS='\t' '$$1 == "worst" && $$2 == "max" { $$3 = sprintf("%.6f", $$3 + 0.005) } $$1 == "worst"' \
+	  $(PATHS_RUN)/timing/func/SS/sta.tsv > $(PATHS_BAD)/run/timing/func/SS/sta.tsv
+	@if PATHS_RUN=$(PATHS_BAD)/run PATHS_MODE=func PATHS_CORNER=SS PATHS_OUT=$(PATHS_BAD)/shifted.tsv \
+	    $(LAYOUT) scripts/risk_paths.tcl > $(PATHS_BAD)/shifted.log 2>&1; then \
+	  echo "the path session passed a worst slack 5 ps off its own"; exit 1; fi
+	@grep -E '^Error.*differs' $(PATHS_BAD)/shifted.log | sed 's/^/bad input, shifted slack: /'
+	cp $(PATHS_DIR)/*.tsv $(PATHS_BAD)/tables/
+	grep -v -P '\tgather\.return\.15\t' $(PATHS_DIR)/func_SS.tsv > $(PATHS_BAD)/tables/func_SS.tsv
+	@if python3 scripts/risk_summary.py $(PATHS_BAD)/tables --out $(PATHS_BAD)/summary.rst; then \
+	  echo "the path summary passed a missing risk path"; exit 1; fi
+	@echo "the path session and summary reject a shifted slack and a missing path"
