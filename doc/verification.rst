@@ -290,3 +290,45 @@ The following are not covered, for the reasons given.
   a second pass through the idle state, only the number of wait states
   would change. The interface specification leaves that number open, so
   no run checks it.
+
+6 Planted faults
+================
+
+Five hazards of this design are kept as faults in ``tests/faults/``.
+The sign-off's faults check plants each one in a copy of the project
+and its build, and passes only when an item that passes on the clean
+copy fails there. Each fault is a patch for ``patch -p1`` against the
+committed tree, and its first lines say what it breaks. The RTL in the
+repository carries none of them.
+
+The faults and the items that must fail are listed below.
+
+===================== ============================================== ==========================================
+Fault                 Change                                         Must fail
+===================== ============================================== ==========================================
+late_bank_return      sample bank 5 returns its word a cycle late    bench, run ``workload``
+first_write_added     the first block of a frame is read and added   bench, run ``frames``
+ready_in_reset        the clk reset no longer clears ``in_ready``    bench, run ``rst_mid``
+cut_scan_chain        flop 369 of chain 9 is left unstitched         ``make scan-sim`` on the routed netlist
+single_flop_request   the APB request is taken through one flop      crossings, synchronizer of
+                                                                     ``u_apb_regs.request``
+===================== ============================================== ==========================================
+
+The image fault is seen from the second frame on, since the first frame
+after power-up adds an image memory that the RTL simulation starts at
+zero. The ``workload`` run holds one frame, and ``frames`` holds three.
+
+The last two faults change files that only the layout reads, and the
+layout is not redone for them. The patch of ``cut_scan_chain`` changes
+the stitching, and the fault's build makes the same cut in the copy's
+routed netlist with ``tests/faults/cut_chain.py``. That script walks the
+chain from ``scan_in`` through the buffers and inverter pairs that
+repair inserted, checks its length and last flop against the chain
+table, and loops the flop's SI back from its own QN, as the stitching
+leaves a flop that it skips. The build of ``single_flop_request``
+synthesizes the patched RTL and links the netlist, unplaced, into the
+DEF that the sign-off reads for crossings (``make fault-linked-def``).
+That netlist has no scan flops, so crossings also searches the shift
+mode and lists the two reset inputs as unlisted there, with the clean
+RTL as well. The fault therefore names the synchronizer item, which the
+clean RTL built the same way passes.

@@ -146,8 +146,8 @@ name  = "ready_in_reset"
 patch = "tests/faults/ready_in_reset.patch"
 fails = "bench:run/test=rst_mid"
 
-# make remakes nothing behind the routed netlist here, since a copy of
-# the project lacks the layout databases that it was made from.
+# The layout databases are marked old, so that make remakes nothing
+# behind the routed netlist in a copy that lacks them.
 [[fault]]
 name    = "cut_scan_chain"
 patch   = "tests/faults/cut_scan_chain.patch"
