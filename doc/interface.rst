@@ -166,9 +166,9 @@ img_data bits  Contents
 ===========
 
 The registers are at the word addresses below. Registers marked clk are
-read or written through the handshake of section 5 and complete after
-some pclk cycles with ``pready`` low; the others complete in the access
-phase's first cycle.
+read or written through a handshake with the clk domain and complete
+after wait states, and the others complete in the first cycle of the
+access phase (section 4.1).
 
 ======= ============ ======= ====== ============================================
 Offset  Name         Access  Clock  Contents
@@ -200,10 +200,53 @@ which at most one more beat is taken. CLK_RESET is set when the pclk
 side sees the clk domain enter reset; a clk reset that is already under
 way when presetn ends (as at power-up) sets nothing.
 
-An access is refused, ending with ``pslverr`` high and no effect, when
-its address is not in the table, when it writes a read-only register,
-or when it reaches a clk register while the clk domain is in reset. A
-refused read returns 0.
+4.1 Transfers and wait states
+-----------------------------
+
+A transfer is taken in its setup phase, and ``penable`` is not read.
+``pready`` is low in the wait states and high in the last cycle of the
+access phase, in which ``pslverr`` and ``prdata`` are valid. In every
+other cycle ``pready``, ``pslverr`` and ``prdata`` are 0. The pclk
+rising edges of a transfer are numbered from 1, the edge that ends its
+setup phase, so a transfer with W wait states has ``pready`` high from
+edge W + 1 and takes W + 2 pclk cycles, setup phase included.
+
+An access is refused, with no effect, when its address is not in the
+table of section 4, when it writes a read-only register, or when it
+reaches a clk register while the pclk side sees the clk domain in
+reset. The pclk side sees a clk reset from the third pclk rising edge
+after the third clk rising edge after ``rst_n`` falls. A clk-register
+access that is not refused at edge 1 sends its request to the clk
+domain at edge 2. The pclk side sees the acknowledge at the third pclk
+rising edge after the fifth clk rising edge that follows edge 2, and
+the access is answered at the next edge. Until the acknowledge is seen,
+the access is refused at the first edge at which the pclk side sees a
+clk reset. Where both are seen at one edge, it is answered.
+
+At the clock periods of section 1 these rules give the outcomes below.
+
+========================================== ======== ======= ============ ===========
+Access                                     Outcome  pslverr prdata       Wait states
+========================================== ======== ======= ============ ===========
+pclk register                              answered 0       read value,  0
+                                                            0 on a write
+address not in the table, or a write to a  refused  1       0            0
+read-only register
+clk register, clk reset seen at edge 1     refused  1       0            0
+clk register, clk reset first seen at edge refused  1       0            k - 1
+k, from 2 to 5, before the acknowledge
+clk register, acknowledge seen at edge 5,  answered 0       read value,  5
+no clk reset seen before it                                 0 on a write
+========================================== ======== ======= ============ ===========
+
+The counts are exact in a zero-delay simulation of the RTL or of a
+netlist. In silicon a synchronizer can take one more cycle of its clock
+when its input changes close to the clock edge, so a refusal for a clk
+reset can come up to two pclk cycles later and an answer from a clk
+register one cycle later. After ``presetn`` the pclk side takes
+transfers from the fourth pclk rising edge after ``presetn`` rises. A
+transfer whose setup phase ends before that edge is taken there, and
+its wait states grow by the difference.
 
 5 Resets and ordering
 =====================

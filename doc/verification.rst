@@ -199,8 +199,10 @@ malformed         indices at 1,023, at 1,024 and on a ramp past it; types 4   er
                   group, each followed by a good block of its kind; a pause
                   of 300 cycles after the short transmit grid, and a second
                   short transmit grid while a transmit computes
-registers         reset values, access rules, RW1C, ``irq``, STATUS bits,     registers
-                  ENABLE at a header, and a clk reset at the end
+registers         reset values, access rules, RW1C, ``irq``, STATUS bits,     registers,
+                  ENABLE at a header, the wait states of every access, a      wait
+                  CTRL read with ``rst_n`` falling at 19 offsets across it,   states
+                  and a clk reset at the end
 ================= =========================================================== ==========
 
 Every run compares each pixel of each image and checks these rules
@@ -236,8 +238,26 @@ registers    ID at byte address 3; refused reads and writes at 0x024, 0x028,
              0x100, 0x7FC and 0xFFC; refused writes to every read-only register
              with no effect; pclk registers without wait states and clk
              registers with them; ``irq`` for each enable bit; at most two beats
-             taken in 400 cycles with ENABLE clear
+             taken in 400 cycles with ENABLE clear; every access, answered or
+             refused, takes the wait states that the rules of the interface
+             specification (section 4.1) give, with ``pslverr`` and ``prdata``
+             at 0 in each wait state; the CTRL read returns 1 wherever it is
+             answered, and over the 19 offsets it is refused after 0, 1, 2, 3
+             and 4 wait states, each at least once
 ============ ====================================================================
+
+The testbench derives each expected count from those rules, not from
+their table. It measures the edge grids of both clocks at the start,
+records every fall of ``rst_n``, and counts edges to the one at which
+the pclk side sees the reset or the acknowledge. Where a change falls
+in the same time step as a clock edge, that edge and the next are both
+accepted. The check was seen to fail on an uncommitted copy of
+``nf_apb_regs.sv``, built with the testbench in a build folder, whose
+issue stage sends a refused access through the acknowledge wait and so
+refuses it one pclk cycle later. The ``registers`` run then ends with
+``refused read of 004 took 2 wait states, expected 1``. The sign-off's
+mutant that drops ``pready`` from the same refusal fails it with 3 wait
+states against 1.
 
 The plusargs of the runs, eleven in all, are ``+test=workload``,
 ``+test=frames``, ``+test=backpressure +seed=1``,
@@ -284,12 +304,6 @@ The following are not covered, for the reasons given.
   in which that memory is itself in reset, since every unit takes its
   reset from the same root in the same cycle. The ``rst_mid`` run has a
   reset inside a trace block, and its next frame is exact either way.
-- An access to a clk register whose request stage sees the clk domain
-  enter reset is refused at once. Were it refused a cycle or two later,
-  after a request that the clk domain ignores while in reset or after
-  a second pass through the idle state, only the number of wait states
-  would change. The interface specification leaves that number open, so
-  no run checks it.
 
 6 Planted faults
 ================

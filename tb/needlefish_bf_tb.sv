@@ -51,6 +51,8 @@ module needlefish_bf_tb;
   // The clk domain stays in reset at least 48 cycles after rst_n rises.
   localparam int RESET_HOLD_CYCLES = 40;
 
+  localparam int REFUSAL_TRIALS = 19;
+
   // --------------------------------------------------------------------
   // Ports and design
   // --------------------------------------------------------------------
@@ -119,6 +121,7 @@ module needlefish_bf_tb;
   bit          random_gaps   = 1'b0;
   bit          random_ready  = 1'b0;
   longint      watchdog_cycles = 400000;
+  bit          check_waits   = 1'b0;
 
   logic [527:0] stream_mem [0:STREAM_WORDS-1];
   logic [127:0] image_mem  [0:IMAGE_LIMIT*IMAGE_BEATS-1];
@@ -163,6 +166,12 @@ module needlefish_bf_tb;
   int          check_number   = 0;
   logic [31:0] frames_seen    = '0;
   logic [31:0] errors_seen    = '0;
+
+  longint      clk_first_ps   = 0;
+  longint      clk_period_ps  = 0;
+  longint      pclk_first_ps  = 0;
+  longint      pclk_period_ps = 0;
+  longint      reset_falls [$] = '{0};
 
   // --------------------------------------------------------------------
   // Failure and pass
@@ -258,6 +267,57 @@ module needlefish_bf_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // Edge grids of both clocks
+  // --------------------------------------------------------------------
+
+  // $realtime is read into a variable first, since Verilator takes it in
+  // whole time units inside a cast.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Rising edges of each clock lie on a fixed grid, measured here over
+  // its first three edges.
+  task automatic measure_grids();
+    longint second_ps;
+    @(posedge clk) clk_first_ps = now_ps();
+    @(posedge clk) second_ps = now_ps();
+    clk_period_ps = second_ps - clk_first_ps;
+    @(posedge clk);
+    if (now_ps() - second_ps != clk_period_ps) fail("clk edges off their grid");
+    @(posedge pclk) pclk_first_ps = now_ps();
+    @(posedge pclk) second_ps = now_ps();
+    pclk_period_ps = second_ps - pclk_first_ps;
+    @(posedge pclk);
+    if (now_ps() - second_ps != pclk_period_ps) fail("pclk edges off their grid");
+  endtask
+
+  // The count-th rising edge after t. With at_edge, an edge at t itself
+  // counts, as when an input changes in the same step as the clock.
+  function automatic longint edge_after(input longint t_ps, input longint first_ps,
+                                        input longint period_ps, input int count,
+                                        input bit at_edge);
+    longint index;
+    if (t_ps < first_ps) begin
+      index = 0;
+    end else begin
+      index = (t_ps - first_ps) / period_ps;
+      if (!at_edge || first_ps + index * period_ps != t_ps) index++;
+    end
+    return first_ps + (index + longint'(count) - 1) * period_ps;
+  endfunction
+
+  function automatic longint clk_edge(input longint t_ps, input int count, input bit at_edge);
+    return edge_after(t_ps, clk_first_ps, clk_period_ps, count, at_edge);
+  endfunction
+
+  function automatic longint pclk_edge(input longint t_ps, input int count, input bit at_edge);
+    return edge_after(t_ps, pclk_first_ps, pclk_period_ps, count, at_edge);
+  endfunction
+
+  // --------------------------------------------------------------------
   // APB master
   // --------------------------------------------------------------------
 
@@ -265,6 +325,9 @@ module needlefish_bf_tb;
   task automatic apb_transfer(input bit write, input logic [11:0] address,
                               input logic [31:0] data, output logic [31:0] rdata,
                               output bit error, output int waits, output bit aborted);
+    longint setup_ps = 0;
+    string  wait_fault = "";
+    if (check_waits) setup_ps = pclk_edge(now_ps(), 1, 1'b0);
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
@@ -284,6 +347,9 @@ module needlefish_bf_tb;
       end
       if (pready === 1'b1) break;
       if (pready !== 1'b0) fail($sformatf("pready unknown at address %03h", address));
+      if (check_waits && wait_fault == "" && (pslverr !== 1'b0 || prdata !== 32'h0))
+        wait_fault = $sformatf("pslverr %b, prdata %08h in wait state %0d at address %03h",
+                               pslverr, prdata, waits + 1, address);
       @(negedge pclk);
       waits++;
       if (waits > 500) fail($sformatf("APB access to %03h never completed", address));
@@ -295,11 +361,81 @@ module needlefish_bf_tb;
       error = pslverr;
       if (error && !write && rdata !== 32'h0)
         fail($sformatf("refused read of %03h returned %08h", address, rdata));
+      if (check_waits) check_wait_states(write, address, setup_ps, waits, error);
+      if (wait_fault != "") fail(wait_fault);
       @(negedge pclk);
     end
     psel    = 1'b0;
     penable = 1'b0;
     pwrite  = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------
+  // Wait states
+  // --------------------------------------------------------------------
+
+  function automatic bit clk_register(input logic [11:0] address);
+    return address[11:2] >= ADDR_CTRL[11:2] && address[11:2] <= ADDR_ERRORS[11:2];
+  endfunction
+
+  function automatic bit refused_by_address(input bit write, input logic [11:0] address);
+    if (address[11:2] > ADDR_IRQ_ENABLE[11:2]) return 1'b1;
+    return write && (address[11:2] == ADDR_ID[11:2] ||
+                     (address[11:2] >= ADDR_STATUS[11:2] && address[11:2] <= ADDR_ERRORS[11:2]));
+  endfunction
+
+  function automatic string count_text(input int early, input int late);
+    if (early == late) return $sformatf("%0d", early);
+    return $sformatf("%0d to %0d", early, late);
+  endfunction
+
+  // Edges are counted from the one that ends the setup phase. A clk reset
+  // is seen at the third pclk edge after the third clk edge after rst_n
+  // falls. Both bounds are kept, since a change in the step of an edge may
+  // be taken at that edge or a cycle later.
+  task automatic reset_refusal_waits(input longint setup_ps, input int waits, output int early,
+                                     output int late);
+    longint end_ps;
+    longint seen_early_ps;
+    longint seen_late_ps;
+    end_ps = setup_ps + longint'(waits) * pclk_period_ps;
+    early = 0;
+    late = 0;
+    for (int n = reset_falls.size() - 1; n >= 0; n--) begin
+      seen_early_ps = pclk_edge(clk_edge(reset_falls[n], 3, 1'b1), 3, 1'b1);
+      seen_late_ps  = pclk_edge(clk_edge(reset_falls[n], 3, 1'b0), 3, 1'b0);
+      if (seen_early_ps <= end_ps) begin
+        if (seen_early_ps > setup_ps) early = int'((seen_early_ps - setup_ps) / pclk_period_ps);
+        if (seen_late_ps > setup_ps) late = int'((seen_late_ps - setup_ps) / pclk_period_ps);
+        break;
+      end
+    end
+  endtask
+
+  // The request leaves at edge 2 and is answered at the fourth pclk edge
+  // after the fifth clk edge that follows.
+  task automatic answer_waits(input longint setup_ps, output int early, output int late);
+    longint request_ps;
+    request_ps = setup_ps + pclk_period_ps;
+    early = int'((pclk_edge(clk_edge(request_ps, 5, 1'b1), 4, 1'b1) - setup_ps) / pclk_period_ps);
+    late  = int'((pclk_edge(clk_edge(request_ps, 5, 1'b0), 4, 1'b0) - setup_ps) / pclk_period_ps);
+  endtask
+
+  task automatic check_wait_states(input bit write, input logic [11:0] address,
+                                   input longint setup_ps, input int waits, input bit error);
+    int    early = 0;
+    int    late = 0;
+    string outcome;
+    string direction;
+    outcome   = error ? "refused" : "answered";
+    direction = write ? "write" : "read";
+    if (error && clk_register(address) && !refused_by_address(write, address))
+      reset_refusal_waits(setup_ps, waits, early, late);
+    else if (!error && clk_register(address))
+      answer_waits(setup_ps, early, late);
+    if (waits < early || waits > late)
+      fail($sformatf("%s %s of %03h took %0d wait states, expected %s", outcome, direction,
+                     address, waits, count_text(early, late)));
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data,
@@ -355,6 +491,7 @@ module needlefish_bf_tb;
 
   task automatic clk_reset_pulse(input real low_ns);
     rst_n = 1'b0;
+    reset_falls.push_back(now_ps());
     fall_cycle = cycle;
     #(low_ns);
     rst_n = 1'b1;
@@ -955,8 +1092,48 @@ module needlefish_bf_tb;
     write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
   endtask
 
+  // A CTRL read with rst_n falling in 2.5 ns steps from 20 ns before its
+  // setup phase begins to 25 ns after, so that the APB side first sees
+  // the reset at each edge of the transfer in turn.
+  task automatic refusal_trials();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int refused [6] = '{default: 0};
+    int answered = 0;
+
+    for (int trial = 0; trial < REFUSAL_TRIALS; trial++) begin
+      @(negedge pclk);
+      fork
+        begin
+          #(2.5 * real'(trial));
+          @(negedge clk);
+          clk_reset_pulse(20 * period_ns);
+        end
+        begin
+          repeat (2) @(negedge pclk);
+          apb_transfer(1'b0, ADDR_CTRL, 32'h0, data, error, waits, aborted);
+        end
+      join
+      if (!error && data !== 32'h1)
+        fail($sformatf("CTRL read of trial %0d answered %08h across a clk reset", trial, data));
+      if (error) refused[waits < 5 ? waits : 5]++;
+      else answered++;
+      clk_recover();
+    end
+
+    $display("refusal trials: %0d answered, %0d, %0d, %0d, %0d and %0d refused after 0 to 4 waits",
+             answered, refused[0], refused[1], refused[2], refused[3], refused[4]);
+    for (int count = 0; count < 5; count++) begin
+      if (refused[count] == 0)
+        fail($sformatf("no trial refused its CTRL read after %0d wait states", count));
+    end
+  endtask
+
   task automatic event_reset_plain(input int low_cycles);
     logic [31:0] ctrl;
+    refusal_trials();
     write_expect(ADDR_IRQ_STATUS, 32'h7, 1'b0, "IRQ_STATUS");
     clk_reset_pulse(low_cycles * period_ns);
     wait_clk_ready(ctrl);
@@ -1032,6 +1209,7 @@ module needlefish_bf_tb;
     random_gaps  = test_name == "backpressure";
     random_ready = test_name == "backpressure";
     watchdog_cycles = test_name == "workload" ? 800000 : 400000;
+    check_waits = test_name == "registers";
   endtask
 
   initial begin : main
@@ -1044,6 +1222,7 @@ module needlefish_bf_tb;
       clk_loop();
       pclk_loop();
       watchdog();
+      measure_grids();
     join_none
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
