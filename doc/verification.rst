@@ -308,7 +308,7 @@ The following are not covered, for the reasons given.
 6 Planted faults
 ================
 
-Five hazards of this design are kept as faults in ``tests/faults/``.
+Six hazards of this design are kept as faults in ``tests/faults/``.
 The sign-off's faults check plants each one in a copy of the project
 and its build, and passes only when an item that passes on the clean
 copy fails there. Each fault is a patch for ``patch -p1`` against the
@@ -323,6 +323,8 @@ Fault                 Change                                         Must fail
 late_bank_return      sample bank 5 returns its word a cycle late    bench, run ``workload``
 first_write_added     the first block of a frame is read and added   bench, run ``frames``
 ready_in_reset        the clk reset no longer clears ``in_ready``    bench, run ``rst_mid``
+late_refusal          an access refused for a clk reset waits for    bench, run ``registers``
+                      the acknowledge, one cycle late
 cut_scan_chain        flop 369 of chain 9 is left unstitched         ``make scan-sim`` on the routed netlist
 single_flop_request   the APB request is taken through one flop      crossings, synchronizer of
                                                                      ``u_apb_regs.request``

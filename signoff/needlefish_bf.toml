@@ -146,6 +146,11 @@ name  = "ready_in_reset"
 patch = "tests/faults/ready_in_reset.patch"
 fails = "bench:run/test=rst_mid"
 
+[[fault]]
+name  = "late_refusal"
+patch = "tests/faults/late_refusal.patch"
+fails = "bench:run/test=registers"
+
 # The layout databases are marked old, so that make remakes nothing
 # behind the routed netlist in a copy that lacks them.
 [[fault]]
