@@ -3,6 +3,9 @@
 # Gather latency testbench in Verilator
 # ----------------------------------------------------------------------
 
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 ROOT    := $(abspath ../..)
 BUILD   ?= $(ROOT)/build/compute/gather
 SOURCES := $(ROOT)/rtl/nf_gather.sv \
@@ -31,8 +34,8 @@ run: $(BUILD)/lanes4/tb_gather $(BUILD)/lanes8/tb_gather
 
 # A wrong expected latency must fail
 fail: $(BUILD)/lanes4/tb_gather
-	! $(BUILD)/lanes4/tb_gather +latency=6
-	! $(BUILD)/lanes4/tb_gather +latency=8
+	! $(BUILD)/lanes4/tb_gather +latency=6 2>&1 | sed 's/^/bad input, latency 6 expected: /'
+	! $(BUILD)/lanes4/tb_gather +latency=8 2>&1 | sed 's/^/bad input, latency 8 expected: /'
 
 clean:
 	rm -rf $(BUILD)
