@@ -223,6 +223,7 @@ own-checks: route
 	! python3 scripts/vt_share.py $(FLOW_DIR)/all_slvt.def | sed 's/^/bad input, every cell SLVT: /'
 	$(MAKE) reset-sim unit-gather
 	$(MAKE) abstract-negative
+	$(MAKE) view-check view-check-negative
 
 # Sign-off runs even where an own check fails, and the target then fails.
 # A release takes SIGNOFF_FLAGS=--release.
@@ -245,13 +246,28 @@ VIEW_SDC      = $(VIEW_DIR)/model_sdc/needlefish_bf.func.sdc
 
 VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/needlefish_bf.$(corner).lib)
 VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt build/abstract/check.txt
-VIEW_SDCS     = $(addprefix $(VIEW_DIR)/sdc/,$(SDC_NAMES))
+VIEW_MODES    = func shift
+VIEW_SDCS     = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/needlefish_bf.$(mode).sdc)
 
 views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_DIR)/needlefish_bf.v
 
-$(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc
+# The hand-off constraints stand alone, in plain SDC. Their reference
+# registers are chosen on parasitics extracted as at sign-off. The layout
+# tool's own extraction gives clock arrivals 2 to 6 ps earlier at SS, and
+# unevenly, so the open extractor stands in for it here.
+$(VIEW_DIR)/sdc/needlefish_bf.spef: $(FLOW_DIR)/17_final.odb flow/handoff_parasitics.tcl
 	@mkdir -p $(dir $@)
-	cp $< $@
+	@echo "hand-off parasitics"
+	@HANDOFF_DEF=$(FINAL).def HANDOFF_SPEF=$@ openroad -no_splash -threads 4 -exit flow/handoff_parasitics.tcl \
+	  > $(VIEW_DIR)/sdc/parasitics.log 2>&1 || { tail -20 $(VIEW_DIR)/sdc/parasitics.log; exit 1; }
+
+$(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc $(SDC_FILES) flow/handoff_sdc.tcl $(VIEW_DIR)/sdc/needlefish_bf.spef
+	@echo "hand-off constraints $*"
+	@HANDOFF_SDC=$< HANDOFF_SPEF=$(VIEW_DIR)/sdc/needlefish_bf.spef HANDOFF_FILE=$@.tmp \
+	  $(LAYOUT) flow/handoff_sdc.tcl > $(VIEW_DIR)/sdc/$*.log 2>&1 \
+	  || { grep -v '^read ' $(VIEW_DIR)/sdc/$*.log | tail -20; exit 1; }
+	@mv $@.tmp $@
+	@grep '^handoff' $(VIEW_DIR)/sdc/$*.log
 
 # The timing models are written without the driving cells, which would
 # otherwise count into every arc of the model.
@@ -276,6 +292,49 @@ $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt &: $(FLOW_DIR)/
 $(VIEW_DIR)/needlefish_bf.v: $(FLOW_DIR)/17_final.odb
 	@mkdir -p $(dir $@)
 	cp $(FINAL).v $@
+
+# ----------------------------------------------------------------------
+# View check
+# ----------------------------------------------------------------------
+
+VIEW_CHECK_DIR     = build/handoff/view_check
+VIEW_CHECK_CORNERS = slow fast
+
+.PHONY: view-check view-check-negative
+
+# The Liberty view in a wrapper and the routed block with its parasitics
+# are timed alike in the func mode, and their port groups must agree
+# within 5 ps at SS and FF.
+view-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).txt $(VIEW_CHECK_DIR)/view_$(corner).txt)
+
+$(VIEW_CHECK_DIR)/flat_%.txt: $(FLOW_DIR)/17_final.odb $(VIEW_DIR)/needlefish_bf.%.lib scripts/check_views.tcl $(SDC_FILES)
+	@mkdir -p $(dir $@)
+	@VIEW_CHECK_SIDE=flat VIEW_CHECK_CORNER=$* VIEW_CHECK_SPEF=$(VIEW_DIR)/needlefish_bf.$*.spef \
+	  VIEW_CHECK_FLAT=$@ VIEW_CHECK_TABLE=$@.tmp $(LAYOUT) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/flat_$*.log 2>&1 \
+	  || { grep -v '^read ' $(VIEW_CHECK_DIR)/flat_$*.log | tail -20; exit 1; }
+	@mv $@.tmp $@
+
+define view_check
+VIEW_CHECK_SIDE=view VIEW_CHECK_CORNER=$(1) VIEW_CHECK_LIB=$(2) VIEW_CHECK_LEF=$(VIEW_DIR)/needlefish_bf.lef \
+	  VIEW_CHECK_FLAT=$(VIEW_CHECK_DIR)/flat_$(1).txt VIEW_CHECK_TABLE=$(3) $(LAYOUT) scripts/check_views.tcl
+endef
+
+$(VIEW_CHECK_DIR)/view_%.txt: $(VIEW_CHECK_DIR)/flat_%.txt $(VIEW_DIR)/needlefish_bf.%.lib $(VIEW_DIR)/needlefish_bf.lef \
+    scripts/check_views.tcl
+	@status=0; $(call view_check,$*,$(VIEW_DIR)/needlefish_bf.$*.lib,$@.tmp) > $(VIEW_CHECK_DIR)/view_$*.log 2>&1 || status=1; \
+	  sed -n '/^group/,$$p' $(VIEW_CHECK_DIR)/view_$*.log; exit $$status
+	@mv $@.tmp $@
+
+# The check must reject the typical view handed over as the slow one. A
+# slow view written with the driving cells left in is no bad input: the
+# layout tool's model leaves the input drivers out either way, and the
+# two files are equal.
+view-check-negative: $(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_DIR)/needlefish_bf.typical.lib $(VIEW_DIR)/needlefish_bf.lef \
+    scripts/check_views.tcl
+	@if $(call view_check,slow,$(VIEW_DIR)/needlefish_bf.typical.lib,$(VIEW_CHECK_DIR)/wrong_corner.txt) \
+	    > $(VIEW_CHECK_DIR)/wrong_corner.log 2>&1; then \
+	  echo "the view check passed the typical view as the slow one"; exit 1; fi
+	@grep -F 'FAIL' $(VIEW_CHECK_DIR)/wrong_corner.log | sed 's/^/bad input, typical view as slow: /'
 
 # ----------------------------------------------------------------------
 # Abstract check
