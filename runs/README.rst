@@ -123,6 +123,15 @@ figure. Areas are standard-cell areas without macros.
      - -
      - -
      - -
+   * - ``09_handoff_timing``
+     - d99bfe3 (layout of ``07_release``)
+     - stand-alone hand-off SDC, view check passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``10_paths``
      - d99bfe3 (layout of ``07_release``)
      - sign-off timing, risk paths
