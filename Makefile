@@ -249,21 +249,26 @@ VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt
 VIEW_MODES    = func shift
 VIEW_SDCS     = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/needlefish_bf.$(mode).sdc)
 
-views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_DIR)/needlefish_bf.v
+VIEW_SPEF     = $(VIEW_DIR)/needlefish_bf.spef
 
-# The hand-off constraints stand alone, in plain SDC. Their reference
-# registers are chosen on parasitics extracted as at sign-off. The layout
-# tool's own extraction gives clock arrivals 2 to 6 ps earlier at SS, and
-# unevenly, so the open extractor stands in for it here.
-$(VIEW_DIR)/sdc/needlefish_bf.spef: $(FLOW_DIR)/17_final.odb flow/handoff_parasitics.tcl
+views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_SPEF) $(VIEW_DIR)/needlefish_bf.v
+
+# The hand-off parasitics are extracted as at sign-off, and the timing
+# views and the hand-off constraints' reference registers rest on them.
+# The layout tool's own extraction gives clock arrivals 2 to 6 ps earlier
+# at SS, and unevenly, so the open extractor stands in for it here.
+$(VIEW_SPEF): $(FLOW_DIR)/17_final.odb flow/handoff_parasitics.tcl
 	@mkdir -p $(dir $@)
 	@echo "hand-off parasitics"
 	@HANDOFF_DEF=$(FINAL).def HANDOFF_SPEF=$@ openroad -no_splash -threads 4 -exit flow/handoff_parasitics.tcl \
-	  > $(VIEW_DIR)/sdc/parasitics.log 2>&1 || { tail -20 $(VIEW_DIR)/sdc/parasitics.log; exit 1; }
+	  > $(VIEW_DIR)/parasitics.log 2>&1 || { tail -20 $(VIEW_DIR)/parasitics.log; exit 1; }
 
-$(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc $(SDC_FILES) flow/handoff_sdc.tcl $(VIEW_DIR)/sdc/needlefish_bf.spef
+# The hand-off constraints stand alone, in plain SDC.
+
+$(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc $(SDC_FILES) flow/handoff_sdc.tcl $(VIEW_SPEF)
 	@echo "hand-off constraints $*"
-	@HANDOFF_SDC=$< HANDOFF_SPEF=$(VIEW_DIR)/sdc/needlefish_bf.spef HANDOFF_FILE=$@.tmp \
+	@mkdir -p $(dir $@)
+	@HANDOFF_SDC=$< HANDOFF_SPEF=$(VIEW_SPEF) HANDOFF_FILE=$@.tmp \
 	  $(LAYOUT) flow/handoff_sdc.tcl > $(VIEW_DIR)/sdc/$*.log 2>&1 \
 	  || { grep -v '^read ' $(VIEW_DIR)/sdc/$*.log | tail -20; exit 1; }
 	@mv $@.tmp $@
@@ -275,10 +280,10 @@ $(VIEW_DIR)/model_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	sed -e '/set_driving_cell/d' -e 's|constraints/|$(VIEW_DIR)/model_sdc/|' $< > $@
 
-$(VIEW_DIR)/needlefish_bf.%.lib: $(FLOW_DIR)/17_final.odb flow/views.tcl $(FLOW_COMMON) \
+$(VIEW_DIR)/needlefish_bf.%.lib: $(FLOW_DIR)/17_final.odb flow/views.tcl $(FLOW_COMMON) $(VIEW_SPEF) \
     $(addprefix $(VIEW_DIR)/model_sdc/,$(SDC_NAMES))
 	@echo "views at the $* corner"
-	@VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) FLOW_SDC=$(VIEW_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	@VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(VIEW_SPEF) FLOW_SDC=$(VIEW_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
 	  || { grep -v '^read ' $(VIEW_DIR)/views_$*.log | tail -20; exit 1; }
 	@grep '^timing' $(VIEW_DIR)/views_$*.log
 
@@ -307,9 +312,9 @@ VIEW_CHECK_CORNERS = slow fast
 # within 5 ps at SS and FF.
 view-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).txt $(VIEW_CHECK_DIR)/view_$(corner).txt)
 
-$(VIEW_CHECK_DIR)/flat_%.txt: $(FLOW_DIR)/17_final.odb $(VIEW_DIR)/needlefish_bf.%.lib scripts/check_views.tcl $(SDC_FILES)
+$(VIEW_CHECK_DIR)/flat_%.txt: $(FLOW_DIR)/17_final.odb $(VIEW_DIR)/needlefish_bf.%.lib $(VIEW_SPEF) scripts/check_views.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
-	@VIEW_CHECK_SIDE=flat VIEW_CHECK_CORNER=$* VIEW_CHECK_SPEF=$(VIEW_DIR)/needlefish_bf.$*.spef \
+	@VIEW_CHECK_SIDE=flat VIEW_CHECK_CORNER=$* VIEW_CHECK_SPEF=$(VIEW_SPEF) \
 	  VIEW_CHECK_FLAT=$@ VIEW_CHECK_TABLE=$@.tmp $(LAYOUT) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/flat_$*.log 2>&1 \
 	  || { grep -v '^read ' $(VIEW_CHECK_DIR)/flat_$*.log | tail -20; exit 1; }
 	@mv $@.tmp $@
@@ -335,6 +340,31 @@ view-check-negative: $(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_DIR)/needlefish_bf.t
 	    > $(VIEW_CHECK_DIR)/wrong_corner.log 2>&1; then \
 	  echo "the view check passed the typical view as the slow one"; exit 1; fi
 	@grep -F 'FAIL' $(VIEW_CHECK_DIR)/wrong_corner.log | sed 's/^/bad input, typical view as slow: /'
+
+# ----------------------------------------------------------------------
+# Hand-off constraints against a sign-off run
+# ----------------------------------------------------------------------
+
+# Each hand-off SDC is read alone from an empty folder, and its port-path
+# slacks must equal those of the sign-off run in HANDOFF_RUN within 1 ps
+# at SS, TT and FF, in both modes.
+HANDOFF_RUN ?= build/signoff/needlefish_bf
+
+.PHONY: handoff-check handoff-check-negative
+
+handoff-check: $(VIEW_SDCS) $(VIEW_DIR)/needlefish_bf.v
+	python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(VIEW_DIR)/sdc \
+	  --corners SS TT FF --shown --netlist $(VIEW_DIR)/needlefish_bf.v --out build/handoff/compare --layout '$(LAYOUT)'
+
+# A plain copy of the mode's constraints must fail to read alone.
+handoff-check-negative: $(VIEW_DIR)/needlefish_bf.v
+	@mkdir -p build/handoff/copied
+	cp constraints/needlefish_bf.func.sdc build/handoff/copied/
+	@if python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir build/handoff/copied \
+	    --modes func --corners SS --shown --netlist $(VIEW_DIR)/needlefish_bf.v --out build/handoff/copied/compare \
+	    > build/handoff/copied/compare.log 2>&1; then \
+	  echo "the hand-off comparison passed a copy that sources other files"; exit 1; fi
+	@grep -iE 'fail|error' build/handoff/copied/compare.log | head -3 | sed 's/^/bad input, copied constraints: /'
 
 # ----------------------------------------------------------------------
 # Abstract check

@@ -24,21 +24,35 @@ GDS                            build/flow/needlefish_bf.final.gds
 Scan-inserted netlist          build/views/needlefish_bf.v
 Abstract                       views/needlefish_bf.lef
 Timing views, SS, TT and FF    views/needlefish_bf.{slow,typical,fast}.lib
-Parasitics, SS, TT and FF      build/views/needlefish_bf.{slow,typical,fast}.spef
+Parasitics                     build/views/needlefish_bf.spef
 Constraints by mode            views/needlefish_bf.{func,shift}.sdc
 Pin order                      views/needlefish_bf.pins.txt
 ============================== ==================================================
 
 Each timing view is written in a session with its own corner alone,
 from constraints without the driving cells, so that the fast view keeps
-the fast clock-to-output and no arc counts a driver twice. The views
-are compared with the flat routed block at SS and FF
-(``runs/09_handoff_timing``). ASAP7
-has one set of RC rules, so the three parasitic files are equal. The
-hand-off constraints are plain SDC and read no other file. Their port
-delays count from a named register clock pin of the layout
+the fast clock-to-output. The views rest on the hand-off parasitics,
+which are extracted as at sign-off. ASAP7 has one set of RC rules, so
+one parasitic file serves every corner. The views were compared with
+the flat routed block at SS and FF in the func mode, and every port
+group agreed within 1 ps (``runs/09_handoff_timing``).
+
+The hand-off constraints are plain SDC and read no other file. Their
+port delays count from a named register clock pin of the layout
 (``-reference_pin``), so they serve flat timing of this netlist with its
-parasitics.
+parasitics. Note the following when they are used.
+
+- In the shift mode ``scan_en`` is held at 1, and the kit's Liberty of
+  the clock gate then passes no clock edge in OpenSTA. The sign-off
+  times the shift mode with copies of that Liberty in which the gate
+  passes the clock. A flat shift-mode analysis at the chip needs the
+  same, or the stream budgets have no path.
+- ``rst_n`` and ``presetn`` are asynchronous. The constraints bound the
+  wire to each synchronizer to 941 ps without clock latency and take
+  no hold check. The timing views give these inputs setup arcs that
+  count the clock latency, and timed as synchronous inputs they read
+  about 200 ps more slack than the bound leaves. The chip must keep the
+  bound and treat both inputs as asynchronous.
 
 2 Outline and pins
 ==================

@@ -95,32 +95,39 @@ proc handoff::sinks {clock} {
   return $found
 }
 
-# Setup counts from the late arrival at the reference pin and hold from
-# the early one, so the register is chosen whose early and late arrivals
-# both lie nearest their means over the tree at every corner. The nearest
-# register to the midway mean can be 1 ps off on either side.
+# Timing with one corner loaded takes, at each corner, the register whose
+# midway arrival lies nearest the mean. One file serves every corner, so
+# it names the register whose early and late arrivals lie nearest those
+# of each corner's own choice, at the corner where they lie furthest.
 proc handoff::reference {clock} {
   set sinks [sinks $clock]
   foreach corner $::corners {
-    foreach side {0 1} {
-      set sum 0.0
-      dict for {pin corners} $sinks { set sum [expr {$sum + [lindex [dict get $corners $corner] $side]}] }
-      dict set mean $corner $side [expr {$sum / [dict size $sinks]}]
+    set sum 0.0
+    dict for {pin corners} $sinks {
+      set sum [expr {$sum + [tcl::mathop::+ {*}[dict get $corners $corner]] / 2}]
     }
+    set mean [expr {$sum / [dict size $sinks]}]
+    set ranked {}
+    dict for {pin corners} $sinks {
+      set midway [expr {[tcl::mathop::+ {*}[dict get $corners $corner]] / 2}]
+      lappend ranked [list [expr {abs($midway - $mean)}] $pin]
+    }
+    dict set chosen $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
   }
   set ranked {}
   dict for {pin corners} $sinks {
     set off 0.0
     foreach corner $::corners {
+      set own [dict get $sinks [dict get $chosen $corner] $corner]
       foreach side {0 1} {
-        set gap [expr {abs([lindex [dict get $corners $corner] $side] - [dict get $mean $corner $side])}]
+        set gap [expr {abs([lindex [dict get $corners $corner] $side] - [lindex $own $side])}]
         set off [expr {max($off, $gap)}]
       }
     }
     lappend ranked [list $off $pin]
   }
   lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off pin
-  puts [format "handoff: %s reference %s, %.3f ps from the mean arrivals" $clock $pin $off]
+  puts [format "handoff: %s reference %s, at most %.3f ps from each corner's own choice" $clock $pin $off]
   return $pin
 }
 
@@ -229,8 +236,8 @@ foreach call $handoff::calls {
   }
   if {[lsearch $arguments -reference_pin] >= 0 && !$referenced} {
     lappend sdc "" "# Budgets count from the mean clock arrival at the registers. Each" \
-                   "# reference pin is that of the register whose early and late arrivals" \
-                   "# lie nearest their means at SS, TT and FF alike."
+                   "# reference pin is that of the register whose arrivals lie nearest" \
+                   "# those of the register that each corner takes alone, at SS, TT and FF."
     set referenced 1
   }
   set place [list $file $first]

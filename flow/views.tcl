@@ -15,11 +15,10 @@ source flow/open.tcl
 # Parasitics and timing view
 # ----------------------------------------------------------------------
 
-# The constraints are read again on the extracted wires, so that port
-# budgets count from this corner's mean arrival.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/$design.$stage_corners.spef
-read_spef $view_dir/$design.$stage_corners.spef
+# The hand-off parasitics are those of sign-off. The constraints are read
+# again on them, so that port budgets count from this corner's mean
+# arrival.
+read_spef $::env(VIEW_SPEF)
 read_sdc $sdc_file
 report_stage_timing view
 
