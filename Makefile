@@ -298,6 +298,15 @@ $(VIEW_DIR)/needlefish_bf.v: $(FLOW_DIR)/17_final.odb
 	@mkdir -p $(dir $@)
 	cp $(FINAL).v $@
 
+# The committed views are copies of the built ones, which the sign-off
+# compares with each new build.
+COMMITTED_VIEWS = $(VIEW_LIBS) $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt $(VIEW_SDCS)
+
+.PHONY: update-views
+
+update-views: views
+	cp $(COMMITTED_VIEWS) views/
+
 # ----------------------------------------------------------------------
 # View check
 # ----------------------------------------------------------------------

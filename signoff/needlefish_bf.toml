@@ -12,6 +12,30 @@ def   = "build/flow/needlefish_bf.final.def"
 gds   = "build/flow/needlefish_bf.final.gds"
 
 # ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/needlefish_bf.*.lib"
+built     = "build/views/needlefish_bf.*.lib"
+
+[[rebuilt]]
+committed = "views/needlefish_bf.lef"
+built     = "build/views/needlefish_bf.lef"
+
+[[rebuilt]]
+committed = "views/needlefish_bf.pins.txt"
+built     = "build/views/needlefish_bf.pins.txt"
+
+[[rebuilt]]
+committed = "views/needlefish_bf.func.sdc"
+built     = "build/views/sdc/needlefish_bf.func.sdc"
+
+[[rebuilt]]
+committed = "views/needlefish_bf.shift.sdc"
+built     = "build/views/sdc/needlefish_bf.shift.sdc"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 
