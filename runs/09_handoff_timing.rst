@@ -34,15 +34,19 @@ reading. The file begins with a line that names the script and the mode
 file, and holds no date or path, and two builds gave the same bytes.
 
 ``at_mean_arrival`` names, for each clock and corner, the register
-nearest the midway mean arrival as ``-reference_pin``. One file has to serve every
-corner with one register, and setup counts from the late arrival at it
-and hold from the early one. The script therefore takes the register
-whose early and late arrivals lie nearest their means at all three
-corners: ``u_compute.u_sample_mem.g_bank[2].data[22]$_DFFE_PP_/CLK``
-for ``clk`` (0.285 ps off at worst) and
-``u_apb_regs.prdata[1]$_DFFE_PP_/CLK`` for ``pclk`` (0.098 ps). The
-register nearest the midway mean at every corner lay up to 1.6 ps off
-sign-off's on one side.
+nearest the midway mean arrival as ``-reference_pin``, and the sign-off
+times one corner a session, so its register can differ from corner to
+corner. One file has to serve every corner with one register, and setup
+counts from the late arrival at it and hold from the early one. The
+first version took the register whose early and late arrivals lie
+nearest their means at all three corners
+(``u_compute.u_sample_mem.g_bank[2].data[22]$_DFFE_PP_/CLK`` for
+``clk``), and its ``clk`` groups lay 1.09 ps from sign-off's at TT. The
+script now finds each corner's own register, nearest the midway mean,
+and names the register whose early and late arrivals lie nearest those
+of that register at the corner where they lie furthest:
+``u_compute.u_sample_mem.g_bank[3].data[12]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_apb_regs.prdata[1]$_DFFE_PP_/CLK`` for ``pclk``.
 
 The choice rests on the parasitics. Those of the layout tool's own
 extraction put the clock arrivals at SS 3.6 ps earlier than sign-off's
@@ -91,31 +95,35 @@ the Liberty files it times with) and sources the committed
 constraints. That session reproduced sign-off's worst setup and hold
 slack and all 364 output port slacks of ``sta.tsv`` to 0.01 ps in every
 mode and corner. The hand-off figures are those of the stand-alone
-OpenROAD reads above. SS and FF are judged against 1 ps, TT is shown.
+OpenROAD reads above. This run judged SS and FF against 1 ps and
+showed TT. Since TT also came within 1 ps, the ``handoff-check`` target
+now judges all three corners::
+
+    make handoff-check handoff-check-negative HANDOFF_RUN=build/signoff/timing_ref
 
 The func mode gave the slacks below, in ps.
 
 ============ ====== =============== =============== ========== ============== ============== ==========
 Port group   Corner Setup, sign-off Setup, hand-off Difference Hold, sign-off Hold, hand-off Difference
 ============ ====== =============== =============== ========== ============== ============== ==========
-Input stream SS              320.75          320.19      -0.56          45.46          44.81      -0.64
-Input stream TT              412.21          411.66      -0.56          23.68          22.59      -1.09
-Input stream FF              456.31          457.09      +0.78           9.74           9.96      +0.22
-Image stream SS               69.98           69.42      -0.56         105.59         104.95      -0.64
-Image stream TT              178.80          178.24      -0.56          72.31          71.23      -1.09
-Image stream FF              234.93          235.71      +0.78          52.40          52.62      +0.22
+Input stream SS              320.75          319.82      -0.93          45.46          45.03      -0.43
+Input stream TT              412.21          411.41      -0.81          23.68          22.74      -0.94
+Input stream FF              456.31          456.90      +0.59           9.74          10.07      +0.33
+Image stream SS               69.98           69.05      -0.93         105.59         105.17      -0.43
+Image stream TT              178.80          177.99      -0.81          72.31          71.38      -0.94
+Image stream FF              234.93          235.52      +0.59          52.40          52.73      +0.32
 APB          SS             4416.90         4416.80      -0.11          43.09          43.01      -0.08
 APB          TT             4672.30         4672.35      +0.04          23.41          23.38      -0.03
 APB          FF             4812.33         4812.43      +0.10          13.55          13.49      -0.06
 irq          SS             5010.92         5011.02      +0.10         149.47         149.55      +0.08
 irq          TT             5076.65         5076.61      -0.05          97.03          97.07      +0.03
 irq          FF             5113.06         5112.96      -0.10          67.16          67.21      +0.05
-Scan         SS              212.49          213.05      +0.56          30.96          30.32      -0.64
-Scan         TT              328.77          329.33      +0.56          22.08          20.99      -1.09
-Scan         FF              390.61          391.39      +0.78          15.54          15.76      +0.22
-Reset        SS              527.91          527.35      -0.56              -              -          -
-Reset        TT              654.07          653.51      -0.56              -              -          -
-Reset        FF              719.72          720.50      +0.78              -              -          -
+Scan         SS              212.49          213.42      +0.93          30.96          30.53      -0.43
+Scan         TT              328.77          329.58      +0.81          22.08          21.15      -0.93
+Scan         FF              390.61          391.20      +0.59          15.54          15.87      +0.32
+Reset        SS              527.91          526.98      -0.93              -              -          -
+Reset        TT              654.07          653.26      -0.81              -              -          -
+Reset        FF              719.72          720.30      +0.59              -              -          -
 ============ ====== =============== =============== ========== ============== ============== ==========
 
 The shift mode gave the slacks below, in ps.
@@ -123,33 +131,39 @@ The shift mode gave the slacks below, in ps.
 ============ ====== =============== =============== ========== ============== ============== ==========
 Port group   Corner Setup, sign-off Setup, hand-off Difference Hold, sign-off Hold, hand-off Difference
 ============ ====== =============== =============== ========== ============== ============== ==========
-Input stream SS             9379.76         9379.19      -0.56          45.46          44.81      -0.64
-Input stream TT             9471.21         9470.66      -0.56          23.68          22.59      -1.09
-Input stream FF             9515.31         9516.09      +0.78           9.74           9.96      +0.22
-Image stream SS             9128.98         9128.42      -0.56         105.59         104.95      -0.64
-Image stream TT             9237.80         9237.24      -0.56          72.31          71.23      -1.09
-Image stream FF             9293.93         9294.71      +0.78          52.40          52.62      +0.22
+Input stream SS             9379.76         9378.82      -0.93          45.46          45.03      -0.43
+Input stream TT             9471.21         9470.41      -0.81          23.68          22.74      -0.94
+Input stream FF             9515.31         9515.90      +0.59           9.74          10.07      +0.33
+Image stream SS             9128.98         9128.05      -0.93         105.59         105.17      -0.43
+Image stream TT             9237.80         9236.99      -0.81          72.31          71.38      -0.94
+Image stream FF             9293.93         9294.52      +0.59          52.40          52.73      +0.32
 APB          SS             4416.90         4416.80      -0.11          43.09          43.01      -0.08
 APB          TT             4672.30         4672.35      +0.04          23.41          23.38      -0.03
 APB          FF             4812.33         4812.43      +0.10          13.55          13.49      -0.06
 irq          SS             5010.92         5011.02      +0.10         149.47         149.55      +0.08
 irq          TT             5076.65         5076.61      -0.05          97.03          97.07      +0.03
 irq          FF             5113.06         5112.96      -0.10          67.16          67.21      +0.05
-Scan         SS             5875.43         5875.53      +0.11          30.96          30.32      -0.64
-Scan         TT             5982.99         5982.94      -0.05          22.08          20.99      -1.09
-Scan         FF             6043.76         6043.65      -0.10          15.54          15.76      +0.22
-Reset        SS              527.91          527.35      -0.56              -              -          -
-Reset        TT              654.07          653.51      -0.56              -              -          -
-Reset        FF              719.72          720.50      +0.78              -              -          -
+Scan         SS             5875.43         5875.53      +0.11          30.96          30.53      -0.43
+Scan         TT             5982.99         5982.94      -0.05          22.08          21.15      -0.93
+Scan         FF             6043.76         6043.65      -0.10          15.54          15.87      +0.32
+Reset        SS              527.91          526.98      -0.93              -              -          -
+Reset        TT              654.07          653.26      -0.81              -              -          -
+Reset        FF              719.72          720.30      +0.59              -              -          -
 ============ ====== =============== =============== ========== ============== ============== ==========
 
-Every judged difference lies within 0.78 ps, and the script ended with
+Every difference lies within 0.94 ps, and the script ended with
 ``pass: hand-off constraints against sign-off within 1.0 ps at SS and
-FF`` after 560 s. Reset hold has no path in either, since the reset
-ports are false paths for hold. The ``clk`` groups at TT are 1.09 ps
-short on hold, because sign-off's own register at TT lies 0.81 ps above
-the early mean and the hand-off's 0.28 ps below it. No single register
-follows sign-off's choice at every corner closer than 0.94 ps.
+FF`` after 8 minutes. Reset
+hold has no path in either, since the reset ports are false paths for
+hold. The table below compares the two ways of choosing the register,
+as the largest difference over all groups and both modes.
+
+=========================================== ========= ========= =========
+Reference register                          SS        TT        FF
+=========================================== ========= ========= =========
+Nearest the means at every corner (first)   0.64 ps   1.09 ps   0.78 ps
+Nearest each corner's own register (now)    0.93 ps   0.94 ps   0.59 ps
+=========================================== ========= ========= =========
 
 In the shift mode, ``scan_en`` holds every clock gate's SE at 1. The
 kit's own Liberty then stops the clock at those gates in OpenROAD, and
@@ -184,7 +198,7 @@ from the clock edge, failed in every group with a path, by 91 to 265 ps
 
 ``scripts/check_views.tcl`` runs twice for each corner in the layout
 tool. The flat run reads the routed database, the Liberty of the
-corner and the view's own parasitics (``build/views/needlefish_bf.CORNER.spef``).
+corner and the hand-off parasitics (``build/views/needlefish_bf.spef``).
 The view run reads the Liberty view into a wrapper netlist, one
 instance of ``needlefish_bf`` with every port brought out. Both read
 the func mode constraints with the reference pins dropped and every
@@ -200,43 +214,42 @@ cannot be read fails the run.
 
 ::
 
-    make -o build/flow/17_final.odb -o build/views/needlefish_bf.slow.lib -o build/views/needlefish_bf.fast.lib \
-      -o build/views/needlefish_bf.typical.lib -o build/views/needlefish_bf.lef view-check view-check-negative
+    make views view-check view-check-negative
 
-The ``-o`` options kept the views of ``build/views`` as they stood.
 The four sessions took 8 s in all.
 
 2.2 Results
 -----------
 
-The mean arrivals were 241.03 ps (``clk``) and 99.12 ps (``pclk``) at
-SS, and 138.30 ps and 59.99 ps at FF. The table gives the slacks in ps.
+The first comparison took views written on the layout tool's own
+extraction, and the flat block on the same parasitics. Its groups
+agreed within 0.58 ps. Against the flat block with sign-off's SPEF,
+however, the SS view gave 9.55 ps less setup slack on APB and 5.82 ps
+less on the input stream, so the views are now written on the hand-off
+parasitics, which equal sign-off's. The second comparison, on those
+parasitics, gave the slacks below in ps. The mean arrivals were
+241.03 ps (``clk``) at SS and 138.30 ps at FF.
 
 ============ ====== ================= ================= ========== ================ ================ ==========
 Port group   Corner Setup, flat block Setup, Liberty    Difference Hold, flat block Hold, Liberty    Difference
 ============ ====== ================= ================= ========== ================ ================ ==========
-Input stream SS                339.92            339.35      -0.57            65.37            65.53      +0.15
-Input stream FF                467.45            466.95      -0.51            21.21            21.05      -0.16
-Image stream SS                 91.26             91.04      -0.23           112.27           112.42      +0.15
-Image stream FF                247.25            246.67      -0.58            46.41            46.74      +0.34
-APB          SS               4404.62           4404.56      -0.06            51.09            51.08      -0.01
-APB          FF               4806.26           4806.25      -0.01            18.59            18.63      +0.04
-irq          SS               5000.79           5000.51      -0.28           141.88           141.89      +0.01
-irq          FF               5107.67           5107.46      -0.21            62.80            62.88      +0.08
+Input stream SS                341.58            340.85      -0.73            66.24            66.67      +0.43
+Input stream FF                468.07            467.36      -0.71            21.44            21.83      +0.38
+Image stream SS                 90.89             90.82      -0.07           109.52           109.77      +0.25
+Image stream FF                246.62            246.04      -0.59            45.51            45.84      +0.34
+APB          SS               4413.40           4413.34      -0.06            51.56            51.71      +0.15
+APB          FF               4810.22           4810.21      -0.01            18.36            18.60      +0.24
+irq          SS               5002.22           5001.96      -0.26           140.77           140.78      +0.01
+irq          FF               5108.23           5107.96      -0.27            62.27            62.35      +0.08
 ============ ====== ================= ================= ========== ================ ================ ==========
 
 No difference reaches 1 ps, so none needs an explanation against the
-5 ps bound. Two findings lie outside the judged groups and parasitics:
-
-- The reset ports' bound ignores clock latency, while the view's arcs
-  from ``rst_n`` and ``presetn`` carry it. In the same sessions the
-  reset group had 553.1 ps of setup slack flat and 752.8 ps through the
-  view at SS (734.2 and 851.5 ps at FF). The chip must keep that bound
-  in its own constraints.
-- The views and their SPEF come from the layout tool's extraction.
-  Against the flat block with sign-off's SPEF instead, the SS view gave
-  9.55 ps less setup slack on APB and 5.82 ps less on the input stream,
-  and the FF view lay within 4.42 ps.
+5 ps bound. The reset ports lie outside the judged groups. Their bound
+ignores clock latency, while the view's arcs from ``rst_n`` and
+``presetn`` carry it. In the first comparison the reset group had
+553.1 ps of setup slack flat and 752.8 ps through the view at SS
+(734.2 and 851.5 ps at FF), so the chip must keep that bound in its
+own constraints (``doc/integration.rst``, section 1).
 
 2.3 Bad input
 -------------
@@ -256,13 +269,10 @@ failed::
 3 Not run
 =========
 
-- No timer outside this machine read the hand-off files; the two
+- No timer outside this machine read the hand-off files. The two
   stand-alone readers were OpenROAD and the layout tool.
-- The hand-off files are not yet committed under ``views/``, and no
-  sign-off ``rebuilt`` entry compares them yet.
 - The view check ran at SS and FF in the func mode only, not at TT or
   in the shift mode, and only in the layout tool, since OpenROAD cannot
   read the layout tool's database.
-- The hand-off comparison has no make target and did not run in the
-  own checks. It takes the sign-off folder as its parameter, for the
-  release run.
+- The hand-off comparison with TT judged ran on the release run
+  (``runs/11_release``), not on this one.
