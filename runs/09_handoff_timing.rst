@@ -262,8 +262,8 @@ as the bad input. ``make view-check-negative`` checks the typical view
 as if it were the slow one instead, and 7 of the 8 group figures
 failed::
 
-    bad input, typical view as slow: stream   setup      339.92     357.89     +17.97 FAIL
-    bad input, typical view as slow: image    hold       112.27      12.66     -99.61 FAIL
+    bad input, typical view as slow: stream   setup      341.58     358.92     +17.33 FAIL
+    bad input, typical view as slow: image    hold       109.52      10.72     -98.80 FAIL
     bad input, typical view as slow: Error: check_views.tcl, 189 FAIL: 7 port group slacks of needlefish_bf.typical.lib differ from the routed block's by more than 5.0 ps
 
 3 Not run
