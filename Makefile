@@ -226,13 +226,16 @@ own-checks: route
 	$(MAKE) view-check view-check-negative
 
 # Sign-off runs even where an own check fails, and the target then fails.
-# A release takes SIGNOFF_FLAGS=--release.
+# The hand-off constraints and the path tables are then checked against
+# the sign-off's own timing. A release takes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
 signoff: route views
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/needlefish_bf.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff-check handoff-check-negative paths paths-negative \
+	  HANDOFF_RUN=build/signoff/needlefish_bf PATHS_RUN=build/signoff/needlefish_bf || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
