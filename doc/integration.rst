@@ -147,7 +147,7 @@ must do the following:
 
 ``clk`` enters at the notch corner and feeds one tree, which also
 clocks the SRAM macros. The project's clock report on the routed block
-of the release run (``runs/07_release``) gives the figures below.
+of the release run (``runs/11_release``) gives the figures below.
 
 ========================== ========== ==========
 Figure                     SS         FF
@@ -185,7 +185,7 @@ on M7, which ``scripts/power_sources.py`` writes into
 of each net, 10.8 um apart across the block, and every 43.2 um along
 the straps, where the chip's M8 straps of that net are assumed. At
 those points, with every macro at its stated full-rate power, the
-release run (``runs/07_release``) measured the block's own worst drop
+release run (``runs/11_release``) measured the block's own worst drop
 at 2.29% of the 0.7 V supply on VDD (16.0 mV) and 2.24% on VSS, against
 the specification's 3% for each rail.
 

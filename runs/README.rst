@@ -141,3 +141,12 @@ figure. Areas are standard-cell areas without macros.
      - -
      - -
      - -
+   * - ``11_release``
+     - d99bfe3 (flow c5266f5)
+     - SIGNOFF PASS with ``--release``, own checks pass
+     - +42.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,857
