@@ -11,7 +11,7 @@ SHELL       := /bin/bash
 
 LANES      ?= 4
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
-SDC_FUNC    = constraints/needlefish_bf.func.sdc
+SDC_FUNC    = constraints/needlefish_bf_1250.func.sdc
 SDC_FILES   = $(wildcard constraints/*.sdc)
 SYNTH_DIR  ?= build/synth
 FLOW_DIR   ?= build/flow

@@ -2,8 +2,10 @@
 # needlefish_bf.common.sdc
 # Clocks, ports and crossings shared by both modes
 # ----------------------------------------------------------------------
-# Units are ps and fF. The mode file sets clk_period, scan_enable and
-# scan_budget before it sources this file.
+# Units are ps and fF. The mode file sets clk_period, func_period,
+# scan_enable and scan_budget before it sources this file. func_period
+# is the functional clk period of the speed grade, which bounds the
+# crossings and resets in both modes.
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -103,7 +105,7 @@ set_input_delay 0 {*}$pclk_edge [get_ports presetn]
 
 # Bound the reset wires to one functional clk period in both modes, where
 # only the settling time of the synchronizer counts.
-set crossing_bound 941
+set crossing_bound $func_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # No hold check on an asynchronous edge.

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 set clk_period  941
+set func_period 941
 set scan_enable 0
 set scan_budget 330
 

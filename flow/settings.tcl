@@ -7,7 +7,7 @@ set design        needlefish_bf
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist       [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/needlefish_bf.synth.v"}]
-set sdc_file      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/needlefish_bf.func.sdc"}]
+set sdc_file      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/needlefish_bf_1250.func.sdc"}]
 set thread_count  8
 
 # ----------------------------------------------------------------------

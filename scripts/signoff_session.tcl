@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------
+# signoff_session.tcl
+# A timer session on the layout, libraries and constraints of one mode
+# and corner of a sign-off run
+# ----------------------------------------------------------------------
+# The caller sets run_dir, mode and corner, and sources flow/settings.tcl
+# first. worst_agreement then compares the session's worst slacks with
+# sign-off's.
+
+set session_dir $run_dir/timing/$mode/$corner
+
+# ----------------------------------------------------------------------
+# Sign-off's session
+# ----------------------------------------------------------------------
+
+# Only the settings at the top of sign-off's timer script are taken, in
+# a safe interpreter, so that this session reads exactly its libraries,
+# extraction, constraints and mode variables and runs none of its checks.
+set reader [interp create -safe]
+$reader eval {namespace eval ::so {}}
+set handle [open $session_dir/sta.tcl]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^set ::so::(libs|spef|sdc|vars|root) } $line]} { $reader eval $line }
+}
+close $handle
+foreach name {libs spef sdc vars root} {
+  if {[catch { set signoff_$name [$reader eval [list set ::so::$name]] }]} {
+    error "$session_dir/sta.tcl sets no ::so::$name"
+  }
+}
+interp delete $reader
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+suppress_message STA 1212
+read_lef $tech_lef
+foreach flavor $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach file $signoff_libs {
+  read_liberty $file
+}
+read_def $run_dir/layout/final.def
+read_spef $signoff_spef
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+dict for {name value} $signoff_vars {
+  set ::$name $value
+  set ::env($name) $value
+}
+set here [pwd]
+cd $signoff_root
+foreach file $signoff_sdc {
+  source $file
+}
+cd $here
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# The port delays ask for clock arrivals while the SDC is read, so the
+# parasitics are read again to reach the loads set after them.
+read_spef $signoff_spef
+
+# The SDC is in ps. Reports and properties from here on are in ns.
+set_cmd_units -time ns -capacitance fF -resistance kohm
+
+# ----------------------------------------------------------------------
+# Agreement with sign-off
+# ----------------------------------------------------------------------
+
+# The session stands for sign-off's only where it meets its worst
+# slacks. 1 ps covers the delay calculators' rounding (0.3 ps seen).
+# Each side's pair is written to out as a session line.
+proc worst_agreement {out} {
+  set tolerance_ps 1.0
+  set signoff_worst {}
+  set handle [open $::session_dir/sta.tsv]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^worst\t(max|min)\t(-?[0-9.]+)$} $line -> side value]} {
+      dict set signoff_worst $side [expr {$value * 1000.0}]
+    }
+  }
+  close $handle
+  foreach side {max min} {
+    if {![dict exists $signoff_worst $side]} {
+      error "$::session_dir/sta.tsv has no worst $side slack"
+    }
+    set own [expr {[sta::worst_slack_cmd $side] * 1e12}]
+    set theirs [dict get $signoff_worst $side]
+    puts $out [format "session\t%s\t%s\t%s\t%.3f\t%.3f" $::mode $::corner $side $own $theirs]
+    if {abs($own - $theirs) > $tolerance_ps} {
+      close $out
+      error [format "worst %s slack %.3f ps differs from sign-off's %.3f ps" $side $own $theirs]
+    }
+  }
+}

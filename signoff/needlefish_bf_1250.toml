@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+# needlefish_bf_1250.toml
+# Sign-off configuration of the needlefish_bf slice, 1.25 GHz grade
+# ----------------------------------------------------------------------
+# The layout is closed under this grade's constraints, and the same
+# layout is signed off at 1.0625 GHz by needlefish_bf.toml.
+
+include = ["signoff/needlefish_bf_1250.limits.toml", "signoff/needlefish_bf.power.toml",
+           "signoff/needlefish_bf.common.toml"]
+design  = "design_1250.json"
+
+[files]
+synth = "build/synth/needlefish_bf.synth.v"
+def   = "build/flow/needlefish_bf.final.def"
+gds   = "build/flow/needlefish_bf.final.gds"
+
+# ----------------------------------------------------------------------
+# Static drop, tightened for the chip grid's share
+# ----------------------------------------------------------------------
+
+# The chip grid of doc/integration.rst section 4 is unchanged, and at
+# the grade's current it adds proportionally more drop at the feed
+# points. The block's worst rail keeps to 3% less that share, which
+# doc/integration.rst section 4 derives. The locked limit cannot be
+# restated here, so the bound is a goal on the run's figure.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.1
+
+# ----------------------------------------------------------------------
+# Committed hand-off constraints of the grade
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/needlefish_bf_1250.func.sdc"
+built     = "build/views/sdc/needlefish_bf_1250.func.sdc"
+
+[[rebuilt]]
+committed = "views/needlefish_bf_1250.shift.sdc"
+built     = "build/views/sdc/needlefish_bf_1250.shift.sdc"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/needlefish_bf_1250.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/needlefish_bf_1250.shift.sdc"]
