@@ -75,15 +75,18 @@ module nf_delay #(
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Product of a signed value and a three-bit factor, as three terms
-  function automatic logic [23:0] times_factor(input logic [23:0] value, input logic [2:0] factor);
-    logic [23:0] term_1;
+  // Product of a signed value and a three-bit factor, as the term of
+  // its low bit and the sum of the two others
+  function automatic logic [23:0] low_term(input logic [23:0] value, input logic [2:0] factor);
+    return factor[0] ? value : 24'd0;
+  endfunction
+
+  function automatic logic [23:0] high_terms(input logic [23:0] value, input logic [2:0] factor);
     logic [23:0] term_2;
     logic [23:0] term_4;
-    term_1 = factor[0] ? value : 24'd0;
     term_2 = factor[1] ? (value << 1) : 24'd0;
     term_4 = factor[2] ? (value << 2) : 24'd0;
-    return term_1 + term_2 + term_4;
+    return term_2 + term_4;
   endfunction
 
   // Number of set bits, as a balanced tree of small adders
@@ -104,14 +107,14 @@ module nf_delay #(
   endfunction
 
   // ----------------------------------------------------------------------
-  // Row stages 1 to 11
+  // Row stages 1 to 14
   // ----------------------------------------------------------------------
 
   logic              shift;
-  logic [11:1]       stage_valid;
-  logic [11:1][9:0]  stage_block;
-  logic [11:1][1:0]  stage_element;
-  logic [11:1]       stage_group_last;
+  logic [14:1]       stage_valid;
+  logic [14:1][9:0]  stage_block;
+  logic [14:1][1:0]  stage_element;
+  logic [14:1]       stage_group_last;
 
   assign shift = ~hold;
 
@@ -119,15 +122,15 @@ module nf_delay #(
     if (rst) begin
       stage_valid <= '0;
     end else if (shift) begin
-      stage_valid <= {stage_valid[10:1], row_valid};
+      stage_valid <= {stage_valid[13:1], row_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      stage_block      <= {stage_block[10:1], row_block};
-      stage_element    <= {stage_element[10:1], row_element};
-      stage_group_last <= {stage_group_last[10:1], row_group_last};
+      stage_block      <= {stage_block[13:1], row_block};
+      stage_element    <= {stage_element[13:1], row_element};
+      stage_group_last <= {stage_group_last[13:1], row_group_last};
     end
   end
 
@@ -186,14 +189,15 @@ module nf_delay #(
   end
 
   // ----------------------------------------------------------------------
-  // Leg sums, stage 6
+  // Leg sums and slopes, stages 6 and 7
   // ----------------------------------------------------------------------
 
   logic [3:0][15:0]   leg_rx;
-  logic        [16:0] base_left_6;
-  logic        [16:0] base_right_6;
-  logic signed [17:0] slope_left_6;
-  logic signed [17:0] slope_right_6;
+  logic [3:0][16:0]   leg_6;
+  logic        [16:0] base_left_7;
+  logic        [16:0] base_right_7;
+  logic signed [17:0] slope_left_7;
+  logic signed [17:0] slope_right_7;
 
   always_comb begin
     for (int corner = 0; corner < 4; corner++) begin
@@ -203,78 +207,109 @@ module nf_delay #(
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      base_left_6   <= 17'(corner_tx[0]) + 17'(leg_rx[0]);
-      base_right_6  <= 17'(corner_tx[1]) + 17'(leg_rx[1]);
-      slope_left_6  <= 18'(corner_tx[2]) + 18'(leg_rx[2]) - 18'(corner_tx[0]) - 18'(leg_rx[0]);
-      slope_right_6 <= 18'(corner_tx[3]) + 18'(leg_rx[3]) - 18'(corner_tx[1]) - 18'(leg_rx[1]);
+      for (int corner = 0; corner < 4; corner++) begin
+        leg_6[corner] <= 17'(corner_tx[corner]) + 17'(leg_rx[corner]);
+      end
+      base_left_7   <= leg_6[0];
+      base_right_7  <= leg_6[1];
+      slope_left_7  <= 18'(leg_6[2]) - 18'(leg_6[0]);
+      slope_right_7 <= 18'(leg_6[3]) - 18'(leg_6[1]);
     end
   end
 
   // ----------------------------------------------------------------------
-  // Column interpolation, stage 7
+  // Column interpolation, stages 8 and 9
   // ----------------------------------------------------------------------
 
-  logic [2:0]            fy_6;
-  logic [ROWS-1:0][19:0] left_7;
-  logic [ROWS-1:0][19:0] right_7;
+  // The three-term product and the base are summed in two halves at
+  // stage 8 and whole at stage 9.
+  logic [2:0]            fy_7;
+  logic [ROWS-1:0][2:0]  factor_7;
+  logic [ROWS-1:0][23:0] left_low_8;
+  logic [ROWS-1:0][23:0] left_high_8;
+  logic [ROWS-1:0][23:0] right_low_8;
+  logic [ROWS-1:0][23:0] right_high_8;
+  logic [ROWS-1:0][19:0] left_9;
+  logic [ROWS-1:0][19:0] right_9;
 
-  assign fy_6 = fine_y(stage_block[6]);
+  assign fy_7 = fine_y(stage_block[7]);
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      factor_7[row] = fy_7 + 3'(row);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (shift) begin
       for (int row = 0; row < ROWS; row++) begin
-        left_7[row]  <= 20'((24'(base_left_6) << 3) + times_factor(24'(slope_left_6), fy_6 + 3'(row)));
-        right_7[row] <= 20'((24'(base_right_6) << 3) + times_factor(24'(slope_right_6), fy_6 + 3'(row)));
+        left_low_8[row]   <= (24'(base_left_7) << 3) + low_term(24'(slope_left_7), factor_7[row]);
+        left_high_8[row]  <= high_terms(24'(slope_left_7), factor_7[row]);
+        right_low_8[row]  <= (24'(base_right_7) << 3) + low_term(24'(slope_right_7), factor_7[row]);
+        right_high_8[row] <= high_terms(24'(slope_right_7), factor_7[row]);
+        left_9[row]       <= 20'(left_low_8[row] + left_high_8[row]);
+        right_9[row]      <= 20'(right_low_8[row] + right_high_8[row]);
       end
     end
   end
 
   // ----------------------------------------------------------------------
-  // Row interpolation and rounding, stages 8 and 9
+  // Row interpolation and rounding, stages 10 to 12
   // ----------------------------------------------------------------------
 
   // V + 32 = 8 (left + 4) + fx (right - left)
-  logic signed [ROWS-1:0][20:0] slope_8;
-  logic        [ROWS-1:0][19:0] left_rounded_8;
-  logic        [LANES-1:0][16:0] delay_9;
+  logic signed [ROWS-1:0][20:0]  slope_10;
+  logic        [ROWS-1:0][19:0]  left_rounded_10;
+  logic        [LANES-1:0][2:0]  fx_10;
+  logic        [LANES-1:0][23:0] delay_low_11;
+  logic        [LANES-1:0][23:0] delay_high_11;
+  logic        [LANES-1:0][16:0] delay_12;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fx_10[lane] = {stage_block[10][0], 2'(lane % 4)};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (shift) begin
       for (int row = 0; row < ROWS; row++) begin
-        slope_8[row]        <= 21'(right_7[row]) - 21'(left_7[row]);
-        left_rounded_8[row] <= left_7[row] + 20'd4;
+        slope_10[row]        <= 21'(right_9[row]) - 21'(left_9[row]);
+        left_rounded_10[row] <= left_9[row] + 20'd4;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        delay_9[lane] <= 17'(((24'(left_rounded_8[lane / 4]) << 3)
-                              + times_factor(24'(signed'(slope_8[lane / 4])), {stage_block[8][0], 2'(lane % 4)})) >> 6);
+        delay_low_11[lane]  <= (24'(left_rounded_10[lane / 4]) << 3)
+                             + low_term(24'(signed'(slope_10[lane / 4])), fx_10[lane]);
+        delay_high_11[lane] <= high_terms(24'(signed'(slope_10[lane / 4])), fx_10[lane]);
+        delay_12[lane]      <= 17'((delay_low_11[lane] + delay_high_11[lane]) >> 6);
       end
     end
   end
 
   // ----------------------------------------------------------------------
-  // Pass plan, stages 10 and 11
+  // Pass plan, stages 13 and 14
   // ----------------------------------------------------------------------
 
   // Distinct words of a bank are numbered in order of their lowest lane,
   // and each lane is served in the pass of its word's number.
-  logic [LANES-1:0]            in_range_9;
-  logic [LANES-1:0]            first_9;
-  logic [LANES-1:0][9:0]       index_10;
-  logic [LANES-1:0][5:0]       frac_10;
-  logic [LANES-1:0]            in_range_10;
-  logic [LANES-1:0]            first_10;
-  logic [PAIRS-1:0]            same_word_10;
-  logic [PAIRS-1:0]            same_bank_10;
+  logic [LANES-1:0]            in_range_12;
+  logic [LANES-1:0]            first_12;
+  logic [LANES-1:0][9:0]       index_13;
+  logic [LANES-1:0][5:0]       frac_13;
+  logic [LANES-1:0]            in_range_13;
+  logic [LANES-1:0]            first_13;
+  logic [PAIRS-1:0]            same_word_13;
+  logic [PAIRS-1:0]            same_bank_13;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      in_range_9[lane] = ~delay_9[lane][16];
+      in_range_12[lane] = ~delay_12[lane][16];
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      first_9[lane] = in_range_9[lane];
+      first_12[lane] = in_range_12[lane];
       for (int other = 0; other < lane; other++) begin
-        if (in_range_9[other] && (delay_9[lane][15:6] == delay_9[other][15:6])) begin
-          first_9[lane] = 1'b0;
+        if (in_range_12[other] && (delay_12[lane][15:6] == delay_12[other][15:6])) begin
+          first_12[lane] = 1'b0;
         end
       end
     end
@@ -283,25 +318,25 @@ module nf_delay #(
   always_ff @(posedge clk) begin
     if (shift) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        index_10[lane]    <= delay_9[lane][15:6];
-        frac_10[lane]     <= delay_9[lane][5:0];
-        in_range_10[lane] <= in_range_9[lane];
-        first_10[lane]    <= first_9[lane];
+        index_13[lane]    <= delay_12[lane][15:6];
+        frac_13[lane]     <= delay_12[lane][5:0];
+        in_range_13[lane] <= in_range_12[lane];
+        first_13[lane]    <= first_12[lane];
         for (int other = 0; other < lane; other++) begin
-          same_word_10[pair(lane, other)] <= (delay_9[lane][15:6] == delay_9[other][15:6]);
-          same_bank_10[pair(lane, other)] <= (delay_9[lane][9:6] == delay_9[other][9:6]);
+          same_word_13[pair(lane, other)] <= (delay_12[lane][15:6] == delay_12[other][15:6]);
+          same_bank_13[pair(lane, other)] <= (delay_12[lane][9:6] == delay_12[other][9:6]);
         end
       end
     end
   end
 
   logic [LANES-1:0][2:0]       word_number;
-  logic [LANES-1:0][9:0]       index_11;
-  logic [LANES-1:0][5:0]       frac_11;
-  logic [LANES-1:0]            in_range_11;
-  logic [PAIRS-1:0]            same_word_11;
-  logic [LANES-1:0]            first_11;
-  logic [LANES-1:0][2:0]       number_11;
+  logic [LANES-1:0][9:0]       index_14;
+  logic [LANES-1:0][5:0]       frac_14;
+  logic [LANES-1:0]            in_range_14;
+  logic [PAIRS-1:0]            same_word_14;
+  logic [LANES-1:0]            first_14;
+  logic [LANES-1:0][2:0]       number_14;
 
   logic [7:0] earlier;
 
@@ -309,7 +344,7 @@ module nf_delay #(
     for (int lane = 0; lane < LANES; lane++) begin
       earlier = '0;
       for (int other = 0; other < lane; other++) begin
-        earlier[other] = first_10[other] & same_bank_10[pair(lane, other)];
+        earlier[other] = first_13[other] & same_bank_13[pair(lane, other)];
       end
       word_number[lane] = count_ones(earlier);
     end
@@ -317,12 +352,12 @@ module nf_delay #(
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      index_11     <= index_10;
-      frac_11      <= frac_10;
-      in_range_11  <= in_range_10;
-      same_word_11 <= same_word_10;
-      first_11     <= first_10;
-      number_11    <= word_number;
+      index_14     <= index_13;
+      frac_14      <= frac_13;
+      in_range_14  <= in_range_13;
+      same_word_14 <= same_word_13;
+      first_14     <= first_13;
+      number_14    <= word_number;
     end
   end
 
@@ -332,17 +367,17 @@ module nf_delay #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_pass[lane] = first_11[lane] ? number_11[lane] : 3'd0;
+      lane_pass[lane] = first_14[lane] ? number_14[lane] : 3'd0;
       for (int other = 0; other < lane; other++) begin
-        if (first_11[other] && same_word_11[pair(lane, other)]) begin
-          lane_pass[lane] = lane_pass[lane] | number_11[other];
+        if (first_14[other] && same_word_14[pair(lane, other)]) begin
+          lane_pass[lane] = lane_pass[lane] | number_14[other];
         end
       end
     end
     for (int count = 1; count < 8; count++) begin
       passes_above[count] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (first_11[lane] && (number_11[lane] >= 3'(count))) begin
+        if (first_14[lane] && (number_14[lane] >= 3'(count))) begin
           passes_above[count] = 1'b1;
         end
       end
@@ -370,9 +405,9 @@ module nf_delay #(
       passes_left      <= '0;
       address_pass_now <= '0;
     end else if (shift) begin
-      address_valid    <= stage_valid[11];
-      hold             <= stage_valid[11] & (extra_passes != 3'd0);
-      passes_left      <= stage_valid[11] ? extra_passes : 3'd0;
+      address_valid    <= stage_valid[14];
+      hold             <= stage_valid[14] & (extra_passes != 3'd0);
+      passes_left      <= stage_valid[14] ? extra_passes : 3'd0;
       address_pass_now <= '0;
     end else begin
       hold             <= (passes_left != 3'd1);
@@ -383,13 +418,13 @@ module nf_delay #(
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      address_block      <= stage_block[11];
-      address_element    <= stage_element[11];
-      address_group_last <= stage_group_last[11];
-      address_weight     <= group_weights[stage_element[11]];
-      address_in_range   <= in_range_11;
-      address_index      <= index_11;
-      address_frac       <= frac_11;
+      address_block      <= stage_block[14];
+      address_element    <= stage_element[14];
+      address_group_last <= stage_group_last[14];
+      address_weight     <= group_weights[stage_element[14]];
+      address_in_range   <= in_range_14;
+      address_index      <= index_14;
+      address_frac       <= frac_14;
       address_pass       <= lane_pass;
     end
   end

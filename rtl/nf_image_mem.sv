@@ -29,9 +29,11 @@ module nf_image_mem #(
 
   localparam int UNITS = LANES / 4;
 
-  function automatic logic [31:0] saturating_add(input logic [31:0] base, input logic [18:0] sum);
-    logic [32:0] total;
-    total = {base[31], base} + {{14{sum[18]}}, sum};
+  function automatic logic [32:0] widened_sum(input logic [31:0] base, input logic [18:0] sum);
+    return {base[31], base} + {{14{sum[18]}}, sum};
+  endfunction
+
+  function automatic logic [31:0] saturated(input logic [32:0] total);
     if (total[32] != total[31]) begin
       return total[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
     end
@@ -75,6 +77,7 @@ module nf_image_mem #(
   logic                rmw_stage1;
   logic                rmw_stage2;
   logic                rmw_stage3;
+  logic                rmw_stage4;
 
   nf_clock_gate u_sums_gate (
     .clk       (clk),
@@ -99,17 +102,21 @@ module nf_image_mem #(
       rmw_stage1 <= 1'b0;
       rmw_stage2 <= 1'b0;
       rmw_stage3 <= 1'b0;
+      rmw_stage4 <= 1'b0;
     end else begin
       rmw_stage1 <= blk_valid;
       rmw_stage2 <= rmw_stage1;
       rmw_stage3 <= rmw_stage2;
+      rmw_stage4 <= rmw_stage3;
     end
   end
 
-  // The held block is used up to its write, three cycles after it came.
+  // The held block is used up to its write, four cycles after it came,
+  // and a new block may be taken on that edge if it reads other macros.
   always_ff @(posedge clk) begin
     if (!rst) begin
       block_spacing: assert (!(blk_valid && (rmw_stage1 || rmw_stage2 || rmw_stage3)));
+      macro_spacing: assert (!(blk_valid && rmw_stage4 && ((block_targets & held_targets) != 4'd0)));
     end
   end
 
@@ -130,7 +137,7 @@ module nf_image_mem #(
   logic [7:0]        drain_address;
 
   assign read_hit  = (blk_valid && !blk_overwrite) ? block_targets : 4'd0;
-  assign write_hit = rmw_stage3 ? held_targets : 4'd0;
+  assign write_hit = rmw_stage4 ? held_targets : 4'd0;
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     logic         read_clk;
@@ -186,35 +193,60 @@ module nf_image_mem #(
   // Add and saturate
   // ----------------------------------------------------------------------
 
+  // The word to add to is taken straight from the macro outputs into a
+  // register of its own, in the same cycle as the read registers. The
+  // sums are added at the next edge and saturated at the one after.
+  logic previous_clk;
+  logic total_clk;
   logic write_clk;
+
+  nf_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (rmw_stage2 || rst),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clk)
+  );
+
+  nf_clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (rmw_stage3 || rst),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
 
   nf_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (rmw_stage3 || rst),
+    .enable    (rmw_stage4 || rst),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
-    logic [255:0] previous;
+    logic [255:0]     previous;
+    logic [7:0][32:0] total;
 
     // Group 0 of a frame writes the sums alone.
-    always_comb begin
+    always_ff @(posedge previous_clk) begin
       if (held_overwrite) begin
-        previous = '0;
+        previous <= '0;
       end else if (UNITS == 1) begin
-        previous = read_word[{held_row, held_column}];
+        previous <= macro_rdata[{held_row, held_column}];
       end else begin
-        previous = read_word[{1'(unit), held_column}];
+        previous <= macro_rdata[{1'(unit), held_column}];
       end
     end
 
     for (genvar pixel = 0; pixel < 4; pixel++) begin : g_pixel
       localparam int LANE = 4 * unit + pixel;
 
+      always_ff @(posedge total_clk) begin
+        total[2 * pixel]     <= widened_sum(previous[64 * pixel +: 32], sum_i[19 * LANE +: 19]);
+        total[2 * pixel + 1] <= widened_sum(previous[64 * pixel + 32 +: 32], sum_q[19 * LANE +: 19]);
+      end
+
       always_ff @(posedge write_clk) begin
-        write_word[unit][64 * pixel +: 32]      <= saturating_add(previous[64 * pixel +: 32], sum_i[19 * LANE +: 19]);
-        write_word[unit][64 * pixel + 32 +: 32] <= saturating_add(previous[64 * pixel + 32 +: 32], sum_q[19 * LANE +: 19]);
+        write_word[unit][64 * pixel +: 32]      <= saturated(total[2 * pixel]);
+        write_word[unit][64 * pixel + 32 +: 32] <= saturated(total[2 * pixel + 1]);
       end
     end
   end
@@ -233,20 +265,28 @@ module nf_image_mem #(
   logic [10:0]  beat;
   logic [1:0]   head_macro;
   logic [127:0] second_half;
-  logic         image_load;
   logic         available;
   logic         depart;
   logic         release_word;
+  logic         output_load;
+  logic         skid_valid;
+  logic         skid_last;
+  logic [127:0] skid_data;
+  logic [127:0] beat_data;
 
   // A word is read into the read register of its macro, and consecutive
   // words of a row use the two macros of that row. The upper half of the
   // head word is copied aside while its lower half waits, so the read
   // register is free as soon as the lower half leaves. With two words
-  // ahead the drain then runs at one beat a cycle, and img_ready reaches
-  // only the output registers and the counters, never the macro inputs.
-  assign image_load   = img_ready || !img_valid;
+  // ahead the drain then runs at one beat a cycle.
+  //
+  // img_ready arrives late, so it reaches only the output and skid
+  // registers beside the pins, and only at their data inputs. A beat
+  // departs whenever the skid register is empty, and the skid register
+  // takes it when the output register is held.
+  assign output_load  = img_ready || !img_valid;
   assign available    = beat[0] || landed != 2'd0;
-  assign depart       = image_load && available;
+  assign depart       = available && !skid_valid;
   assign release_word = depart && !beat[0];
   assign issue        = drain_reading && ahead != 2'd2;
   assign drain_address = {issue_word[9:5], issue_word[3:1]};
@@ -272,6 +312,7 @@ module nf_image_mem #(
       beat          <= '0;
       img_valid     <= 1'b0;
       img_last      <= 1'b0;
+      skid_valid    <= 1'b0;
       frame_done    <= 1'b0;
     end else begin
       if (blk_valid && blk_frame_end) begin
@@ -283,7 +324,7 @@ module nf_image_mem #(
 
       // Both counters wrap to 0 at the end of a drain, so a drain may
       // start while the last beats of the one before still wait.
-      if (rmw_stage3 && held_frame_end) begin
+      if (rmw_stage4 && held_frame_end) begin
         drain_reading <= 1'b1;
       end else if (issue && issue_word == 10'd1023) begin
         drain_reading <= 1'b0;
@@ -300,11 +341,16 @@ module nf_image_mem #(
       ahead        <= ahead + {1'b0, issue} - {1'b0, release_word};
       landed       <= landed + {1'b0, issue_delay2} - {1'b0, release_word};
 
-      if (image_load) begin
-        img_valid <= available;
-        if (available) begin
+      if (output_load) begin
+        img_valid  <= skid_valid || depart;
+        skid_valid <= 1'b0;
+        if (skid_valid) begin
+          img_last <= skid_last;
+        end else if (depart) begin
           img_last <= beat == 11'd2047;
         end
+      end else if (depart) begin
+        skid_valid <= 1'b1;
       end
 
       frame_done <= img_valid && img_ready && img_last;
@@ -320,19 +366,41 @@ module nf_image_mem #(
     end
   end
 
-  // img_ready arrives late, so it gates the clock of the output register
-  // rather than passing through its data path.
-  logic output_clk;
+  // ----------------------------------------------------------------------
+  // Output and skid registers
+  // ----------------------------------------------------------------------
 
-  nf_clock_gate u_output_gate (
+  logic output_clk;
+  logic skid_clk;
+
+  assign beat_data = beat[0] ? second_half : read_word[head_macro][127:0];
+
+  nf_clock_gate u_skid_gate (
     .clk       (clk),
     .enable    (depart || rst),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_last <= beat == 11'd2047;
+  end
+
+  // A clock gate's enable is due ahead of the tree below it, so img_ready
+  // selects the data instead, and the gate stops the clock only while no
+  // beat waits.
+  nf_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (skid_valid || available || rst),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    img_data <= beat[0] ? second_half : read_word[head_macro][127:0];
+    if (output_load) begin
+      img_data <= skid_valid ? skid_data : beat_data;
+    end
   end
 
 endmodule

@@ -29,8 +29,8 @@ module nf_lane (
   logic [7:1]  pass_last;
   logic [7:1]  pass_first;
   logic [7:1]  pass_in_range;
-  logic [11:8] row_valid;
-  logic [11:8] row_first;
+  logic [13:8] row_valid;
+  logic [13:8] row_first;
 
   assign lane_enable = rst | address_valid | (|pass_valid) | (|row_valid);
 
@@ -53,14 +53,14 @@ module nf_lane (
     end else begin
       pass_valid <= {pass_valid[6:1], address_valid};
       pass_last  <= {pass_last[6:1], address_last};
-      row_valid  <= {row_valid[10:8], pass_last[7]};
+      row_valid  <= {row_valid[12:8], pass_last[7]};
     end
   end
 
   always_ff @(posedge gated_clk) begin
     pass_first    <= {pass_first[6:1], address_first};
     pass_in_range <= {pass_in_range[6:1], address_in_range};
-    row_first     <= {row_first[10:8], pass_first[7]};
+    row_first     <= {row_first[12:8], pass_first[7]};
   end
 
   // ----------------------------------------------------------------------
@@ -72,12 +72,12 @@ module nf_lane (
   logic [14:0] cosine_1;
   logic [14:0] sine_1;
   logic [15:0] weight_1;
-  logic [2:0][20:0] cosine_part_2;
-  logic [2:0][20:0] sine_part_2;
-  logic [30:0] cosine_product_3;
-  logic [30:0] sine_product_3;
-  logic [14:0] phasor_c_4;
-  logic [14:0] phasor_d_4;
+  logic [3:0][19:0] cosine_part_2;
+  logic [3:0][19:0] sine_part_2;
+  logic [1:0][23:0] cosine_pair_3;
+  logic [1:0][23:0] sine_pair_3;
+  logic [30:0] cosine_product_4;
+  logic [30:0] sine_product_4;
   logic [14:0] phasor_c_5;
   logic [14:0] phasor_d_5;
   logic [14:0] phasor_c_6;
@@ -91,26 +91,29 @@ module nf_lane (
     .sine   (rom_sine)
   );
 
+  // Each product is formed in four-bit slices, summed in pairs and then
+  // whole, so that no stage holds more than one short multiplier or adder.
   always_ff @(posedge gated_clk) begin
     cosine_1 <= rom_cosine;
     sine_1   <= rom_sine;
     weight_1 <= address_weight;
 
-    // Each product is formed in three slices and summed at the next edge,
-    // so that no stage holds a full multiplier.
-    for (int part = 0; part < 3; part++) begin
-      cosine_part_2[part] <= 21'(weight_1) * 21'(cosine_1[5*part +: 5]);
-      sine_part_2[part]   <= 21'(weight_1) * 21'(sine_1[5*part +: 5]);
+    for (int part = 0; part < 4; part++) begin
+      cosine_part_2[part] <= 20'(weight_1) * 20'(4'(cosine_1 >> (4 * part)));
+      sine_part_2[part]   <= 20'(weight_1) * 20'(4'(sine_1 >> (4 * part)));
     end
 
-    cosine_product_3 <= 31'(cosine_part_2[0]) + (31'(cosine_part_2[1]) << 5) + (31'(cosine_part_2[2]) << 10);
-    sine_product_3   <= 31'(sine_part_2[0]) + (31'(sine_part_2[1]) << 5) + (31'(sine_part_2[2]) << 10);
+    for (int pair = 0; pair < 2; pair++) begin
+      cosine_pair_3[pair] <= 24'(cosine_part_2[2 * pair]) + (24'(cosine_part_2[2 * pair + 1]) << 4);
+      sine_pair_3[pair]   <= 24'(sine_part_2[2 * pair]) + (24'(sine_part_2[2 * pair + 1]) << 4);
+    end
 
-    phasor_c_4 <= 15'((cosine_product_3 + 31'd32768) >> 16);
-    phasor_d_4 <= 15'((sine_product_3 + 31'd32768) >> 16);
+    cosine_product_4 <= 31'(cosine_pair_3[0]) + (31'(cosine_pair_3[1]) << 8);
+    sine_product_4   <= 31'(sine_pair_3[0]) + (31'(sine_pair_3[1]) << 8);
 
-    phasor_c_5 <= phasor_c_4;
-    phasor_d_5 <= phasor_d_4;
+    phasor_c_5 <= 15'((cosine_product_4 + 31'd32768) >> 16);
+    phasor_d_5 <= 15'((sine_product_4 + 31'd32768) >> 16);
+
     phasor_c_6 <= phasor_c_5;
     phasor_d_6 <= phasor_d_5;
     phasor_c_7 <= phasor_c_6;
@@ -132,23 +135,29 @@ module nf_lane (
   end
 
   // ----------------------------------------------------------------------
-  // Rotation, edges 8 to 11
+  // Rotation, edges 8 to 13
   // ----------------------------------------------------------------------
 
-  logic signed [15:0] a_8;
-  logic signed [15:0] b_8;
-  logic signed [16:0] sum_ab_8;
-  logic        [14:0] c_8;
-  logic        [14:0] d_8;
-  logic        [15:0] sum_cd_8;
-  logic [2:0][20:0]   k1_part_9;
-  logic [2:0][20:0]   k2_part_9;
-  logic [2:0][22:0]   k3_part_9;
-  logic signed [30:0] k1_10;
-  logic signed [30:0] k2_10;
-  logic signed [32:0] k3_rounded_10;
-  logic signed [16:0] real_11;
-  logic signed [16:0] imag_11;
+  logic signed [15:0]       a_8;
+  logic signed [15:0]       b_8;
+  logic signed [16:0]       sum_ab_8;
+  logic        [14:0]       c_8;
+  logic        [14:0]       d_8;
+  logic        [15:0]       sum_cd_8;
+  logic [3:0][20:0]         k1_part_9;
+  logic [3:0][20:0]         k2_part_9;
+  logic [3:0][21:0]         k3_part_9;
+  logic [1:0][24:0]         k1_pair_10;
+  logic [1:0][24:0]         k2_pair_10;
+  logic [1:0][25:0]         k3_pair_10;
+  logic signed [30:0]       k1_11;
+  logic signed [30:0]       k2_11;
+  logic signed [32:0]       k3_rounded_11;
+  logic signed [16:0]       real_12;
+  logic        [31:0]       k1_k2_12;
+  logic        [31:0]       k3_rounded_12;
+  logic signed [16:0]       real_13;
+  logic signed [16:0]       imag_13;
 
   // Out-of-range lanes contribute zero, and their sample register may
   // never have been loaded.
@@ -166,36 +175,44 @@ module nf_lane (
     d_8      <= phasor_d_7;
     sum_cd_8 <= 16'(phasor_c_7) + 16'(phasor_d_7);
 
-    for (int part = 0; part < 3; part++) begin
-      k1_part_9[part] <= 21'(a_8) * 21'(signed'({1'b0, c_8[5*part +: 5]}));
-      k2_part_9[part] <= 21'(b_8) * 21'(signed'({1'b0, d_8[5*part +: 5]}));
+    for (int part = 0; part < 4; part++) begin
+      k1_part_9[part] <= 21'(a_8) * 21'(signed'({1'b0, 4'(c_8 >> (4 * part))}));
+      k2_part_9[part] <= 21'(b_8) * 21'(signed'({1'b0, 4'(d_8 >> (4 * part))}));
+      k3_part_9[part] <= 22'(sum_ab_8) * 22'(signed'({1'b0, sum_cd_8[4 * part +: 4]}));
     end
-    k3_part_9[0] <= 23'(sum_ab_8) * 23'(signed'({1'b0, sum_cd_8[4:0]}));
-    k3_part_9[1] <= 23'(sum_ab_8) * 23'(signed'({1'b0, sum_cd_8[9:5]}));
-    k3_part_9[2] <= 23'(sum_ab_8) * 23'(signed'({1'b0, sum_cd_8[15:10]}));
+
+    for (int pair = 0; pair < 2; pair++) begin
+      k1_pair_10[pair] <= 25'(signed'(k1_part_9[2 * pair])) + (25'(signed'(k1_part_9[2 * pair + 1])) <<< 4);
+      k2_pair_10[pair] <= 25'(signed'(k2_part_9[2 * pair])) + (25'(signed'(k2_part_9[2 * pair + 1])) <<< 4);
+      k3_pair_10[pair] <= 26'(signed'(k3_part_9[2 * pair])) + (26'(signed'(k3_part_9[2 * pair + 1])) <<< 4);
+    end
 
     // k3 carries the rounding constant of im.
-    k1_10         <= 31'(signed'(k1_part_9[0])) + (31'(signed'(k1_part_9[1])) <<< 5) + (31'(signed'(k1_part_9[2])) <<< 10);
-    k2_10         <= 31'(signed'(k2_part_9[0])) + (31'(signed'(k2_part_9[1])) <<< 5) + (31'(signed'(k2_part_9[2])) <<< 10);
-    k3_rounded_10 <= 33'(signed'(k3_part_9[0])) + (33'(signed'(k3_part_9[1])) <<< 5) + (33'(signed'(k3_part_9[2])) <<< 10)
-                   + 33'sd16384;
+    k1_11         <= 31'(signed'(k1_pair_10[0])) + (31'(signed'(k1_pair_10[1])) <<< 8);
+    k2_11         <= 31'(signed'(k2_pair_10[0])) + (31'(signed'(k2_pair_10[1])) <<< 8);
+    k3_rounded_11 <= 33'(signed'(k3_pair_10[0])) + (33'(signed'(k3_pair_10[1])) <<< 8) + 33'sd16384;
 
-    real_11 <= 17'((32'(k1_10) - 32'(k2_10) + 32'sd16384) >>> 15);
-    imag_11 <= 17'((33'(k3_rounded_10) - 33'(k1_10) - 33'(k2_10)) >>> 15);
+    // Only bits 31:15 of re and im are kept, so 32 bits of each sum serve.
+    real_12       <= 17'((32'(k1_11) - 32'(k2_11) + 32'sd16384) >>> 15);
+    k1_k2_12      <= 32'(k1_11) + 32'(k2_11);
+    k3_rounded_12 <= 32'(k3_rounded_11);
+
+    real_13 <= real_12;
+    imag_13 <= 17'((k3_rounded_12 - k1_k2_12) >> 15);
   end
 
   // ----------------------------------------------------------------------
-  // Group sum, edge 12
+  // Group sum, edge 14
   // ----------------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin
-    if (row_valid[11]) begin
-      if (row_first[11]) begin
-        sum_i <= 19'(real_11);
-        sum_q <= 19'(imag_11);
+    if (row_valid[13]) begin
+      if (row_first[13]) begin
+        sum_i <= 19'(real_13);
+        sum_q <= 19'(imag_13);
       end else begin
-        sum_i <= sum_i + 19'(real_11);
-        sum_q <= sum_q + 19'(imag_11);
+        sum_i <= sum_i + 19'(real_13);
+        sum_q <= sum_q + 19'(imag_13);
       end
     end
   end

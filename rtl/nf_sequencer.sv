@@ -260,17 +260,17 @@ module nf_sequencer #(
   end
 
   // ----------------------------------------------------------------------
-  // Block tags, edges 1 to 12
+  // Block tags, edges 1 to 14
   // ----------------------------------------------------------------------
 
   // A block is complete when its fourth element leaves the address
-  // register, and its sums are in the lanes' group sums at edge 12.
-  logic [11:1]      tag_valid;
-  logic [11:1][9:0] tag_block;
-  logic [11:1]      tag_group_last;
-  logic [11:1]      tag_overwrite;
-  logic [11:1]      tag_transmit_end;
-  logic [11:1]      tag_frame_end;
+  // register, and its sums are in the lanes' group sums at edge 14.
+  logic [13:1]      tag_valid;
+  logic [13:1][9:0] tag_block;
+  logic [13:1]      tag_group_last;
+  logic [13:1]      tag_overwrite;
+  logic [13:1]      tag_transmit_end;
+  logic [13:1]      tag_frame_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,22 +278,22 @@ module nf_sequencer #(
       blk_valid <= 1'b0;
       computing <= 1'b0;
     end else begin
-      tag_valid <= {tag_valid[10:1], address_valid & ~hold & (address_element == 2'd3)};
-      blk_valid <= tag_valid[11];
+      tag_valid <= {tag_valid[12:1], address_valid & ~hold & (address_element == 2'd3)};
+      blk_valid <= tag_valid[13];
       if (start) begin
         computing <= 1'b1;
-      end else if (tag_valid[11] && tag_group_last[11]) begin
+      end else if (tag_valid[13] && tag_group_last[13]) begin
         computing <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_block        <= {tag_block[10:1], address_block};
-    tag_group_last   <= {tag_group_last[10:1], address_group_last};
-    tag_overwrite    <= {tag_overwrite[10:1], group_overwrite};
-    tag_transmit_end <= {tag_transmit_end[10:1], group_transmit_end};
-    tag_frame_end    <= {tag_frame_end[10:1], group_frame_end};
+    tag_block        <= {tag_block[12:1], address_block};
+    tag_group_last   <= {tag_group_last[12:1], address_group_last};
+    tag_overwrite    <= {tag_overwrite[12:1], group_overwrite};
+    tag_transmit_end <= {tag_transmit_end[12:1], group_transmit_end};
+    tag_frame_end    <= {tag_frame_end[12:1], group_frame_end};
   end
 
   always_ff @(posedge clk) begin
@@ -302,11 +302,11 @@ module nf_sequencer #(
       blk_overwrite    <= 1'b0;
       blk_transmit_end <= 1'b0;
       blk_frame_end    <= 1'b0;
-    end else if (tag_valid[11]) begin
-      blk_index        <= tag_block[11];
-      blk_overwrite    <= tag_overwrite[11];
-      blk_transmit_end <= tag_transmit_end[11] & tag_group_last[11];
-      blk_frame_end    <= tag_frame_end[11] & tag_group_last[11];
+    end else if (tag_valid[13]) begin
+      blk_index        <= tag_block[13];
+      blk_overwrite    <= tag_overwrite[13];
+      blk_transmit_end <= tag_transmit_end[13] & tag_group_last[13];
+      blk_frame_end    <= tag_frame_end[13] & tag_group_last[13];
     end
   end
 

@@ -103,8 +103,13 @@ module image_tb;
   // Block driver
   // ----------------------------------------------------------------------
 
-  // Blocks come at least four cycles apart, as the lanes give them.
-  // Inputs change on the falling edge, away from the gated clocks.
+  // Blocks come at least four cycles apart, as the lanes give them, and
+  // a block whose macros the block before also used waits four cycles
+  // more, as a new group does. Inputs change on the falling edge, away
+  // from the gated clocks.
+  int last_column = -1;
+  int last_row    = -1;
+
   task automatic send_block(input int block, input bit overwrite, input bit frame_end,
                             input int sum_i [LANES], input int sum_q [LANES]);
     logic [19*LANES-1:0] packed_i;
@@ -112,6 +117,12 @@ module image_tb;
     longint              total;
     int                  x;
     int                  y;
+
+    if ((block % 2 == last_column) && (LANES == 8 || (block / 16) % 2 == last_row)) begin
+      repeat (4) @(negedge clk);
+    end
+    last_column = block % 2;
+    last_row    = (block / 16) % 2;
 
     for (int lane = 0; lane < LANES; lane++) begin
       packed_i[19 * lane +: 19] = 19'(sum_i[lane]);
