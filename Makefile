@@ -10,6 +10,12 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 LANES      ?= 4
+
+# One layout serves both speed grades. GRADE picks the sign-off
+# configuration, the hand-off constraints and the path tables of the
+# checks that look at one grade.
+GRADES      = needlefish_bf_1250 needlefish_bf
+GRADE      ?= needlefish_bf_1250
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC    = constraints/needlefish_bf_1250.func.sdc
 SDC_FILES   = $(wildcard constraints/*.sdc)
@@ -62,7 +68,7 @@ cell-counts:
 # ----------------------------------------------------------------------
 
 STAGES = 1_floorplan 2_pins 3_macros 4_tapcells 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
-         10_cts 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_eco 16_fill 17_final
+         10_cts 10_scan_order 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_eco 16_fill 17_final
 FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk tools/layout_hooks.tcl
 
 # Each stage reads the database of the one before it.
@@ -88,7 +94,8 @@ $(eval $(call layout_stage,7_global_place,$(FLOW_DIR)/6_scan_swap.odb,global_pla
 $(eval $(call layout_stage,8_scan_stitch,$(FLOW_DIR)/7_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,9_detail_place,$(FLOW_DIR)/8_scan_stitch.odb,detail_place))
 $(eval $(call layout_stage,10_cts,$(FLOW_DIR)/9_detail_place.odb,cts))
-$(eval $(call layout_stage,11_cts_repair,$(FLOW_DIR)/10_cts.odb,cts_repair))
+$(eval $(call layout_stage,10_scan_order,$(FLOW_DIR)/10_cts.odb,scan_reorder))
+$(eval $(call layout_stage,11_cts_repair,$(FLOW_DIR)/10_scan_order.odb,cts_repair))
 $(eval $(call layout_stage,12_global_route,$(FLOW_DIR)/11_cts_repair.odb,global_route))
 $(eval $(call layout_stage,13_antenna,$(FLOW_DIR)/12_global_route.odb,antenna))
 $(eval $(call layout_stage,14_detail_route,$(FLOW_DIR)/13_antenna.odb,detail_route))
@@ -223,19 +230,33 @@ own-checks: route
 	! python3 scripts/vt_share.py $(FLOW_DIR)/all_slvt.def | sed 's/^/bad input, every cell SLVT: /'
 	$(MAKE) reset-sim unit-gather
 	$(MAKE) abstract-negative
-	$(MAKE) view-check view-check-negative
+	$(MAKE) outline-check outline-check-negative
+	for grade in $(GRADES); do $(MAKE) view-check view-check-negative GRADE=$$grade || exit 1; done
 
-# Sign-off runs even where an own check fails, and the target then fails.
-# The hand-off constraints and the path tables are then checked against
-# the sign-off's own timing. A release takes SIGNOFF_FLAGS=--release.
+# One layout, closed at 1.25 GHz, is signed off in both grades side by
+# side, each run in its own folder. Sign-off runs even where an own check
+# fails, and the target then fails. Each grade's hand-off constraints and
+# path tables are then checked against its own run, and both runs must
+# have read the same GDS, DEF and netlists. A release takes
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 7
 
 signoff: route views
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/needlefish_bf.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) handoff-check handoff-check-negative paths paths-negative \
-	  HANDOFF_RUN=build/signoff/needlefish_bf PATHS_RUN=build/signoff/needlefish_bf || status=1; \
+	pids=""; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$$grade \
+	    > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "== $$grade"; grep -vE '^(PASS|N/A) ' build/signoff/$$grade.log; done; \
+	python3 scripts/run_inputs.py $(foreach grade,$(GRADES),build/signoff/$(grade)) \
+	  --also $(FINAL).gds $(FINAL).v || status=1; \
+	for grade in $(GRADES); do \
+	  $(MAKE) handoff-check handoff-check-negative paths paths-negative GRADE=$$grade || status=1; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------
@@ -245,12 +266,12 @@ signoff: route views
 VIEW_DIR     ?= build/views
 VIEW_CORNERS  = slow typical fast
 SDC_NAMES     = $(notdir $(SDC_FILES))
-VIEW_SDC      = $(VIEW_DIR)/model_sdc/needlefish_bf.func.sdc
+VIEW_SDC      = $(VIEW_DIR)/model_sdc/needlefish_bf_1250.func.sdc
 
 VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/needlefish_bf.$(corner).lib)
 VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt build/abstract/check.txt
 VIEW_MODES    = func shift
-VIEW_SDCS     = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/needlefish_bf.$(mode).sdc)
+VIEW_SDCS     = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/$(grade).$(mode).sdc))
 
 VIEW_SPEF     = $(VIEW_DIR)/needlefish_bf.spef
 
@@ -314,8 +335,9 @@ update-views: views
 # View check
 # ----------------------------------------------------------------------
 
-VIEW_CHECK_DIR     = build/handoff/view_check
+VIEW_CHECK_DIR     = build/handoff/view_check/$(GRADE)
 VIEW_CHECK_CORNERS = slow fast
+VIEW_CHECK_SDC     = constraints/$(GRADE).func.sdc
 
 .PHONY: view-check view-check-negative
 
@@ -326,13 +348,13 @@ view-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corn
 
 $(VIEW_CHECK_DIR)/flat_%.txt: $(FLOW_DIR)/17_final.odb $(VIEW_DIR)/needlefish_bf.%.lib $(VIEW_SPEF) scripts/check_views.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
-	@VIEW_CHECK_SIDE=flat VIEW_CHECK_CORNER=$* VIEW_CHECK_SPEF=$(VIEW_SPEF) \
+	@FLOW_SDC=$(VIEW_CHECK_SDC) VIEW_CHECK_SIDE=flat VIEW_CHECK_CORNER=$* VIEW_CHECK_SPEF=$(VIEW_SPEF) \
 	  VIEW_CHECK_FLAT=$@ VIEW_CHECK_TABLE=$@.tmp $(LAYOUT) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/flat_$*.log 2>&1 \
 	  || { grep -v '^read ' $(VIEW_CHECK_DIR)/flat_$*.log | tail -20; exit 1; }
 	@mv $@.tmp $@
 
 define view_check
-VIEW_CHECK_SIDE=view VIEW_CHECK_CORNER=$(1) VIEW_CHECK_LIB=$(2) VIEW_CHECK_LEF=$(VIEW_DIR)/needlefish_bf.lef \
+FLOW_SDC=$(VIEW_CHECK_SDC) VIEW_CHECK_SIDE=view VIEW_CHECK_CORNER=$(1) VIEW_CHECK_LIB=$(2) VIEW_CHECK_LEF=$(VIEW_DIR)/needlefish_bf.lef \
 	  VIEW_CHECK_FLAT=$(VIEW_CHECK_DIR)/flat_$(1).txt VIEW_CHECK_TABLE=$(3) $(LAYOUT) scripts/check_views.tcl
 endef
 
@@ -357,26 +379,27 @@ view-check-negative: $(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_DIR)/needlefish_bf.t
 # Hand-off constraints against a sign-off run
 # ----------------------------------------------------------------------
 
-# Each hand-off SDC is read alone from an empty folder, and its port-path
-# slacks must equal those of the sign-off run in HANDOFF_RUN within 1 ps
-# at SS, TT and FF, in both modes.
-HANDOFF_RUN ?= build/signoff/needlefish_bf
+# Each hand-off SDC of GRADE is read alone from an empty folder, and its
+# port-path slacks must equal those of that grade's sign-off run within
+# 1 ps at SS, TT and FF, in both modes.
+HANDOFF_RUN ?= build/signoff/$(GRADE)
+HANDOFF_DIR  = build/handoff/$(GRADE)
 
 .PHONY: handoff-check handoff-check-negative
 
 handoff-check: $(VIEW_SDCS) $(VIEW_DIR)/needlefish_bf.v
-	python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(VIEW_DIR)/sdc \
-	  --corners SS TT FF --shown --netlist $(VIEW_DIR)/needlefish_bf.v --out build/handoff/compare --layout '$(LAYOUT)'
+	python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(VIEW_DIR)/sdc --name $(GRADE) \
+	  --corners SS TT FF --shown --netlist $(VIEW_DIR)/needlefish_bf.v --out $(HANDOFF_DIR)/compare --layout '$(LAYOUT)'
 
 # A plain copy of the mode's constraints must fail to read alone.
 handoff-check-negative: $(VIEW_DIR)/needlefish_bf.v
-	@mkdir -p build/handoff/copied
-	cp constraints/needlefish_bf.func.sdc build/handoff/copied/
-	@if python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir build/handoff/copied \
-	    --modes func --corners SS --shown --netlist $(VIEW_DIR)/needlefish_bf.v --out build/handoff/copied/compare \
-	    > build/handoff/copied/compare.log 2>&1; then \
+	@mkdir -p $(HANDOFF_DIR)/copied
+	cp constraints/$(GRADE).func.sdc $(HANDOFF_DIR)/copied/
+	@if python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(HANDOFF_DIR)/copied --name $(GRADE) \
+	    --modes func --corners SS --shown --netlist $(VIEW_DIR)/needlefish_bf.v --out $(HANDOFF_DIR)/copied/compare \
+	    > $(HANDOFF_DIR)/copied/compare.log 2>&1; then \
 	  echo "the hand-off comparison passed a copy that sources other files"; exit 1; fi
-	@grep -iE 'fail|error' build/handoff/copied/compare.log | head -3 | sed 's/^/bad input, copied constraints: /'
+	@grep -iE 'fail|error' $(HANDOFF_DIR)/copied/compare.log | head -3 | sed 's/^/bad input, copied constraints: /'
 
 # ----------------------------------------------------------------------
 # Abstract check
@@ -424,6 +447,50 @@ abstract-negative: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstract.py
 	$(call abstract_fault,no_shape,s/\n    LAYER OVERLAP ;\n[^\n]*//,the OVERLAP shapes)
 	$(call abstract_fault,unknown_statement,s/(\n  SIZE )/\n  PROPERTY lifetime 10 ;$$1/,line)
 	@echo "the abstract check rejects the closed abstract and each bad copy"
+
+# ----------------------------------------------------------------------
+# Outline against release 1.0
+# ----------------------------------------------------------------------
+
+# Every speed grade must keep the size, the L, the pin shapes (supply
+# pins included) and the pin order of release 1.0, so that the chip takes
+# either grade without a floorplan change. The reference is written from
+# the views of commit c5266f5 with --write-reference.
+OUTLINE_DIR       = build/outline
+OUTLINE_LEF       = $(VIEW_DIR)/needlefish_bf.lef
+OUTLINE_PINS      = $(VIEW_DIR)/needlefish_bf.pins.txt
+OUTLINE_REFERENCE = tests/outline/release_1.0.txt
+OUTLINE_CHECK     = python3 scripts/check_outline.py --reference $(OUTLINE_REFERENCE)
+
+.PHONY: outline-check outline-check-negative
+
+outline-check: $(OUTLINE_LEF) $(OUTLINE_PINS) $(OUTLINE_REFERENCE) scripts/check_outline.py
+	@mkdir -p $(OUTLINE_DIR)
+	@$(OUTLINE_CHECK) --lef $(OUTLINE_LEF) --pins $(OUTLINE_PINS) > $(OUTLINE_DIR)/check.txt \
+	  || { grep -v '^pass' $(OUTLINE_DIR)/check.txt; exit 1; }
+	@cat $(OUTLINE_DIR)/check.txt
+
+# Each bad copy must fail for its own reason.
+define outline_fault
+	@! cmp -s $(2) $(OUTLINE_LEF) || ! cmp -s $(3) $(OUTLINE_PINS)
+	@if $(OUTLINE_CHECK) --lef $(2) --pins $(3) > $(OUTLINE_DIR)/$(1).check.txt; then \
+	  echo "the outline check passed $(1)"; exit 1; fi
+	@grep '^FAIL' $(OUTLINE_DIR)/$(1).check.txt | grep -F '$(4)' | sed 's/^/bad input, $(1): /'
+endef
+
+# The moved pin is in_data[0], shifted by one track (0.144 um) along the
+# notch edge. The pin order swaps in_data[0] and in_data[1].
+outline-check-negative: $(OUTLINE_LEF) $(OUTLINE_PINS) $(OUTLINE_REFERENCE) scripts/check_outline.py
+	@mkdir -p $(OUTLINE_DIR)
+	perl -0pe 's/(PIN in_data\[0\]\n(?:.*\n){4}\s+RECT\s+)(\S+) (\S+) (\S+)/$$1 . ($$2 + 0.144) . " $$3 " . ($$4 + 0.144)/e' \
+	  $(OUTLINE_LEF) > $(OUTLINE_DIR)/moved_pin.lef
+	$(call outline_fault,moved_pin,$(OUTLINE_DIR)/moved_pin.lef,$(OUTLINE_PINS),pin in_data[0]:)
+	sed -e 's/^in_data\[0\] /in_data[X] /' -e 's/^in_data\[1\] /in_data[0] /' -e 's/^in_data\[X\] /in_data[1] /' \
+	  $(OUTLINE_PINS) > $(OUTLINE_DIR)/swapped_pins.txt
+	$(call outline_fault,swapped_pins,$(OUTLINE_LEF),$(OUTLINE_DIR)/swapped_pins.txt,pin order line)
+	head -n 3000 $(OUTLINE_LEF) > $(OUTLINE_DIR)/truncated.lef
+	$(call outline_fault,truncated,$(OUTLINE_DIR)/truncated.lef,$(OUTLINE_PINS),no END LIBRARY)
+	@echo "the outline check rejects each bad copy"
 
 # ----------------------------------------------------------------------
 # Pictures
@@ -489,7 +556,7 @@ $(SCAN_DIR)/cells/copied:
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(dir $@)$$(basename $$model .v)_$$vt.v; done; done
 	@touch $@
 
-$(SCAN_DIR)/chains.hex: $(FLOW_DIR)/8_scan_stitch.odb tests/scan/chains.py
+$(SCAN_DIR)/chains.hex: $(FLOW_DIR)/10_scan_order.odb tests/scan/chains.py
 	@mkdir -p $(dir $@)
 	python3 tests/scan/chains.py table $(FLOW_DIR)/scan_chains.txt $@
 
@@ -515,8 +582,9 @@ scan-sim-negative: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copi
 
 # One timer session a mode and corner, on the layout and setup that the
 # sign-off run in PATHS_RUN timed.
-PATHS_RUN ?= build/signoff/needlefish_bf
-PATHS_DIR ?= build/paths
+PATHS_RUN    ?= build/signoff/$(GRADE)
+PATHS_DIR    ?= build/paths/$(GRADE)
+PATHS_PERIOD  = $(if $(filter needlefish_bf_1250,$(GRADE)),800,941)
 
 .PHONY: paths paths-negative
 
@@ -527,7 +595,7 @@ paths:
 	    $(LAYOUT) scripts/risk_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { grep -E '^Error' $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	python3 scripts/risk_summary.py $(PATHS_DIR) --out $(PATHS_DIR)/summary.rst
+	python3 scripts/risk_summary.py $(PATHS_DIR) --period $(PATHS_PERIOD) --out $(PATHS_DIR)/summary.rst
 
 # The session must refuse a run whose worst setup slack differs by 5 ps
 # from its own, and the summary a set of sessions that lacks one risk path.
@@ -545,6 +613,6 @@ paths-negative: paths
 	@grep -E '^Error.*differs' $(PATHS_BAD)/shifted.log | sed 's/^/bad input, shifted slack: /'
 	cp $(PATHS_DIR)/*.tsv $(PATHS_BAD)/tables/
 	grep -v -P '\tgather\.return\.15\t' $(PATHS_DIR)/func_SS.tsv > $(PATHS_BAD)/tables/func_SS.tsv
-	@if python3 scripts/risk_summary.py $(PATHS_BAD)/tables --out $(PATHS_BAD)/summary.rst; then \
+	@if python3 scripts/risk_summary.py $(PATHS_BAD)/tables --period $(PATHS_PERIOD) --out $(PATHS_BAD)/summary.rst; then \
 	  echo "the path summary passed a missing risk path"; exit 1; fi
 	@echo "the path session and summary reject a shifted slack and a missing path"

@@ -9,7 +9,7 @@
 source flow/settings.tcl
 set clock_tree_built 1
 set stage_corners    $repair_corners
-set previous_stage   10_cts
+set previous_stage   10_scan_order
 source flow/open.tcl
 
 set_routing_layers -signal $min_layer-$max_layer

@@ -48,8 +48,9 @@ proc liberty_files {corner} {
 
 # The box is twice as high as it is wide, and its north-east quarter is
 # the notch.
-set utilization   0.52
-set box_width     183.06         ;# fixed at RTL freeze; 52% over the L of that netlist
+set utilization     0.52
+set box_width       183.06       ;# fixed at the first RTL freeze; 52% over the L of that netlist
+set utilization_max 0.56         ;# the fixed outline's ceiling, for the 1.25 GHz netlist
 set box_step      0.54           ;# two rows, ten sites
 set core_margin   1.08
 set site_name     asap7sc7p5t

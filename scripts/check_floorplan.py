@@ -189,7 +189,15 @@ def check_outline(design, outline, settings, failures):
     target = 100 * float(settings["utilization"])
     utilization = outline["utilization_pct"]
     by_area = outline["width_by_area_um"] >= outline["width_by_macro_um"]
-    if by_area:
+    fixed = settings.get("box_width", "") not in ("", '""')
+    if fixed:
+        ceiling = 100 * float(settings["utilization_max"])
+        failures.check(abs(float(settings["box_width"]) - width) < 0.002,
+                       "die width %.3f um is the fixed outline's" % width)
+        failures.check(utilization <= ceiling,
+                       "utilization over the L %.1f%%, at most %.0f%% in the fixed outline"
+                       % (utilization, ceiling))
+    elif by_area:
         failures.check(abs(utilization - target) <= 1.0,
                        "utilization over the L %.1f%%, target %.0f%%" % (utilization, target))
     else:

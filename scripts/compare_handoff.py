@@ -84,12 +84,12 @@ def session(task):
                PORT_SPEF=os.path.join(args.signoff, "parasitics", f"{corner}.spef"),
                PORT_LIBERTY="" if args.kit_liberty else os.path.join(args.signoff, "liberty"))
     if kind == "reference":
-        env.update(PORT_STYLE="signoff", PORT_SDC=f"constraints/needlefish_bf.{mode}.sdc",
+        env.update(PORT_STYLE="signoff", PORT_SDC=f"constraints/{args.name}.{mode}.sdc",
                    PORT_DB=os.path.join(args.signoff, "layout", "final.odb"))
         run(command, env, place, log)
     else:
         env.update(PORT_STYLE="alone", PORT_NETLIST=args.netlist,
-                   PORT_SDC=os.path.join(args.sdc_dir, f"needlefish_bf.{mode}.sdc"))
+                   PORT_SDC=os.path.join(args.sdc_dir, f"{args.name}.{mode}.sdc"))
         folder = tempfile.mkdtemp(prefix="handoff_read_", dir="/tmp")
         try:
             run(command, env, folder, log)
@@ -106,6 +106,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="sign-off output folder")
     parser.add_argument("--sdc-dir", required=True)
+    parser.add_argument("--name", default="needlefish_bf", help="configuration, which names the SDC files")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timer", default="openroad -no_splash -threads 4 -exit")
@@ -127,7 +128,7 @@ def main():
         for corner in corners:
             for path in (os.path.join(args.signoff, "timing", mode, corner, "sta.tsv"),
                          os.path.join(args.signoff, "parasitics", f"{corner}.spef"),
-                         os.path.join(args.sdc_dir, f"needlefish_bf.{mode}.sdc")):
+                         os.path.join(args.sdc_dir, f"{args.name}.{mode}.sdc")):
                 if not os.path.isfile(path):
                     sys.exit(f"FAIL: {path} is missing")
             tasks.append(("reference", mode, corner, shlex.split(args.timer), args))

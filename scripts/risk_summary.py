@@ -28,13 +28,16 @@ SRAM_SS_ESTIMATE = 1.45 * 218.0
 # stream input what its port delay leaves, an SRAM input the cycle less
 # its 50 ps setup, and an SRAM output what the SS estimate and the 50 ps
 # setup margin leave.
-PERIOD = 941.0
-BUDGETS = {
-    "cycle": PERIOD - 30.0,
-    "port": PERIOD - 330.0 - 30.0,
-    "sram_in": PERIOD - 30.0 - 50.0,
-    "sram_out": PERIOD - 30.0 - round(SRAM_SS_ESTIMATE) - 50.0,
-}
+def budgets(period):
+    return {
+        "cycle": period - 30.0,
+        "port": period - 330.0 - 30.0,
+        "sram_in": period - 30.0 - 50.0,
+        "sram_out": period - 30.0 - round(SRAM_SS_ESTIMATE) - 50.0,
+    }
+
+
+BUDGETS = {}
 
 GATHER_STAGES = (
     ("gather.address", "arbiter to address repeater (edge 1 to 2)"),
@@ -420,7 +423,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--period", type=float, default=941.0, help="clk period of the run, ps")
     arguments = parser.parse_args()
+    BUDGETS.update(budgets(arguments.period))
     try:
         text = summary(arguments.folder)
     except Fault as fault:

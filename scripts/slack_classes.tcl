@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------
 # Either a sign-off run's session (CLASS_RUN, CLASS_MODE, CLASS_CORNER),
 # or a layout stage with estimated parasitics at the slow corner
-# (CLASS_STAGE, and CLASS_ESTIMATE placement or global_route). The table
+# (CLASS_STAGE, and CLASS_ESTIMATE placement, global_route or extracted,
+# the last from the final SPEF). The table
 # goes to CLASS_OUT; CLASS_LIMIT_PS sets the slack below which an
 # endpoint is counted (0 unless given).
 #
@@ -28,13 +29,16 @@ if {[info exists ::env(CLASS_RUN)]} {
   set source_line "sign-off run $run_dir, mode $mode, corner $corner"
 } else {
   set previous_stage $::env(CLASS_STAGE)
+  if {$::env(CLASS_ESTIMATE) ne "placement"} { set clock_tree_built 1 }
   source flow/open.tcl
   set_routing_layers -signal $min_layer-$max_layer
-  if {$::env(CLASS_ESTIMATE) eq "global_route"} {
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
+  switch $::env(CLASS_ESTIMATE) {
+    placement    { estimate_parasitics -placement }
+    global_route { estimate_parasitics -global_routing }
+    extracted    { read_spef $final_name.spef }
+    default      { error "CLASS_ESTIMATE is placement, global_route or extracted" }
   }
+  read_sdc $sdc_file
   set_cmd_units -time ns -capacitance fF -resistance kohm
   set source_line "layout stage $previous_stage, $::env(CLASS_ESTIMATE) parasitics, slow corner"
 }
@@ -112,7 +116,7 @@ proc anatomy {path_end} {
 # ----------------------------------------------------------------------
 
 set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max [expr {$limit_ps * 1e-12}] -sort_by_slack]
+  -slack_max [sta::time_sta_ui [expr {$limit_ps * 1e-12}]] -sort_by_slack]
 
 set classes {}
 foreach end $ends {

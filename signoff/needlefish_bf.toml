@@ -9,10 +9,16 @@ include = ["signoff/needlefish_bf.limits.toml", "signoff/needlefish_bf.power.tom
            "signoff/needlefish_bf.common.toml"]
 design  = "design.json"
 
+# The synthesis and layout folders may be named with -D synth=FOLDER
+# and -D flow=FOLDER.
+[vars]
+synth = "build/synth"
+flow  = "build/flow"
+
 [files]
-synth = "build/synth/needlefish_bf.synth.v"
-def   = "build/flow/needlefish_bf.final.def"
-gds   = "build/flow/needlefish_bf.final.gds"
+synth = "$synth/needlefish_bf.synth.v"
+def   = "$flow/needlefish_bf.final.def"
+gds   = "$flow/needlefish_bf.final.gds"
 
 # ----------------------------------------------------------------------
 # Committed hand-off constraints of the grade

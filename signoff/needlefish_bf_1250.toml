@@ -9,10 +9,16 @@ include = ["signoff/needlefish_bf_1250.limits.toml", "signoff/needlefish_bf.powe
            "signoff/needlefish_bf.common.toml"]
 design  = "design_1250.json"
 
+# The synthesis and layout folders may be named with -D synth=FOLDER
+# and -D flow=FOLDER.
+[vars]
+synth = "build/synth"
+flow  = "build/flow"
+
 [files]
-synth = "build/synth/needlefish_bf.synth.v"
-def   = "build/flow/needlefish_bf.final.def"
-gds   = "build/flow/needlefish_bf.final.gds"
+synth = "$synth/needlefish_bf.synth.v"
+def   = "$flow/needlefish_bf.final.def"
+gds   = "$flow/needlefish_bf.final.gds"
 
 # ----------------------------------------------------------------------
 # Static drop, tightened for the chip grid's share
