@@ -29,7 +29,12 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# Every level but the register nets takes the double width and spacing
+# rule, and the tree routes on M5 to M7 (clock_layers). With the stock
+# half of the levels ruled, on M4 to M7, routing added some 30 ps to the
+# tree's own 9 ps of skew, and the register skew at SS reached 38 to 41 ps
+# against the 40 ps budget.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr full \
   {*}[clock_tree_bounds $cts_max_skew $cts_max_slew]
 
 # ----------------------------------------------------------------------

@@ -20,6 +20,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width $feed_width -spacing 0.096 -pitch $feed_pitch -offset $feed_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.256 -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -32,10 +33,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 # Macros
 # ----------------------------------------------------------------------
 
-# The macros' supply pins run on M4, under the core grid's M5 straps.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The macros' supply pins run on M4. Each macro gets its own M5 straps,
+# joined to the pins below and the core's M6 above.
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macro_masters $dense_sram] \
+  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $sram_width -spacing 0.072 -pitch $sram_pitch -offset $sram_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name dense_macros -macro -cells $dense_sram \
+  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid dense_macros -layer M5 -width $sram_width -spacing 0.072 -pitch $dense_pitch -offset $sram_offset
+add_pdn_connect -grid dense_macros -layers {M4 M5}
+add_pdn_connect -grid dense_macros -layers {M5 M6}
 
 pdngen
 

@@ -90,15 +90,31 @@ set tap_distance  25
 set rail_width    0.018
 set rail_pitch    0.54
 set m5_width      0.12
-set m5_pitch      5.4
+set m5_pitch      2.7            ;# rails reach a strap within 2.7 um, also where a halo cuts them
 set m5_offset     0.300
 set m6_width      0.288
 set m6_pitch      5.4
-set m6_offset     0.513
+set m6_offset     1.044          ;# pairs 2.7 um off the feed rows
 set m7_width      0.544
 set m7_pitch      5.4
 set m7_offset     2.0
 set m7_cut_pitch  {0.078 0.078}
+
+# The chip feeds the M7 straps on rows at y = 21.6 um and every 43.2 um
+# (scripts/power_sources.py). A wide M6 pair straddles each row, so a
+# feed point's current spreads at once into the other M7 straps. The
+# offset puts the VDD strap's lower edge 0.592 um below the row.
+set feed_width    0.544
+set feed_pitch    43.2
+set feed_offset   19.688
+
+# M5 straps over the SRAMs, which replace the core's there. The grid
+# banks stand midway between two feed rows and get twice as many.
+set sram_width    0.216
+set sram_pitch    2.7
+set sram_offset   1.0
+set dense_sram    fakeram7_128x64
+set dense_pitch   1.35
 
 # ----------------------------------------------------------------------
 # Placement and scan
@@ -130,7 +146,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # ----------------------------------------------------------------------
 
 set repair_corners    {slow fast}   ;# setup at slow, hold at both
-set setup_margin      5              ;# ps
+set setup_margin      25             ;# ps, for the 10 to 25 ps that routing and extraction move setup after global route
 set slew_margin       15             ;# percent of each slew limit
 set hold_margin       10             ;# ps, for 4 to 6 ps worse hold once the block sits in the top
 
@@ -138,7 +154,7 @@ set hold_margin       10             ;# ps, for 4 to 6 ps worse hold once the bl
 # Global route
 # ----------------------------------------------------------------------
 
-set clock_layers      M4-M7
+set clock_layers      M5-M7
 set route_adjustment  {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # ----------------------------------------------------------------------

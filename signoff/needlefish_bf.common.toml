@@ -154,7 +154,7 @@ fails = "bench:run/test=registers"
 name    = "cut_scan_chain"
 patch   = "tests/faults/cut_scan_chain.patch"
 build   = "python3 tests/faults/cut_chain.py --chain 9 --position 369 build/flow/scan_chains.txt build/flow/needlefish_bf.final.v build/flow/needlefish_bf.final.v"
-command = "make scan-sim SCAN_NETLIST=build/flow/needlefish_bf.final.v -o build/flow/17_final.odb -o build/flow/8_scan_stitch.odb"
+command = "make scan-sim SCAN_NETLIST=build/flow/needlefish_bf.final.v -o build/flow/17_final.odb -o build/flow/10_scan_order.odb"
 says    = "fail: chain  9"
 needs   = ["build/flow/needlefish_bf.final.v"]
 

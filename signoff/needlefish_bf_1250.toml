@@ -31,7 +31,7 @@ gds   = "$flow/needlefish_bf.final.gds"
 # restated here, so the bound is a goal on the run's figure.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 2.1
+max    = 2.05
 
 # ----------------------------------------------------------------------
 # Committed hand-off constraints of the grade
