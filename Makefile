@@ -502,6 +502,11 @@ $(FLOW_DIR)/needlefish_bf.placed.png: $(FLOW_DIR)/9_detail_place.odb flow/pictur
 	PICTURE_DEF=$(FLOW_DIR)/9_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
+# The picture for the README and the run records, at 0.64 um a pixel.
+$(FLOW_DIR)/needlefish_bf.small.png: $(FLOW_DIR)/17_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.64 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/small_picture.log 2>&1
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
