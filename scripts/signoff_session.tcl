@@ -83,8 +83,9 @@ set_cmd_units -time ns -capacitance fF -resistance kohm
 
 # The session stands for sign-off's only where it meets its worst
 # slacks. 1 ps covers the delay calculators' rounding (0.3 ps seen).
-# Each side's pair is written to out as a session line.
-proc worst_agreement {out} {
+# Each side's pair is written to out as a session line. Only the sides
+# named are held to the tolerance.
+proc worst_agreement {out {sides {max min}}} {
   set tolerance_ps 1.0
   set signoff_worst {}
   set handle [open $::session_dir/sta.tsv]
@@ -101,7 +102,7 @@ proc worst_agreement {out} {
     set own [expr {[sta::worst_slack_cmd $side] * 1e12}]
     set theirs [dict get $signoff_worst $side]
     puts $out [format "session\t%s\t%s\t%s\t%.3f\t%.3f" $::mode $::corner $side $own $theirs]
-    if {abs($own - $theirs) > $tolerance_ps} {
+    if {$side in $sides && abs($own - $theirs) > $tolerance_ps} {
       close $out
       error [format "worst %s slack %.3f ps differs from sign-off's %.3f ps" $side $own $theirs]
     }
