@@ -255,7 +255,7 @@ signoff: route views
 	python3 scripts/run_inputs.py $(foreach grade,$(GRADES),build/signoff/$(grade)) \
 	  --also $(FINAL).gds $(FINAL).v || status=1; \
 	for grade in $(GRADES); do \
-	  $(MAKE) handoff-check handoff-check-negative paths paths-negative GRADE=$$grade || status=1; \
+	  $(MAKE) -k handoff-check handoff-check-negative paths paths-negative GRADE=$$grade || status=1; \
 	done; \
 	exit $$status
 

@@ -13,7 +13,9 @@ needlefish_bf design review
 The plan was reviewed against the requirements before design work, in
 three independent reviews (ordinary operation, limits and errors, and
 budgets), giving R1 to R8. A second reading of the plan gave cases C1
-to C4, which the specification settled before the RTL was written. Each
+to C4, which the specification settled before the RTL was written. The
+plan of the 1.25 GHz grade was reviewed in the same way, giving G1 to
+G6. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Bench
 runs are named as in the test plan (``verification.rst``).
@@ -87,6 +89,37 @@ runs are named as in the test plan (``verification.rst``).
      - medium
      - The group count travels in the transmit-grid header and is buffered with it (interface 2).
      - Bench ``frames`` (frames of different group counts).
+
+   * - G1
+     - The chip grid's share of the IR limit grows with the 1.25 GHz grade's current: about 2.7% in the block and 5.9 mV more from the unchanged chip grid, about 3.5% in all
+     - high
+     - The grade's configuration bounds the block's drop at 3% less the chip grid's share at the grade's current, derived in integration 4.1, and the grid below M7 is strengthened to meet it.
+     - Goal ``ir_drop_pct`` of ``needlefish_bf_1250.toml`` in the release run (``runs/14_release``).
+   * - G2
+     - One design file would run the bench, power and IR at 941 ps, and the power check then fails the 1.25 GHz grade
+     - medium
+     - The grade has its own design file at 0.800 ns and its own SDCs.
+     - The grade's bench, gatesim, power and ir items in the release run (``runs/14_release``).
+   * - G3
+     - A grade switch in the layout gives two layouts, and ``rebuilt`` fails across them
+     - high
+     - One layout, closed at 800 ps, serves both grades. A make variable chooses only the sign-off configuration, the hand-off SDCs and the path tables.
+     - ``scripts/run_inputs.py`` in ``make signoff``: both release runs recorded the same GDS, DEF and netlist checksums (``runs/14_release``).
+   * - G4
+     - Release 1.0 cannot pass the newer lock at its own commit
+     - low
+     - Release 1.0 is rebuilt in a checkout of its own, where the lock check has nothing to compare.
+     - The README's recipe, run from a clean checkout of 64f812b (``runs/14_release``).
+   * - G5
+     - The 10 ps hold margin must stay for flat chip timing
+     - medium
+     - The margin stays at both corners. The hold buffers were counted and their causes traced.
+     - Hold-buffer count and least FF hold slack in ``runs/13_grade_route``.
+   * - G6
+     - ``img_ready`` into the output clock gate's enable was missing from the expected misses
+     - medium
+     - ``img_ready`` reaches only the data inputs of the output and skid registers beside the pins.
+     - Class table of ``runs/12_grade_baseline`` and the grade's worst paths in ``runs/14_release``.
 
 2 Decisions taken with the findings
 ===================================

@@ -10,7 +10,8 @@ needlefish_bf integration notes
 1 Hand-off views
 ================
 
-The block is delivered as the views below. ``make route views`` builds
+The block is delivered as the views below, one layout for both speed
+grades with constraints for each. ``make route views`` builds
 each of them from a clean checkout into ``build/flow`` and
 ``build/views``. The abstract, the timing views, the pin order and the
 hand-off constraints are also committed under ``views/``, each marked
@@ -25,7 +26,8 @@ Scan-inserted netlist          build/views/needlefish_bf.v
 Abstract                       views/needlefish_bf.lef
 Timing views, SS, TT and FF    views/needlefish_bf.{slow,typical,fast}.lib
 Parasitics                     build/views/needlefish_bf.spef
-Constraints by mode            views/needlefish_bf.{func,shift}.sdc
+Constraints, 1.25 GHz          views/needlefish_bf_1250.{func,shift}.sdc
+Constraints, 1.0625 GHz        views/needlefish_bf.{func,shift}.sdc
 Pin order                      views/needlefish_bf.pins.txt
 ============================== ==================================================
 
@@ -34,13 +36,15 @@ from constraints without the driving cells, so that the fast view keeps
 the fast clock-to-output. The views rest on the hand-off parasitics,
 which are extracted as at sign-off. ASAP7 has one set of RC rules, so
 one parasitic file serves every corner. The views were compared with
-the flat routed block at SS and FF in the func mode, and every port
-group agreed within 1 ps (``runs/09_handoff_timing``).
+the flat routed block at SS and FF in the func mode of each grade, and
+every port group agreed within 0.86 ps (``runs/13_grade_route``).
 
 The hand-off constraints are plain SDC and read no other file. Their
 port delays count from a named register clock pin of the layout
 (``-reference_pin``), so they serve flat timing of this netlist with its
-parasitics. Note the following when they are used.
+parasitics. One register serves all three corners, so their port
+slacks differ from sign-off's by up to 1.14 ps (SS hold). Note the
+following when they are used.
 
 - In the shift mode ``scan_en`` is held at 1, and the kit's Liberty of
   the clock gate then passes no clock edge in OpenSTA. The sign-off
@@ -48,7 +52,8 @@ parasitics. Note the following when they are used.
   passes the clock. A flat shift-mode analysis at the chip needs the
   same, or the stream budgets have no path.
 - ``rst_n`` and ``presetn`` are asynchronous. The constraints bound the
-  wire to each synchronizer to 941 ps without clock latency and take
+  wire to each synchronizer to one functional period (800 or 941 ps)
+without clock latency and take
   no hold check. The timing views give these inputs setup arcs that
   count the clock latency, and timed as synchronous inputs they read
   about 200 ps more slack than the bound leaves. The chip must keep the
@@ -146,24 +151,29 @@ must do the following:
 ===================
 
 ``clk`` enters at the notch corner and feeds one tree, which also
-clocks the SRAM macros. The project's clock report on the routed block
-of the release run (``runs/11_release``) gives the figures below.
+clocks the SRAM macros. Every level but the register nets has the
+double-width rule, and the tree routes on M5 to M7. The block has one
+layout for both grades, closed at 800 ps, so the figures below, from
+the project's clock report on the routed block (``runs/13_grade_route``),
+hold for both. The budgets are 5% of the 800 ps period.
 
-========================== ========== ==========
-Figure                     SS         FF
-========================== ========== ==========
-Mean insertion delay       241.0 ps   138.3 ps
-Register skew              35.6 ps    22.3 ps
-Stream registers off mean  14.6 ps    10.2 ps
-SRAM clock pins off mean   26.2 ps    22.2 ps
-========================== ========== ==========
+========================== ========== ========== ==========
+Figure                     SS         FF         Budget
+========================== ========== ========== ==========
+Mean insertion delay       261.3 ps   149.8 ps   350, 200 ps
+Register skew              37.9 ps    28.3 ps    40 ps
+Stream registers off mean  24.0 ps    17.9 ps    40 ps
+SRAM clock pins off mean   26.3 ps    24.0 ps    40 ps
+========================== ========== ========== ==========
 
 The port budgets count from the mean clock arrival at the registers,
 so a top that balances its own clock to the block's insertion delay
 meets them. Input and output stream ports are registered next to the
-pins. Of each 941 ps period, 330 ps are left to the router on the
-input stream and 470 ps on the image stream, and 4.5 ns of 10 ns on
-APB.
+pins. Of each period, 800 ps or 941 ps by grade, 330 ps are left to
+the router on the input stream and 470 ps on the image stream, and
+4.5 ns of 10 ns on APB. The hand-off constraints of each grade are in
+``views/``: ``needlefish_bf_1250.{func,shift}.sdc`` for 1.25 GHz and
+``needlefish_bf.{func,shift}.sdc`` for 1.0625 GHz.
 
 ``pclk`` is asynchronous to ``clk``. Crossings inside the block are
 synchronized and need no exception at the top. ``rst_n`` and
@@ -175,22 +185,18 @@ its own domain.
 
 The supplies are VDD and VSS. The block's top grid is on M7, with
 straps 0.544 um wide, VDD and VSS in pairs, and the straps of each net
-5.4 um apart (``flow/settings.tcl``). They are exposed as pins. The
-block uses no M8 or M9, and the chip's M8 straps cross it and drop vias
-onto the M7 straps.
+5.4 um apart (``flow/settings.tcl``). They are exposed as pins, and are
+the same as in release 1.0. Below them, M6 pairs lie on the chip's feed
+rows, and M5 straps cover every SRAM. The block uses no M8 or M9, and
+the chip's M8 straps cross it and drop vias onto the M7 straps.
 
 The block's static IR analysis takes its supply from fixed feed points
 on M7, which ``scripts/power_sources.py`` writes into
 ``signoff/needlefish_bf.power.toml``. They lie on every second M7 strap
 of each net, 10.8 um apart across the block, and every 43.2 um along
-the straps, where the chip's M8 straps of that net are assumed. At
-those points, with every macro at its stated full-rate power, the
-release run (``runs/11_release``) measured the block's own worst drop
-at 2.29% of the 0.7 V supply on VDD (16.0 mV) and 2.24% on VSS, against
-the specification's 3% for each rail.
-
-The chip's own drop to the feed points adds to the block's, so the
-chip's grid must keep to the rule below.
+the straps, where the chip's M8 straps of that net are assumed. The
+chip's own drop to the feed points adds to the block's, so the chip's
+grid must keep to the rule below, which is that of release 1.0.
 
 ========================= ================================================
 Item                      Rule for the chip grid
@@ -202,19 +208,39 @@ Pitch along the straps    43.2 um or less for each net, on the points of
 Vias across the block     on every second M7 strap of each net, 10.8 um
                           apart or closer
 Drop it may add           0.71% of the supply (5.0 mV) on VDD and 0.76%
-                          (5.3 mV) on VSS at the feed points, at the
-                          block's full-rate activity
+                          (5.3 mV) on VSS at the feed points, at release
+                          1.0's full-rate current (164.1 mW)
 ========================= ================================================
 
-A coarser chip grid, or a larger drop at the feed points, takes the
-block over the limit.
+4.1 Share of the drop by grade
+------------------------------
+
+The chip grid's drop grows with the block's current. At the 1.25 GHz
+grade the workload draws 200.1 mW at TT (the release run), 1.220 times
+release 1.0's 164.1 mW, so the unchanged chip grid adds 6.1 mV (0.87%)
+on VDD and 6.5 mV (0.92%) on VSS. The block's own drop is therefore held
+to 3% less the larger share. The grade's configuration sets 2.05%, which
+allows for up to 205 mW (0.95% of chip grid drop). The drops of the
+release run are listed below.
+
+============== ============ ============ ============== ==============
+Grade          Power at TT  Block VDD    Chip grid VDD  Sum, VDD / VSS
+============== ============ ============ ============== ==============
+1.25 GHz       200.1 mW     1.71%        0.87%          2.58 / 2.56%
+1.0625 GHz     170.5 mW     1.46%        0.74%          2.20 / 2.18%
+============== ============ ============ ============== ==============
+
+The block's worst point is grid bank 0, midway between two feed rows,
+where 95% of the drop lies on the M7 straps. A chip grid that adds more
+at the feed points, or fewer feed points, takes the 1.25 GHz grade over
+the 3% limit.
 
 5 Scan
 ======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, shifted with ``scan_en`` high at up to 100 MHz on
-both clocks. Chains 0 to 14 hold the ``clk`` flip-flops (738 or 739
+both clocks. Chains 0 to 14 hold the ``clk`` flip-flops (906 or 907
 each) and chain 15 the ``pclk`` flip-flops. Every scan flip-flop of the
 kit drives only its inverted output, so a chain of odd length inverts
 the shifted data; ``build/flow/scan_chains.txt`` gives each chain's
@@ -231,7 +257,9 @@ Item                                    Status
 SRAM timing                             Typical-only views of the kit with a 10%
                                         derate, so paths through macros are estimates
 SRAM power, IR drop and total power     Rest on the stated full-rate macro powers
-                                        (2, 1.5 and 6 mW), which are estimates
+                                        (2, 1.5 and 6 mW at 1.0625 GHz, and 2.36,
+                                        1.77 and 7.06 mW at 1.25 GHz), which are
+                                        estimates
 SRAM layout                             Black boxes in the GDS, in DRC and in LVS,
                                         since the kit ships no macro layout
 Chip-level timing                       Not run. The timing views were compared with

@@ -12,12 +12,14 @@ needlefish_bf interface
 
 The block has two clock domains. Every port of the ``clk`` domain except
 ``img_ready`` is driven by, or captured in, a register next to the pin.
+``img_ready`` reaches only the data inputs of the image output registers
+and of a one-beat skid register beside them.
 The ports are listed below by interface.
 
 ============== ===== ======= ====== ==============================================
 Port           Dir   Width   Clock  Function
 ============== ===== ======= ====== ==============================================
-clk            in    1              main clock, 1.0625 GHz (941 ps)
+clk            in    1              main clock, 1.25 GHz (800 ps) or 1.0625 GHz (941 ps)
 rst_n          in    1       async  main reset, active low
 in_valid       in    1       clk    input beat valid
 in_last        in    1       clk    last beat of a block

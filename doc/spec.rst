@@ -220,12 +220,15 @@ gather and meets the sample at edge 7.
 Edge      Stage
 ========= ============================================
 1         phasor table read
-2, 3      weight products (17 x 17, two stages)
-4         rounding; held to edge 7
+2         weight products, four-bit slices
+3, 4      slice sums, in pairs and then whole
+5         rounding; held to edge 7
 8         a + b, c + d
-9, 10     k1, k2, k3 (17 x 17, two stages)
-11        re, im, rounding to 17 bits
-12        group sum
+9         k1, k2, k3, four-bit slices
+10, 11    slice sums, in pairs and then whole
+12        re, and k1 + k2
+13        im
+14        group sum
 ========= ============================================
 
 After the fourth element of a block, the lanes' sums go to the image
@@ -247,10 +250,14 @@ The image memory is four 256 x 256 macros. A quad's word holds four
 pixels, pixel p of the quad at bits 64p + 31:64p (I) and 64p + 63:64p
 + 32 (Q). Quad (qx, y) lies in macro {y[0], qx[0]} at word {y[5:1],
 qx[3:1]}, so consecutive quads of a row, and the two quads of a 4 x 2
-block, use different macros. Each macro sees at most one access in
-four cycles, which leaves time to read, add and write back without a
-bypass. A quad's word is rewritten once per group, at least 2,048
-cycles apart.
+block, use different macros. A block's macros are read in the first
+cycle after it arrives and written in the fifth, and the word to add to
+is registered straight from the macro outputs, added at the next edge
+and saturated at the one after. Blocks come at least four cycles apart
+and alternate between macros, so a macro's next block comes at least
+eight cycles after the one before, which leaves time to read, add and
+write back without a bypass. The RTL asserts both spacings. A quad's
+word is rewritten once per group, at least 2,048 cycles apart.
 
 3.4 Unit interfaces
 -------------------
@@ -483,6 +490,10 @@ block's own share; the chip grid's drop comes on top of it.
 8 Timing budgets
 ================
 
+This section gives the budgets and margins of the 1.0625 GHz layout of
+release 1.0. Section 9 gives those of the 1.25 GHz grade, whose layout
+now serves both grades.
+
 The clock period is 941 ps. Setup is checked at SS, 0.63 V, 100 C with
 5% on-chip variation on cells and nets, and hold at SS and FF. The SRAM
 Liberty is typical-only (218 ps clock to output, 50 ps setup and hold),
@@ -587,3 +598,135 @@ products, or a lane tree balanced to recover the 13.5 ps of skew. The
 next class, the delay unit's interpolation (left_7, 55.2 ps), lies
 13 ps behind, so a gain in the lanes alone is worth at most 13 ps of
 period.
+
+9 The 1.25 GHz grade
+====================
+
+The same slice, with the same function at ``LANES`` = 4, the same
+outline, pins and pin order, is closed with ``clk`` at 1.25 GHz
+(800 ps). One layout serves both grades, and it is signed off under
+both configurations (``signoff/needlefish_bf_1250.toml`` and
+``signoff/needlefish_bf.toml``).
+
+9.1 Targets
+-----------
+
+The targets of the requirements hold, except those below.
+
+================================ ======================== ========================
+Target                           1.0625 GHz               1.25 GHz
+================================ ======================== ========================
+clk period                       941 ps                   800 ps
+Crossing and reset bounds        941 ps                   800 ps
+Register skew at SS (5%)         47.1 ps                  40 ps
+Full-rate macro power            2, 1.5 and 6 mW          2.36, 1.77 and 7.06 mW
+Static drop of the block         3%                       3% less the chip grid's
+                                                          share, 2.05%
+================================ ======================== ========================
+
+Port budgets are the same absolute times in both grades: 330 ps each
+way on the input stream, 470 ps on the image stream and 4.5 ns on APB.
+The chip grid's share of the drop is derived in the integration notes,
+section 4.
+
+9.2 Budgets
+-----------
+
+The budgets of section 8 become those below at 800 ps.
+
+====================================== =========================================
+Path                                   Budget
+====================================== =========================================
+register to register                   800 - 30 = 770 ps
+stream input to first register         800 - 330 - 30 = 440 ps
+first register to stream output        800 - 330 - 30 = 440 ps
+img_ready to the image output register 800 - 470 - 30 = 300 ps
+SRAM clock to its read register        800 - 30 - 316 - 50 setup margin = 404 ps
+                                       for wire and logic
+register to SRAM input                 800 - 30 - 50 = 720 ps
+====================================== =========================================
+
+9.3 What changed
+----------------
+
+Release 1.0's layout, timed at 800 ps, missed by 98.7 ps at SS in 855
+endpoints (``runs/12_grade_baseline``). The lanes' slice products, the
+delay unit's interpolation and the image adder were bound by logic
+depth, with 15 to 27 cells and almost no wire, so each was cut in the
+RTL without a change to the function:
+
+- The lanes form every product in four-bit slices, summed in pairs and
+  then whole, each at its own edge (section 3.2). The weight products
+  take the idle edges 5 to 7, so the seven cycles from the address
+  register to the rotator input are unchanged. The rotation takes two
+  more edges, and the group sum moves from edge 12 to 14.
+- The delay unit splits the leg sums from the slopes and sums each
+  interpolation's three-term product in two halves, so the lane
+  address register is 14 stages after the row instead of 11.
+- The image memory registers the word to add to straight from the
+  macro outputs, adds at the next edge and saturates at the one after,
+  and writes in the fifth cycle after the block (section 3.3).
+
+``img_ready`` reached the enable of the image output clock gate, whose
+clock comes ahead of the registers' mean by the tree below the gate,
+and nine drain counters. It now reaches only the data inputs of the
+output registers and of a one-beat skid register beside them, and a
+beat departs whenever the skid register is empty.
+
+The layout keeps its floorplan. The power grid below M7 gained M6
+straps on the chip's feed rows, M5 straps over every SRAM and M5 at
+half the pitch, so that the drop at the grade's current stays within
+its bound with the M7 pins and feed points unchanged. The clock tree
+takes the double-width rule on every level and routes on M5 to M7,
+which keeps the register skew within 40 ps. The scan chains are
+re-ordered by clock leaf after the tree, which took the hold buffers
+of the scan inputs from 2,731 to 397 (``runs/13_grade_route``).
+
+9.4 Margins and the clock period
+--------------------------------
+
+The named risks were timed stage by stage on the routed layout of the
+grade with the sign-off corners (``make paths``, from the sign-off run of
+``runs/13_grade_route``). The margins at 800 ps are listed below in ps,
+each at the worst bank, macro or lane of the stage.
+
+====================================== ====== ===== ====== ====== ======= =======
+Stage                                  Budget Used  Margin Wire   Hold SS Hold FF
+                                                           (um)
+====================================== ====== ===== ====== ====== ======= =======
+*Gather crossbar*
+arbiter to address repeater            770    567   204    173    72      32
+address repeater to SRAM               720    470   250    113    100     17
+SRAM to read register                  404    96    308    42     165     175
+read register to return repeater       770    574   196    44     71      22
+return repeater to lane select         770    611   159    91     172     77
+lane select to rotator input           770    411   359    10     68      30
+*Load bus*
+in_data to edge register               440    241   199    65     33      14
+edge and skid to payload register      770    624   146    120    53      23
+payload to bank write register         770    595   175    69     80      25
+bank write register to SRAM            720    447   273    41     107     19
+*Image read-modify-write*
+SRAM to the word to add to             404    262   142    167    179     188
+word to add to through the adder       770    726   44     150    49      13
+block sums through the adder           770    732   38     29     67      29
+sum through the saturation             770    624   147    72     54      20
+write word to SRAM                     720    570   150    171    87      15
+*Lanes*
+weight products                        770    735   35     16     68      32
+weight sums                            770    731   39     27     72      30
+rotation products                      770    735   35     19     63      29
+product sums                           770    736   34     28     57      20
+re and k1 + k2                         770    731   39     55     59      19
+====================================== ====== ===== ====== ====== ======= =======
+
+The gather crossbar and the load bus keep 146 ps or more at 800 ps, so
+they need no further stage. The period is now set by ``img_ready``: its
+worst path, +29.0 ps at SS, reaches the 128 image output registers that
+it selects through six cells (167.5 ps) and 182 um of wire. The lanes'
+products and sums follow within 5 to 10 ps, and the image adder within
+9 ps, each with 14 to 27 cells and under 60 um of wire. Setup at SS
+would therefore hold down to about 771 ps with no other change; below
+that, the lanes and the image adder need further stages, and
+``img_ready`` a placement of the image output registers nearer their
+pin than the image macros allow.

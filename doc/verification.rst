@@ -304,6 +304,17 @@ The following are not covered, for the reasons given.
   in which that memory is itself in reset, since every unit takes its
   reset from the same root in the same cycle. The ``rst_mid`` run has a
   reset inside a trace block, and its next frame is exact either way.
+- A lost reset of the unpacker's ``node_y`` cannot be seen either. Every
+  grid header clears it before the first node is written, and after a
+  reset the restart rule discards the stream until a header.
+- A sample bank enabled in every cycle cannot be seen at the ports. Its
+  address repeater follows the arbiter in every cycle anyway, and the
+  extra reads reach the return repeater only in cycles whose data no
+  lane takes, so they change only the power.
+- The image memory's unit bench sends a block to a macro no sooner than
+  eight cycles after the block before it, as the sequencer does, since
+  the read-modify-write takes five cycles. The RTL asserts the spacing
+  in every run.
 
 6 Planted faults
 ================

@@ -10,7 +10,9 @@ Runs
 Each run that decided something has a record beside this table. WNS,
 TNS and hold are at the slow corner in the ``func`` mode unless the
 record says otherwise; a dash means that the stage did not reach the
-figure. Areas are standard-cell areas without macros.
+figure. Areas are standard-cell areas without macros. From
+``12_grade_baseline`` on, WNS and TNS are those of the 1.25 GHz grade
+(800 ps).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -150,3 +152,30 @@ figure. Areas are standard-cell areas without macros.
      - 0
      - 0
      - 8,857
+   * - ``12_grade_baseline``
+     - c5266f5 layout at 800 ps
+     - sign-off timing, 855 endpoints miss
+     - -98.7
+     - -32,570
+     - +9.7
+     - -
+     - -
+     - 8,857
+   * - ``12_grade_baseline``
+     - 082bd71
+     - routed at 800 ps, flow's timing
+     - +22.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - -
+   * - ``13_grade_route``
+     - 082bd71 (flow 8ad0ff9)
+     - SIGNOFF PASS in both grades, ``--record``
+     - +29.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,168
