@@ -84,5 +84,26 @@ Timing views, each grade         within 0.86 ps at SS and FF; the typical view
 Hand-off constraints             within 1.14 ps, missed (1 ps)
 ================================ ==============================================
 
-Not run in this record: CI on the release commit, which lands with the
-record (``.ci/run``).
+CI (``.ci/run``) passed on a clean clone of the record's commit
+a4303f8 with an empty home folder, in about 13 minutes, ending ``ci: 5
+passed, 0 failed``. It was not run on 2a08ee8 itself, whose tree
+differs from a4303f8 only in documents and the make target's ``-k``.
+
+2 Release 1.0 in a checkout of its own
+======================================
+
+Release 1.0's checkout lacks the files that the lock now holds, so it
+was rebuilt in a clone of 64f812b in a folder without the lock beside
+it, with an empty home folder, as the README says. Its first
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt everything and passed
+its own checks, but its sign-off was killed for memory while two other
+sign-offs ran beside it. The same command, run again in that clone
+alone, reused the built layout and gave::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    SIGNOFF PASS needlefish_bf: 30 passed; not applicable: lock, frozen, antenna, levels
+    pass: hand-off constraints against sign-off within 1.0 ps at SS and TT and FF
+
+It exited 0. Every own check passed, and its figures equal release
+1.0's record: setup +42.3 ps, hold +9.7 ps at FF, 164.07 mW, 46,494
+synthesized cells and 279,947 workload cycles.
