@@ -119,7 +119,7 @@ runs are named as in the test plan (``verification.rst``).
      - ``img_ready`` into the output clock gate's enable was missing from the expected misses
      - medium
      - ``img_ready`` reaches only the data inputs of the output and skid registers beside the pins.
-     - Class table of ``runs/12_grade_baseline`` and the grade's worst paths in ``runs/14_release``.
+     - Class table of ``runs/12_grade_baseline``, and the grade's worst paths in ``runs/13_grade_route`` and spec 9.4.
 
 2 Decisions taken with the findings
 ===================================
