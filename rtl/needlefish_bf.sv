@@ -3,8 +3,13 @@
 // Top of the compounding slice
 // ----------------------------------------------------------------------
 
+// Lane count, 4 unless the product's design file sets NF_LANES
+`ifndef NF_LANES
+`define NF_LANES 4
+`endif
+
 module needlefish_bf #(
-  parameter int LANES = 4
+  parameter int LANES = `NF_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
