@@ -4,30 +4,59 @@
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
-include tests/tests.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-LANES      ?= 4
+# ----------------------------------------------------------------------
+# Products
+# ----------------------------------------------------------------------
 
-# One layout serves both speed grades. GRADE picks the sign-off
-# configuration, the hand-off constraints and the path tables of the
-# checks that look at one grade.
+# PRODUCT picks the layout: needlefish_bf, the four-lane block of release
+# 1.1, or needlefish_bf8, the eight-lane derivative. Each has its own
+# build folder, constraints and settings, so that the stamps of one never
+# name a file of the other. One four-lane layout serves both speed
+# grades, and GRADE picks the sign-off configuration, the hand-off
+# constraints and the path tables of the checks that look at one grade.
+PRODUCT    ?= needlefish_bf
+
+ifeq ($(PRODUCT),needlefish_bf)
+LANES       = 4
+BUILD       = build
 GRADES      = needlefish_bf_1250 needlefish_bf
 GRADE      ?= needlefish_bf_1250
-RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+CONFIG      = signoff/needlefish_bf_1250.toml
 SDC_FUNC    = constraints/needlefish_bf_1250.func.sdc
-SDC_FILES   = $(wildcard constraints/*.sdc)
-SYNTH_DIR  ?= build/synth
-FLOW_DIR   ?= build/flow
+SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.func.sdc \
+              constraints/needlefish_bf.shift.sdc constraints/needlefish_bf_1250.func.sdc \
+              constraints/needlefish_bf_1250.shift.sdc
+else ifeq ($(PRODUCT),needlefish_bf8)
+LANES       = 8
+BUILD       = build/bf8
+GRADES      = needlefish_bf8
+GRADE      ?= needlefish_bf8
+CONFIG      = signoff/needlefish_bf8.toml
+SDC_FUNC    = constraints/needlefish_bf8.func.sdc
+SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf8.func.sdc \
+              constraints/needlefish_bf8.shift.sdc
+else
+$(error PRODUCT is needlefish_bf or needlefish_bf8, not $(PRODUCT))
+endif
+
+SETTINGS    = flow/settings.tcl flow/$(PRODUCT).settings.tcl
+RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR  ?= $(BUILD)/synth
+FLOW_DIR   ?= $(BUILD)/flow
 NETLIST     = $(SYNTH_DIR)/needlefish_bf.synth.v
 
-export FLOW_HOME   ?= /opt/orfs/flow
-export FLOW_BUILD   = $(FLOW_DIR)
-export FLOW_NETLIST = $(NETLIST)
+export FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_PRODUCT  = $(PRODUCT)
+export FLOW_BUILD    = $(FLOW_DIR)
+export FLOW_NETLIST  = $(NETLIST)
 
-.PHONY: synth floorplan place route views clock-report clock-negative own-checks signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
+include tests/tests.mk
+
+.PHONY: pin-order-check pin-order-check-negative synth floorplan place route views clock-report clock-negative own-checks signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -69,7 +98,7 @@ cell-counts:
 
 STAGES = 1_floorplan 2_pins 3_macros 4_tapcells 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
          10_cts 10_scan_order 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_eco 16_fill 17_final
-FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk tools/layout_hooks.tcl
+FLOW_COMMON = flow/open.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk tools/layout_hooks.tcl
 
 # Each stage reads the database of the one before it.
 define layout_stage
@@ -118,14 +147,18 @@ $(FLOW_DIR)/placed_timing.rpt: $(FLOW_DIR)/9_detail_place.odb flow/report.tcl
 
 $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/9_detail_place.def \
-	  --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl --legal --chains | tee $@.tmp
+	  --outline $(FLOW_DIR)/outline.txt --settings $(SETTINGS) --legal --chains | tee $@.tmp
 	@mv $@.tmp $@
 
 # The CI entry: sign-off groups on the RTL, unit benches and the reset
 # check, then the flow through global placement with its checks, the
-# equivalence of its netlist and the early sign-off of its constraints.
-# Every step runs even after a failure, and the last line counts them.
-CI_STEPS = ci-function ci-tests ci-flow equiv,equiv-negative ci-early
+# equivalence of its netlist and the early sign-off of its constraints,
+# first of the four-lane block, whose placed DEF must also keep release
+# 1.1's checksum, then of the eight-lane derivative. Every step runs even
+# after a failure, and the last line counts them.
+DERIVATIVE = PRODUCT=needlefish_bf8
+CI_STEPS   = ci-function ci-tests ci-flow equiv,equiv-negative ci-early \
+             $(DERIVATIVE),ci-function $(DERIVATIVE),ci-flow $(DERIVATIVE),equiv,equiv-negative $(DERIVATIVE),ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -140,8 +173,8 @@ ci:
 # check on the placed cells.
 ci-flow: $(FLOW_DIR)/7_global_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_global_place.def \
-	  --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl
-	$(MAKE) check-negative
+	  --outline $(FLOW_DIR)/outline.txt --settings $(SETTINGS)
+	$(MAKE) check-negative pin-order-check pin-order-check-negative
 
 # The floorplan check must reject a DEF whose clk pin is moved from the
 # notch corner to the south edge.
@@ -149,10 +182,26 @@ check-negative: $(FLOW_DIR)/7_global_place.odb
 	perl -0pe 's/(- clk \+ NET clk .*?\+ FIXED \()\s*-?\d+\s+-?\d+/$${1} 50000 100/s' \
 	  $(FLOW_DIR)/7_global_place.def > $(FLOW_DIR)/moved_clk_pin.def
 	@if python3 scripts/check_floorplan.py --def $(FLOW_DIR)/moved_clk_pin.def \
-	    --outline $(FLOW_DIR)/outline.txt --settings flow/settings.tcl > $(FLOW_DIR)/moved_clk_pin.txt; then \
+	    --outline $(FLOW_DIR)/outline.txt --settings $(SETTINGS) > $(FLOW_DIR)/moved_clk_pin.txt; then \
 	  echo "the floorplan check passed a moved clk pin"; exit 1; fi
 	@grep -F 'FAIL' $(FLOW_DIR)/moved_clk_pin.txt
 	@echo "the floorplan check rejects a moved clk pin"
+
+# Each product keeps the edge of every pin and the order along each edge
+# of release 1.0, at positions that follow its own outline.
+PIN_ORDER_CHECK = python3 scripts/check_pin_order.py --reference tests/outline/release_1.0.txt
+
+pin-order-check: $(FLOW_DIR)/7_global_place.odb scripts/check_pin_order.py
+	$(PIN_ORDER_CHECK) --def $(FLOW_DIR)/7_global_place.def | tail -n 6
+
+# The check must reject a DEF whose scan_en pin is moved from the south
+# edge to the west edge.
+pin-order-check-negative: $(FLOW_DIR)/7_global_place.odb scripts/check_pin_order.py
+	perl -0pe 's/(- scan_en \+ NET scan_en .*?\+ (?:FIXED|PLACED) \()\s*(-?\d+)\s+-?\d+/$${1} 0 $${2}/s' \
+	  $(FLOW_DIR)/7_global_place.def > $(FLOW_DIR)/moved_scan_en.def
+	@if $(PIN_ORDER_CHECK) --def $(FLOW_DIR)/moved_scan_en.def > $(FLOW_DIR)/moved_scan_en.txt; then \
+	  echo "the pin order check passed scan_en on the west edge"; exit 1; fi
+	@grep -F 'scan_en west, reference south' $(FLOW_DIR)/moved_scan_en.txt | sed 's/^/bad input, scan_en moved: /'
 
 # The placed DEF for the early sign-off run, as in
 #   signoff run signoff/needlefish_bf.toml --early build/flow/needlefish_bf.placed.def
@@ -224,25 +273,30 @@ own-checks: route
 	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(FINAL).v
 	$(MAKE) clock-report clock-negative
 	python3 scripts/check_floorplan.py --def $(FINAL).def --outline $(FLOW_DIR)/outline.txt \
-	  --settings flow/settings.tcl --legal --chains | tail -1
+	  --settings $(SETTINGS) --legal --chains | tail -1
+	$(PIN_ORDER_CHECK) --def $(FINAL).def | tail -1
 	python3 scripts/vt_share.py $(FINAL).def
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(FINAL).def > $(FLOW_DIR)/all_slvt.def
 	! python3 scripts/vt_share.py $(FLOW_DIR)/all_slvt.def | sed 's/^/bad input, every cell SLVT: /'
 	$(MAKE) reset-sim unit-gather
+ifeq ($(PRODUCT),needlefish_bf)
+	$(MAKE) release-files-check release-files-negative
 	$(MAKE) abstract-negative
 	$(MAKE) outline-check outline-check-negative
 	for grade in $(GRADES); do $(MAKE) view-check view-check-negative GRADE=$$grade || exit 1; done
+endif
 
-# One layout, closed at 1.25 GHz, is signed off in both grades side by
-# side, each run in its own folder. Sign-off runs even where an own check
-# fails, and the target then fails. Each grade's hand-off constraints and
-# path tables are then checked against its own run, and both runs must
-# have read the same GDS, DEF and netlists. A release takes
-# SIGNOFF_FLAGS=--release.
+# The four-lane layout, closed at 1.25 GHz, is signed off in both grades
+# side by side, each run in its own folder, and the derivative in its
+# one. Sign-off runs even where an own check fails, and the target then
+# fails. Each four-lane grade's hand-off constraints and path tables are
+# then checked against its own run, and both runs must have read the same
+# GDS, DEF and netlists. A release takes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 7
+SIGNOFF_JOBS  ?= $(if $(filter needlefish_bf8,$(PRODUCT)),4,7)
+SIGNOFF_NEEDS  = route $(if $(filter needlefish_bf,$(PRODUCT)),views)
 
-signoff: route views
+signoff: $(SIGNOFF_NEEDS)
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) own-checks || status=1; \
 	pids=""; \
@@ -252,24 +306,26 @@ signoff: route views
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do echo "== $$grade"; grep -vE '^(PASS|N/A) ' build/signoff/$$grade.log; done; \
-	python3 scripts/run_inputs.py $(foreach grade,$(GRADES),build/signoff/$(grade)) \
-	  --also $(FINAL).gds $(FINAL).v || status=1; \
-	for grade in $(GRADES); do \
-	  $(MAKE) -k handoff-check handoff-check-negative paths paths-negative GRADE=$$grade || status=1; \
-	done; \
+	if [ $(PRODUCT) = needlefish_bf ]; then \
+	  python3 scripts/run_inputs.py $(foreach grade,$(GRADES),build/signoff/$(grade)) \
+	    --also $(FINAL).gds $(FINAL).v || status=1; \
+	  for grade in $(GRADES); do \
+	    $(MAKE) -k handoff-check handoff-check-negative paths paths-negative GRADE=$$grade || status=1; \
+	  done; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
 
-VIEW_DIR     ?= build/views
+VIEW_DIR     ?= $(BUILD)/views
 VIEW_CORNERS  = slow typical fast
 SDC_NAMES     = $(notdir $(SDC_FILES))
 VIEW_SDC      = $(VIEW_DIR)/model_sdc/needlefish_bf_1250.func.sdc
 
 VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/needlefish_bf.$(corner).lib)
-VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt build/abstract/check.txt
+VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt $(BUILD)/abstract/check.txt
 VIEW_MODES    = func shift
 VIEW_SDCS     = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/$(grade).$(mode).sdc))
 
@@ -405,7 +461,7 @@ handoff-check-negative: $(VIEW_DIR)/needlefish_bf.v
 # Abstract check
 # ----------------------------------------------------------------------
 
-ABSTRACT_DIR   = build/abstract
+ABSTRACT_DIR   = $(BUILD)/abstract
 ABSTRACT_LEF   = $(VIEW_DIR)/needlefish_bf.lef
 ABSTRACT_PINS  = $(VIEW_DIR)/needlefish_bf.pins.txt
 # Width, spacing and wide-shape spacing of the notch pin layers, in um
@@ -456,7 +512,7 @@ abstract-negative: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstract.py
 # pins included) and the pin order of release 1.0, so that the chip takes
 # either grade without a floorplan change. The reference is written from
 # the views of commit c5266f5 with --write-reference.
-OUTLINE_DIR       = build/outline
+OUTLINE_DIR       = $(BUILD)/outline
 OUTLINE_LEF       = $(VIEW_DIR)/needlefish_bf.lef
 OUTLINE_PINS      = $(VIEW_DIR)/needlefish_bf.pins.txt
 OUTLINE_REFERENCE = tests/outline/release_1.0.txt
@@ -517,8 +573,8 @@ clean-flow:
 include tools/equiv.mk tools/gatesim.mk
 
 EQUIV_STAGE  ?= 7_global_place
-EQUIV_DIR     = build/equiv
-SCAN_DIR      = build/scan
+EQUIV_DIR     = $(BUILD)/equiv
+SCAN_DIR      = $(BUILD)/scan
 
 # The routed netlist is simulated with SCAN_NETLIST=$(FINAL).v.
 SCAN_STAGE   ?= 9_detail_place

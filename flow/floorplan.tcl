@@ -48,7 +48,7 @@ proc master_size {name} {
 }
 lassign [master_size fakeram7_256x256] image_w image_h
 lassign [master_size fakeram7_256x32]  bank_w  bank_h
-set image_block_w [expr {2 * $image_w + $channel + $macro_halo}]
+set image_block_w [expr {2 * $image_w + $image_channel + $macro_halo}]
 set image_block_h [expr {2 * $image_h + $image_gap + $macro_halo}]
 set sample_block_h [expr {4 * $bank_h + 3 * $bank_gap + $macro_halo}]
 set width_by_macros [expr {max(2 * ($image_block_w + $core_margin), $image_block_h + $core_margin, $sample_block_h + $core_margin)}]

@@ -53,7 +53,7 @@ proc put {inst x y orient} {
 lassign [size_of fakeram7_256x256] image_w image_h
 set image [macros_of fakeram7_256x256]
 set left_x  $core_margin
-set right_x [snap_up [expr {$left_x + $image_w + $channel}] $site_w]
+set right_x [snap_up [expr {$left_x + $image_w + $image_channel}] $site_w]
 set top_y   [snap_down [expr {$height - $core_margin - $image_h}] $macro_step]
 set low_y   [snap_down [expr {$top_y - $image_gap - $image_h}] $macro_step]
 foreach inst $image x [list $left_x $right_x $left_x $right_x] y [list $top_y $top_y $low_y $low_y] \

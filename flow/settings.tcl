@@ -4,11 +4,12 @@
 # ----------------------------------------------------------------------
 
 set design        needlefish_bf
+set product       [expr {[info exists ::env(FLOW_PRODUCT)] ? $::env(FLOW_PRODUCT) : "needlefish_bf"}]
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
-set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-set netlist       [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/needlefish_bf.synth.v"}]
-set sdc_file      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/needlefish_bf_1250.func.sdc"}]
 set thread_count  8
+
+# Build folders, constraints and outline of the product
+source flow/$product.settings.tcl
 
 # ----------------------------------------------------------------------
 # Libraries, slow corner
@@ -49,8 +50,6 @@ proc liberty_files {corner} {
 # The box is twice as high as it is wide, and its north-east quarter is
 # the notch.
 set utilization     0.52
-set box_width       183.06       ;# fixed at the first RTL freeze; 52% over the L of that netlist
-set utilization_max 0.56         ;# the fixed outline's ceiling, for the 1.25 GHz netlist
 set box_step      0.54           ;# two rows, ten sites
 set core_margin   1.08
 set site_name     asap7sc7p5t
@@ -170,9 +169,3 @@ set route_seed        1
 
 set fill_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set final_name        $build_dir/$design.final
-
-# ----------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------
-
-set view_dir          [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]

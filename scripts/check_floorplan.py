@@ -455,12 +455,14 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="shared settings, then the product's")
     parser.add_argument("--legal", action="store_true", help="placement is legal: judge the cells too")
     parser.add_argument("--chains", action="store_true", help="the chains are stitched: trace them")
     options = parser.parse_args()
 
-    settings = read_settings(options.settings)
+    settings = {}
+    for path in options.settings:
+        settings.update(read_settings(path))
     outline = read_outline(options.outline)
     masters = read_lef_masters()
     design = read_def(options.def_file)

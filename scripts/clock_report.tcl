@@ -15,15 +15,12 @@ set clock_name clk
 
 # Port budgets count from the mean arrival, so a stream register off the
 # mean by d loses d from its port path. Sign-off allows 5% of the period
-# (40 ps at the 800 ps of the layout's grade), and the same bound holds
-# for all registers and for the SRAM clock pins, whose offset moves hold
-# and setup on every macro pin. The
-# insertion delay is bounded by eight buffer levels of 30 ps and the
-# 270 um trunk from the notch corner (40 ps) at SS, with a quarter more
-# as margin, and by the same scaled to FF (0.57 of SS on this tree).
-set period         800.0
+# of the layout's grade, and the same bound holds for all registers and
+# for the SRAM clock pins, whose offset moves hold and setup on every
+# macro pin. The insertion budget of each product stands in its settings.
+set period         $clock_period
 set skew_budget    [expr {0.05 * $period}]
-set latency_budget [dict get {slow 350.0 fast 200.0} $corner]
+set latency_budget [dict get $insertion_budget $corner]
 
 # ----------------------------------------------------------------------
 # Design

@@ -3,8 +3,6 @@
 # Simulation targets and the functional part of CI
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIG = signoff/needlefish_bf_1250.toml
-FLOW_DIR      ?= build/flow
 RESET_DIR      = build/reset
 RESET_FILES    = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) tests/reset/reset_tb.sv
 
@@ -41,13 +39,16 @@ reset-sim:
 # Sign-off groups run in CI
 # ----------------------------------------------------------------------
 
-# The bench runs at both grades' periods, coverage and mutants at 800 ps.
+# The four-lane bench runs at both grades' periods, coverage and mutants
+# at 800 ps. The derivative's run at 941 ps.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function-$(PRODUCT)
+ifeq ($(PRODUCT),needlefish_bf)
 	signoff run signoff/needlefish_bf.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-941
+endif
 
 ci-early: $(FLOW_DIR)/7_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global_place.def --out build/signoff/ci-early
+	signoff run $(CONFIG) --early $(FLOW_DIR)/7_global_place.def --out build/signoff/ci-early-$(PRODUCT)
 
 ci-tests: unit-gather unit-image reset-sim
 
@@ -55,7 +56,7 @@ ci-tests: unit-gather unit-image reset-sim
 # Planted faults
 # ----------------------------------------------------------------------
 
-FAULT_DIR ?= build/faults
+FAULT_DIR ?= $(BUILD)/faults
 
 .PHONY: fault-linked-def
 
