@@ -16,6 +16,7 @@ STRAP_STEP        = 2
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--nets", default="VDD,VSS")
+parser.add_argument("--name", default="needlefish_bf.power.toml", help="file name for the banner")
 arguments = parser.parse_args()
 
 text = open(arguments.def_file).read()
@@ -24,7 +25,7 @@ special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS") + 1]
 
 lines = [
     "# ----------------------------------------------------------------------",
-    "# needlefish_bf.power.toml",
+    f"# {arguments.name}",
     "# Supply feed points, written by scripts/power_sources.py",
     "# ----------------------------------------------------------------------",
     "",

@@ -1,24 +1,11 @@
 # ----------------------------------------------------------------------
 # needlefish_bf.common.toml
-# Sign-off settings shared by both speed grades of the needlefish_bf
-# slice, which are signed off on one layout
+# Sign-off settings shared by every layout of the slice
 # ----------------------------------------------------------------------
-
-# ----------------------------------------------------------------------
-# Committed views of the one layout
-# ----------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/needlefish_bf.*.lib"
-built     = "build/views/needlefish_bf.*.lib"
-
-[[rebuilt]]
-committed = "views/needlefish_bf.lef"
-built     = "build/views/needlefish_bf.lef"
-
-[[rebuilt]]
-committed = "views/needlefish_bf.pins.txt"
-built     = "build/views/needlefish_bf.pins.txt"
+# Macros, scan, crossings, port budgets beyond the locked ones and the
+# structure rules hold for the four-lane block and the eight-lane
+# derivative alike. What belongs to one layout (its build folders,
+# committed views and planted faults) stands in its own include.
 
 # ----------------------------------------------------------------------
 # Macros
@@ -123,46 +110,3 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 what   = "unread_input"
 names  = ["paddr[0]", "paddr[1]", "penable", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "registers are word-aligned and at most three bits wide, and a transfer is taken in its setup phase"
-
-# ----------------------------------------------------------------------
-# Faults
-# ----------------------------------------------------------------------
-
-[[fault]]
-name  = "late_bank_return"
-patch = "tests/faults/late_bank_return.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-name  = "first_write_added"
-patch = "tests/faults/first_write_added.patch"
-fails = "bench:run/test=frames"
-
-[[fault]]
-name  = "ready_in_reset"
-patch = "tests/faults/ready_in_reset.patch"
-fails = "bench:run/test=rst_mid"
-
-[[fault]]
-name  = "late_refusal"
-patch = "tests/faults/late_refusal.patch"
-fails = "bench:run/test=registers"
-
-# The layout databases are marked old, so that make remakes nothing
-# behind the routed netlist in a copy that lacks them.
-[[fault]]
-name    = "cut_scan_chain"
-patch   = "tests/faults/cut_scan_chain.patch"
-build   = "python3 tests/faults/cut_chain.py --chain 9 --position 369 build/flow/scan_chains.txt build/flow/needlefish_bf.final.v build/flow/needlefish_bf.final.v"
-command = "make scan-sim SCAN_NETLIST=build/flow/needlefish_bf.final.v -o build/flow/17_final.odb -o build/flow/10_scan_order.odb"
-says    = "fail: chain  9"
-needs   = ["build/flow/needlefish_bf.final.v"]
-
-# The synthesized netlist has no scan flops, so crossings also searches
-# the shift mode there and fails its unlisted item: the fault names the
-# synchronizer item alone.
-[[fault]]
-name  = "single_flop_request"
-patch = "tests/faults/single_flop_request.patch"
-build = "make fault-linked-def && mv build/faults/linked.def build/flow/needlefish_bf.final.def"
-fails = "crossings:synchroniser/u_apb_regs.request"

@@ -6,19 +6,8 @@
 # signed off here at 1.0625 GHz as it stands.
 
 include = ["signoff/needlefish_bf.limits.toml", "signoff/needlefish_bf.power.toml",
-           "signoff/needlefish_bf.common.toml"]
+           "signoff/needlefish_bf.common.toml", "signoff/needlefish_bf.layout.toml"]
 design  = "design.json"
-
-# The synthesis and layout folders may be named with -D synth=FOLDER
-# and -D flow=FOLDER.
-[vars]
-synth = "build/synth"
-flow  = "build/flow"
-
-[files]
-synth = "$synth/needlefish_bf.synth.v"
-def   = "$flow/needlefish_bf.final.def"
-gds   = "$flow/needlefish_bf.final.gds"
 
 # ----------------------------------------------------------------------
 # Committed hand-off constraints of the grade

@@ -6,19 +6,8 @@
 # layout is signed off at 1.0625 GHz by needlefish_bf.toml.
 
 include = ["signoff/needlefish_bf_1250.limits.toml", "signoff/needlefish_bf.power.toml",
-           "signoff/needlefish_bf.common.toml"]
+           "signoff/needlefish_bf.common.toml", "signoff/needlefish_bf.layout.toml"]
 design  = "design_1250.json"
-
-# The synthesis and layout folders may be named with -D synth=FOLDER
-# and -D flow=FOLDER.
-[vars]
-synth = "build/synth"
-flow  = "build/flow"
-
-[files]
-synth = "$synth/needlefish_bf.synth.v"
-def   = "$flow/needlefish_bf.final.def"
-gds   = "$flow/needlefish_bf.final.gds"
 
 # ----------------------------------------------------------------------
 # Static drop, tightened for the chip grid's share

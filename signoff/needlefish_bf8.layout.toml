@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# needlefish_bf8.layout.toml
+# Build folders and planted faults of the eight-lane layout
+# ----------------------------------------------------------------------
+
+# The synthesis and layout folders may be named with -D synth=FOLDER
+# and -D flow=FOLDER.
+[vars]
+synth = "build/bf8/synth"
+flow  = "build/bf8/flow"
+
+[files]
+synth = "$synth/needlefish_bf.synth.v"
+def   = "$flow/needlefish_bf.final.def"
+gds   = "$flow/needlefish_bf.final.gds"
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+[[fault]]
+name  = "late_bank_return"
+patch = "tests/faults/late_bank_return.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name  = "first_write_added"
+patch = "tests/faults/first_write_added.patch"
+fails = "bench:run/test=frames"
+
+[[fault]]
+name  = "ready_in_reset"
+patch = "tests/faults/ready_in_reset.patch"
+fails = "bench:run/test=rst_mid"
+
+[[fault]]
+name  = "late_refusal"
+patch = "tests/faults/late_refusal.patch"
+fails = "bench:run/test=registers"
+
+# The layout databases are marked old, so that make remakes nothing
+# behind the routed netlist in a copy that lacks them.
+[[fault]]
+name    = "cut_scan_chain"
+patch   = "tests/faults/cut_scan_chain.patch"
+build   = "python3 tests/faults/cut_chain.py --chain 9 --position 369 build/bf8/flow/scan_chains.txt build/bf8/flow/needlefish_bf.final.v build/bf8/flow/needlefish_bf.final.v"
+command = "make scan-sim PRODUCT=needlefish_bf8 SCAN_NETLIST=build/bf8/flow/needlefish_bf.final.v -o build/bf8/flow/17_final.odb -o build/bf8/flow/10_scan_order.odb"
+says    = "fail: chain  9"
+needs   = ["build/bf8/flow/needlefish_bf.final.v"]
+
+# The synthesized netlist has no scan flops, so crossings also searches
+# the shift mode there and fails its unlisted item: the fault names the
+# synchronizer item alone.
+[[fault]]
+name  = "single_flop_request"
+patch = "tests/faults/single_flop_request.patch"
+build = "make fault-linked-def PRODUCT=needlefish_bf8 && mv build/bf8/faults/linked.def build/bf8/flow/needlefish_bf.final.def"
+fails = "crossings:synchroniser/u_apb_regs.request"
