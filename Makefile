@@ -157,7 +157,7 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 # 1.1's checksum, then of the eight-lane derivative. Every step runs even
 # after a failure, and the last line counts them.
 DERIVATIVE = PRODUCT=needlefish_bf8
-CI_STEPS   = ci-function ci-tests ci-flow equiv,equiv-negative ci-early \
+CI_STEPS   = ci-function ci-tests ci-flow equiv,equiv-negative ci-early release-placed,release-placed-negative \
              $(DERIVATIVE),ci-function $(DERIVATIVE),ci-flow $(DERIVATIVE),equiv,equiv-negative $(DERIVATIVE),ci-early
 
 ci:
@@ -547,6 +547,53 @@ outline-check-negative: $(OUTLINE_LEF) $(OUTLINE_PINS) $(OUTLINE_REFERENCE) scri
 	head -n 3000 $(OUTLINE_LEF) > $(OUTLINE_DIR)/truncated.lef
 	$(call outline_fault,truncated,$(OUTLINE_DIR)/truncated.lef,$(OUTLINE_PINS),no END LIBRARY)
 	@echo "the outline check rejects each bad copy"
+
+# ----------------------------------------------------------------------
+# Four-lane files against release 1.1
+# ----------------------------------------------------------------------
+
+# The four-lane GDS, DEF and netlist keep release 1.1's digests while the
+# derivative is built beside them, and CI holds the placed DEF to its
+# own. The GDS is compared with its write dates zeroed, since the writer
+# stamps the time into every structure.
+RELEASE_DIR   = build/release
+RELEASE_CHECK = python3 scripts/check_release_files.py --reference tests/release/release_1.1.txt
+
+.PHONY: release-files-check release-files-negative release-placed release-placed-negative
+
+release-files-check: $(FINAL).gds scripts/check_release_files.py
+	$(RELEASE_CHECK) --only gds def netlist
+
+# Each bad copy must fail: a DEF with one cell moved by a site, a GDS with
+# one coordinate changed, and a cut GDS.
+release-files-negative: $(FINAL).gds scripts/check_release_files.py
+	@mkdir -p $(RELEASE_DIR)
+	perl -pe 's/\+ PLACED \( (-?\d+) /"+ PLACED ( " . ($$1 + 54) . " "/e and $$done++ unless $$done' $(FINAL).def \
+	  > $(RELEASE_DIR)/moved_cell.def
+	@if $(RELEASE_CHECK) --only def --file def=$(RELEASE_DIR)/moved_cell.def > $(RELEASE_DIR)/moved_cell.txt; then \
+	  echo "the release check passed a moved cell"; exit 1; fi
+	@grep '^FAIL' $(RELEASE_DIR)/moved_cell.txt | sed 's/^/bad input, moved cell: /'
+	perl -0777 -pe 's/(\x00\x04\x08\x00\x00\x06\x0d\x02..\x00\x06\x0e\x02....\x10\x03...)(.)/$$1 . chr(ord($$2) ^ 1)/se' \
+	  $(FINAL).gds > $(RELEASE_DIR)/changed_shape.gds
+	@if $(RELEASE_CHECK) --only gds --file gds=$(RELEASE_DIR)/changed_shape.gds > $(RELEASE_DIR)/changed_shape.txt; then \
+	  echo "the release check passed a changed shape"; exit 1; fi
+	@grep '^FAIL' $(RELEASE_DIR)/changed_shape.txt | sed 's/^/bad input, changed shape: /'
+	head -c -1000 $(FINAL).gds > $(RELEASE_DIR)/cut.gds
+	@if $(RELEASE_CHECK) --only gds --file gds=$(RELEASE_DIR)/cut.gds > $(RELEASE_DIR)/cut.txt; then \
+	  echo "the release check passed a cut GDS"; exit 1; fi
+	@grep '^FAIL' $(RELEASE_DIR)/cut.txt | sed 's/^/bad input, cut GDS: /'
+
+release-placed: $(FLOW_DIR)/7_global_place.odb scripts/check_release_files.py
+	$(RELEASE_CHECK) --only placed
+
+# The check must reject a placed DEF with one cell moved by a site.
+release-placed-negative: $(FLOW_DIR)/7_global_place.odb scripts/check_release_files.py
+	@mkdir -p $(RELEASE_DIR)
+	perl -pe 's/\+ PLACED \( (-?\d+) /"+ PLACED ( " . ($$1 + 54) . " "/e and $$done++ unless $$done' \
+	  $(FLOW_DIR)/7_global_place.def > $(RELEASE_DIR)/moved_placed_cell.def
+	@if $(RELEASE_CHECK) --only placed --file placed=$(RELEASE_DIR)/moved_placed_cell.def > $(RELEASE_DIR)/moved_placed_cell.txt; then \
+	  echo "the release check passed a moved cell"; exit 1; fi
+	@grep '^FAIL' $(RELEASE_DIR)/moved_placed_cell.txt | sed 's/^/bad input, moved placed cell: /'
 
 # ----------------------------------------------------------------------
 # Pictures
