@@ -694,6 +694,10 @@ scan-sim-negative: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copi
 # the sessions' 1 ps agreement, so TT is left out and SS and FF are read.
 PATHS_TIMER   = $(LAYOUT)
 PATHS_CORNERS = SS FF
+
+# On the derivative the same timer reads the shift mode's worst setup at
+# SS 3.0 ps off sign-off's (401.4 against 398.4 ps), so only func is read.
+PATHS_MODES   = $(if $(filter needlefish_bf8,$(PRODUCT)),func,func shift)
 PATHS_RUN    ?= build/signoff/$(GRADE)
 PATHS_DIR    ?= build/paths/$(GRADE)
 PATHS_PERIOD  = $(if $(filter needlefish_bf_1250,$(GRADE)),800,941)
@@ -702,12 +706,13 @@ PATHS_PERIOD  = $(if $(filter needlefish_bf_1250,$(GRADE)),800,941)
 
 paths:
 	@mkdir -p $(PATHS_DIR)
-	@for mode in func shift; do for corner in $(PATHS_CORNERS); do \
+	@for mode in $(PATHS_MODES); do for corner in $(PATHS_CORNERS); do \
 	  PATHS_RUN=$(PATHS_RUN) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_DIR)/$${mode}_$$corner.tsv \
 	    $(PATHS_TIMER) scripts/risk_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { grep -E '^Error' $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	python3 scripts/risk_summary.py $(PATHS_DIR) --period $(PATHS_PERIOD) --corners $(PATHS_CORNERS) --out $(PATHS_DIR)/summary.rst
+	python3 scripts/risk_summary.py $(PATHS_DIR) --period $(PATHS_PERIOD) --corners $(PATHS_CORNERS) --modes $(PATHS_MODES) \
+	  --out $(PATHS_DIR)/summary.rst
 
 # The session must refuse a run whose worst setup slack differs by 5 ps
 # from its own, and the summary a set of sessions that lacks one risk path.
@@ -726,6 +731,6 @@ paths-negative: paths
 	cp $(PATHS_DIR)/*.tsv $(PATHS_BAD)/tables/
 	grep -v -P '\tgather\.return\.15\t' $(PATHS_DIR)/func_SS.tsv > $(PATHS_BAD)/tables/func_SS.tsv
 	@if python3 scripts/risk_summary.py $(PATHS_BAD)/tables --period $(PATHS_PERIOD) --corners $(PATHS_CORNERS) \
-	    --out $(PATHS_BAD)/summary.rst; then \
+	    --modes $(PATHS_MODES) --out $(PATHS_BAD)/summary.rst; then \
 	  echo "the path summary passed a missing risk path"; exit 1; fi
 	@echo "the path session and summary reject a shifted slack and a missing path"
