@@ -15,7 +15,7 @@ three independent reviews (ordinary operation, limits and errors, and
 budgets), giving R1 to R8. A second reading of the plan gave cases C1
 to C4, which the specification settled before the RTL was written. The
 plan of the 1.25 GHz grade was reviewed in the same way, giving G1 to
-G6. Each
+G6, and the plan of the eight-lane derivative, giving D1 to D5. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Bench
 runs are named as in the test plan (``verification.rst``).
@@ -120,6 +120,32 @@ runs are named as in the test plan (``verification.rst``).
      - medium
      - ``img_ready`` reaches only the data inputs of the output and skid registers beside the pins.
      - Class table of ``runs/12_grade_baseline``, and the grade's worst paths in ``runs/13_grade_route`` and spec 9.4.
+
+   * - D1
+     - The plan let the released four-lane layout move: a box taken from its netlist is 187.92 um wide (70,628 um2 against the locked 67,022), and new SDC files and the top's define would feed every four-lane stamp
+     - high
+     - Four-lane numbers stay in the four-lane settings, each product builds in its own folder from stamps that name only its own files, the top's define changes no four-lane bit, and the four-lane GDS, DEF and netlist are held to release 1.1 by an own check.
+     - ``release-files-check`` in ``make signoff`` and ``release-placed`` in CI, each failing on a moved cell (and on a changed shape and a cut GDS). The four-lane netlist, placed DEF and routed DEF rebuilt after the split equal release 1.1 (``runs/17_derivative_first_pass``). The GDS is compared by content, since its raw checksum carries the write time (``tb/pending``).
+   * - D2
+     - ``cells`` is read by sign-off as the planned size, and its size check passes up to 1.5 times it
+     - medium
+     - Not taken: ``cells`` is twice the level's own estimate, as in the four-lane limits, and the derivative's area is bounded by its outline.
+     - First synthesis at 8 lanes, 82,924 cells against the 85,000 estimate, 2.4% fewer, from the 941 ps target (``runs/15_derivative_synthesis``).
+   * - D3
+     - The derivative's outline and block IR bound stood outside the lock, so block and chip grid together could reach about 4%
+     - medium
+     - The first full pass fixes the outline at 52% from the first synthesis and measures the current. Die area, power and the block's bound are recorded (integration 4.2) and held as goals of ``needlefish_bf8.toml`` until the lock takes them.
+     - The first full pass's record of outline, power and derived share (``runs/17_derivative_first_pass``).
+   * - D4
+     - CI would never synthesize, place or constrain the derivative, so its SDCs, outline and pin settings would land unrun
+     - medium
+     - CI synthesizes the derivative and runs its stages through global placement with the floorplan and pin-order checks on its own settings, the equivalence at 8 lanes, the early sign-off of its constraints, and its design, bench, coverage and mutants groups.
+     - ``.ci/run`` on a clean clone (``runs/17_derivative_first_pass``).
+   * - D5
+     - The shared sign-off includes would check the derivative against the four-lane views, plant its faults in the four-lane build and feed its IR analysis from the four-lane feed points
+     - medium
+     - One include for what both layouts share and one for each layout (build folders, committed views, planted faults), with the derivative's feed points written from its own grid.
+     - Both four-lane configurations after the split, and the derivative's faults caught in its own build (``runs/17_derivative_first_pass``).
 
 2 Decisions taken with the findings
 ===================================

@@ -53,8 +53,7 @@ following when they are used.
   same, or the stream budgets have no path.
 - ``rst_n`` and ``presetn`` are asynchronous. The constraints bound the
   wire to each synchronizer to one functional period (800 or 941 ps)
-without clock latency and take
-  no hold check. The timing views give these inputs setup arcs that
+  without clock latency and take no hold check. The timing views give these inputs setup arcs that
   count the clock latency, and timed as synchronous inputs they read
   about 200 ps more slack than the bound leaves. The chip must keep the
   bound and treat both inputs as asynchronous.
@@ -234,6 +233,38 @@ The block's worst point is grid bank 0, midway between two feed rows,
 where 95% of the drop lies on the M7 straps. A chip grid that adds more
 at the feed points, or fewer feed points, takes the 1.25 GHz grade over
 the 3% limit.
+
+4.2 The eight-lane derivative
+-----------------------------
+
+The derivative ``needlefish_bf8`` has its own outline, 204.12 x
+408.24 um (83,329.9 um2), and its own feed points, written by
+``scripts/power_sources.py`` from its grid into
+``signoff/needlefish_bf8.power.toml``: the same rows every 43.2 um and
+every second M7 strap of each net, 135 points a net. The chip grid rule
+above is unchanged. On the workload at TT the derivative draws
+193.4 mW (its first full pass, ``runs/17_derivative_first_pass``),
+1.178 times release 1.0's current, so the chip grid adds 0.84% (5.9 mV)
+on VDD and 0.90% (6.3 mV) on VSS.
+
+The block's own drop is held to 3% less the larger share. Closure will
+add current (hold and setup repair, a denser tree), so the bound is
+taken at 215 mW, 11% over the first pass: the VSS share is then 1.00%,
+and the block keeps to 2.00%. ``signoff/needlefish_bf8.toml`` holds
+both as goals (``ir_drop_pct`` at most 2.0, ``power_mw`` at most 215),
+with the die area at most 83,330 um2, until the derivative's locked
+limits take them. The drops of the first pass are listed below.
+
+============== ============ ============ ============== ==============
+Layout         Power at TT  Block drop   Chip grid      Sum
+                            VDD / VSS    VDD / VSS      VDD / VSS
+============== ============ ============ ============== ==============
+Derivative     193.4 mW     1.45 / 1.55% 0.84 / 0.90%   2.29 / 2.45%
+============== ============ ============ ============== ==============
+
+The derivative's block drop is 0.45 points under its bound. It has no
+hand-off views yet, so sections 1 to 3 describe the four-lane block
+alone.
 
 5 Scan
 ======

@@ -730,3 +730,200 @@ would therefore hold down to about 771 ps with no other change; below
 that, the lanes and the image adder need further stages, and
 ``img_ready`` a placement of the image output registers nearer their
 pin than the image macros allow.
+
+10 The eight-lane derivative
+============================
+
+The derivative ``needlefish_bf8`` is the same slice at ``LANES`` = 8,
+for a chip that needs twice the pixel rate per slice. It runs at
+1.0625 GHz (941 ps) on an outline of its own. Function, ports, the 24
+memories, clocks, modes, corners and port budgets are those of sections
+2 to 5, and the testbench decides its function unchanged, reading the
+lane count from the identification register. The top module stays
+``needlefish_bf``. Its design file ``needlefish_bf8.json`` sets the
+define ``NF_LANES`` to 8, whose default is 4, and the derivative is
+built from its own constraints (``constraints/needlefish_bf8.*.sdc``)
+and settings (``flow/needlefish_bf8.settings.tcl``) in ``build/bf8``.
+The four-lane layout is not touched by any of these.
+
+10.1 Targets
+------------
+
+The targets of the requirements hold, with those below for the
+derivative.
+
+================================ ========================= =========================
+Target                           Four-lane layout          Derivative
+================================ ========================= =========================
+LANES                            4                         8
+clk period                       800 ps (both grades)      941 ps
+Transmit over 256 elements       300,000 cycles            160,000 cycles
+Outline box                      183.06 x 366.12 um        204.12 x 408.24 um
+Die area                         67,021.9 um2              83,329.9 um2
+Register skew at SS (5%)         40 ps                     47.1 ps
+Insertion delay at SS, FF        350, 200 ps               357, 204 ps
+Static drop of the block         2.05% (1.25 GHz grade)    2.00% (up to 215 mW)
+Cell ceiling                     100,000                   170,000
+================================ ========================= =========================
+
+Gather latency is seven cycles on all sixteen banks for each of the
+eight lanes, shown by the gather unit bench at 8 lanes and by the RTL
+assertion. The hold margin of 10 ps at SS and FF and the 32% SLVT
+ceiling are those of the four-lane block.
+
+10.2 Size and outline
+---------------------
+
+The first synthesis at 8 lanes gave 82,924 cells, 20,369 of them
+registers, against an estimate of 85,000 (``runs/15_derivative_synthesis``).
+The estimate took the four-lane block's pipelining at its 800 ps count,
+and the four-lane RTL gives 2.5% fewer cells at 941 ps, which accounts
+for the 2.4% difference. With the scan flops in place the cells take
+14,197 um2 and the macros 18,235 um2. At 52% over the L, three quarters
+of a W x 2W box, W is 203.91 um, rounded up to 204.12 um on the 0.54 um
+step of two rows and ten sites. The outline is fixed at that width.
+
+10.3 Floorplan
+--------------
+
+The three regions keep their roles, and each arm is 102.06 um wide.
+The data flow fills the width that the arms gain as follows.
+
+- North arm. The image block stays flush with the west and north
+  edges. At 8 lanes the image memory has two units, and the word to
+  add to, the adders and the write words of both lie between the
+  columns, whose pins face them. The channel between the columns is
+  therefore 28 um in place of 14, which takes the arm's extra width,
+  and the right column stands 6.5 um from the notch, a gap that is
+  blocked. The 14 um channel overflowed at global route with the adder
+  spread along it (``runs/16_derivative_placement``).
+- South-east arm. The sample array stays flush with the east edge under
+  the notch. The 39.5 um strip between the elbow and the array holds the
+  gather's lane side (the lane bank selects and the lane samples, which
+  centre 13 to 26 um west of the array), and its bank side (the bank
+  words, bank reads and return registers) lies in the array's two
+  channels beside the banks.
+- Elbow. The eight lanes, two quads of adjacent rows, are planned as
+  two rows of four along the image block's south side. They are not
+  fenced, since synthesis keeps module names on registers alone and a
+  fence would hold a lane's registers and not its logic. The placer
+  puts the lanes of the upper quad (0 to 3) nearest the image block
+  and those of the lower quad (4 to 7) towards the south edge, as
+  listed below from the routed layout (register centres, in um).
+
+======== ============ ============
+Lane     x              y
+======== ============ ============
+0        34.1           188.0
+1        68.8           173.2
+2        88.7           199.2
+3        103.4          148.3
+4        47.0           65.1
+5        92.5           107.0
+6        58.5           127.8
+7        79.9           79.7
+======== ============ ============
+
+The image block's lower edge lies at y = 231 um. The upper quad's lanes
+centre 148 to 199 um up and the lower quad's 65 to 128 um, so the two
+quads form two loose rows rather than the planned two rows of four.
+Their rotator input registers gather in the strip west of the sample
+array (section 10.4), which the gather path prefers over the lanes'
+own centres.
+
+The pins keep the edges of section 7 and the order along each edge of
+release 1.0, at positions that follow the outline. ``in_data`` lies
+over the sample columns in bank order on the notch's horizontal edge,
+the stream controls with ``clk`` and ``rst_n`` at the notch corner,
+``img_*`` on the west edge beside the image block, and APB, ``irq``,
+``pclk``, ``presetn`` and scan on the south edge.
+``scripts/check_pin_order.py`` holds the edge of every pin and the
+order along each edge to release 1.0's pin order, in CI and among the
+own checks.
+
+10.4 Gather path and load bus
+-----------------------------
+
+Every bank keeps the same registers of section 3.1 whatever its
+distance, so the seven cycles hold for all sixteen banks and all eight
+lanes, and the eight lanes add only width to the crossbar: eight lane
+selects of sixteen returns in place of four. The placer puts the lanes'
+rotator input registers in the strip west of the sample array (their
+mean at x = 116 um, y = 108 um), so the farthest bank is bank 15 in the
+south-east corner, 153 um from them, and the 300 um of the plan is not
+reached. The load bus runs
+from the notch edge down the sample array, and its farthest bank is
+again bank 15, 245 um from the ``in_data`` pins through the payload
+register.
+
+The risk paths were timed stage by stage in the func mode on the
+routed layout with the sign-off corners (``make paths
+PRODUCT=needlefish_bf8``, from the sign-off run of
+``runs/17_derivative_first_pass``, within 0.3 ps of sign-off's worst
+slacks at SS). The margins at 941 ps are listed below in ps, each at
+the worst bank, macro or lane of the stage, with the wire of that path.
+
+====================================== ====== ===== ====== ====== ======= =======
+Stage                                  Budget Used  Margin Wire   Hold SS Hold FF
+                                                           (um)
+====================================== ====== ===== ====== ====== ======= =======
+*Gather crossbar*
+arbiter to address repeater            911    502   409    155    73      26
+address repeater to SRAM               861    416   445    69     101     17
+SRAM to read register                  545    81    464    78     148     171
+read register to return repeater       911    545   366    155    69      24
+return repeater to lane select         911    674   237    124    181     81
+lane select to rotator input           911    615   296    15     64      20
+*Load bus*
+in_data to edge register               581    280   301    75     69      22
+edge and skid to payload register      911    651   260    121    61      26
+payload to bank write register         911    703   208    146    79      29
+bank write register to SRAM            861    403   458    8      96      19
+*Image read-modify-write*
+word to add to through the adder       911    855   56     21     48      18
+block sums through the adder           911    857   54     51     56      21
+write word to SRAM                     861    487   374    45     99      17
+*Lanes*
+weight products                        911    866   46     15     92      43
+rotation products                      911    861   50     15     64      28
+====================================== ====== ===== ====== ====== ======= =======
+
+The gather crossbar keeps 237 ps and the load bus 208 ps, so neither
+needs a further stage at 941 ps. The lanes' products and the image
+adder set the period, as in the four-lane block, with 46 to 56 ps and
+under 51 um of wire. The shift mode is not read here, since the layout
+tool's timer reads its worst setup at SS 3.0 ps off sign-off's.
+
+10.5 Clock
+----------
+
+The tree starts at the notch corner, which lies 306 um (Manhattan)
+from each of the three far corners of the L, against 270 um in the
+four-lane block. The insertion budget is that of the four-lane block
+with the trunk scaled: eight buffer levels of 30 ps and 40 x 306 / 270
+= 45.3 ps of trunk at SS, with a quarter more as margin, give 357 ps,
+and 0.57 of it at FF gives 204 ps. Register skew is held to 5% of the
+period, 47.1 ps. The routed tree meets both at SS and FF, as listed
+below (``make clock-report PRODUCT=needlefish_bf8``).
+
+=========================== ========== ========== ===========
+Figure                      SS         FF         Budget
+=========================== ========== ========== ===========
+Mean insertion delay        296.9 ps   175.2 ps   357, 204 ps
+Register skew               36.3 ps    27.1 ps    47.1 ps
+Stream register off mean    16.6 ps    13.0 ps    47.1 ps
+SRAM clock pin off mean     27.6 ps    23.8 ps    47.1 ps
+=========================== ========== ========== ===========
+
+10.6 Power and drop
+-------------------
+
+The grid is the four-lane block's, with the same pitches, M6 pairs on
+the chip's feed rows and M5 straps over every SRAM, on the larger
+outline. The derivative draws 193.4 mW on the workload at TT, of which
+the macros take 134.5 mW (an estimate, from the stated full-rate macro
+power), and its block drop is 1.45% on VDD and 1.55% on VSS with the
+supply fed at its own 135 points a net (``runs/17_derivative_first_pass``).
+The chip grid's share grows with the current, so the block's bound is
+3% less that share at up to 215 mW, 2.00%, derived in the integration
+notes, section 4.2.

@@ -12,7 +12,8 @@ TNS and hold are at the slow corner in the ``func`` mode unless the
 record says otherwise; a dash means that the stage did not reach the
 figure. Areas are standard-cell areas without macros. From
 ``12_grade_baseline`` on, WNS and TNS are those of the 1.25 GHz grade
-(800 ps).
+(800 ps), and from ``15_derivative_synthesis`` on, rows of the eight-lane
+derivative are at its 941 ps.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -179,3 +180,39 @@ figure. Areas are standard-cell areas without macros. From
      - 0
      - 0
      - 10,168
+   * - ``15_derivative_synthesis``
+     - 2d0ce38 (LANES = 8)
+     - synthesis and outline
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14,197 after scan (estimate)
+   * - ``16_derivative_placement`` (14 um channel)
+     - 2d0ce38 (flow 1585b02)
+     - GDS, flow's timing
+     - +65.5 (placed -23.7)
+     - 0
+     - +2.4
+     - 18
+     - 0
+     - -
+   * - ``16_derivative_placement`` (28 um channel)
+     - 2d0ce38 (flow 1585b02)
+     - GDS, flow's timing
+     - +41.6 (placed +17.1)
+     - 0
+     - +11.3
+     - 55
+     - 0
+     - 15,525
+   * - ``17_derivative_first_pass``
+     - 2d0ce38 (flow 9304798)
+     - whole sign-off, every check but ``record`` passes
+     - +45.8
+     - 0
+     - +10.6
+     - 55
+     - 0
+     - 15,525
