@@ -359,3 +359,10 @@ That netlist has no scan flops, so crossings also searches the shift
 mode and lists the two reset inputs as unlisted there, with the clean
 RTL as well. The fault therefore names the synchronizer item, which the
 clean RTL built the same way passes.
+
+Every layout plants the six faults in its own build. The four-lane
+configurations take them from ``signoff/needlefish_bf.layout.toml``,
+and the eight-lane derivative from ``signoff/needlefish_bf8.layout.toml``,
+whose scan cut and linked DEF are made from the derivative's routed
+netlist and synthesis in ``build/bf8``. The derivative's first full pass
+caught all six (``runs/17_derivative_first_pass``).

@@ -96,3 +96,28 @@ closure. The routed setup margin fell by 24 ps while hold at FF rose
 above the 10 ps margin. Unchecked here: the hold margin at SS and FF
 after routing is the layout tool's, not sign-off's, which is in the
 first full pass.
+
+5 Target density, judged at global route
+========================================
+
+After the first full pass, the channel's overflow was traced to the
+placer's target density, which lets the channel fill to 0.65 while the
+elbow stays below it. The derivative was placed and routed globally
+again in a scratch checkout with lower targets, all else as in the
+second placement. The detailed route was run at 0.60 alone.
+
+============== ==================== ================== ====================
+Target density Overflow, global     Setup at SS after  Routed hold at FF,
+               route (tracks)       global route       setup at SS
+============== ==================== ================== ====================
+0.65 (as run)  55                   +36.5 ps           +11.3, +41.6 ps
+0.60           2                    +29.1 ps           +9.5, +38.3 ps
+0.58           5                    +35.8 ps           not routed
+0.55           10                   +35.6 ps           not routed
+============== ==================== ================== ====================
+
+The overflow does not fall in step with the target, and at 0.60 the
+routed hold at FF drops under the 10 ps margin, so the layout of the
+first full pass keeps 0.65. A target density of the derivative's own,
+with hold repaired to the margin after routing, is left to closure.
+
