@@ -8,8 +8,9 @@ set product       [expr {[info exists ::env(FLOW_PRODUCT)] ? $::env(FLOW_PRODUCT
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set thread_count  8
 
-# Build folders, constraints and outline of the product
-source flow/$product.settings.tcl
+# Build folders, constraints and outline of the product, beside this
+# file, since the hand-off sessions source it from other folders
+source [file join [file dirname [info script]] $product.settings.tcl]
 
 # ----------------------------------------------------------------------
 # Libraries, slow corner

@@ -216,3 +216,12 @@ derivative are at its 941 ps.
      - 55
      - 0
      - 15,525
+   * - ``18_four_lane_after_split``
+     - 082bd71 (flow 439f7de)
+     - SIGNOFF PASS in both grades after the split
+     - +29.6
+     - 0
+     - +9.3
+     - 116
+     - 0
+     - 10,168
