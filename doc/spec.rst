@@ -795,7 +795,7 @@ The data flow fills the width that the arms gain as follows.
   columns, whose pins face them. The channel between the columns is
   therefore 28 um in place of 14, which takes the arm's extra width,
   and the right column stands 6.5 um from the notch, a gap that is
-  blocked. The 14 um channel overflowed at global route with the adder
+  blocked. The 14 um channel was crowded at global route with the adder
   spread along it (``runs/16_derivative_placement``).
 - South-east arm. The sample array stays flush with the east edge under
   the notch. The 39.5 um strip between the elbow and the array holds the

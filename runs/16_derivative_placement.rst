@@ -28,9 +28,11 @@ adder to ``total``, all SLVT, with 155 um of hops. At 8 lanes the image
 memory has two units, so the 14 um channel between the image columns
 holds twice the read-modify-write of the four-lane block, and the
 placer spread the adder's cells along the channel to find room. The
-same run, routed, showed the channel crowded: global routing ended with
-18 tracks of overflow on 18 edges, all in the channel between y = 233
-and 263 um, on vertical edges. The detailed router left no violation,
+same run, routed, showed the channel crowded: global routing left no
+edge short of tracks, but 18 edges over their adjusted capacity (the
+share of tracks that the layer adjustments leave to the global
+router), all in the channel between y = 233 and 263 um, on vertical
+edges. The detailed router left no violation,
 with setup +65.5 ps at SS and hold +2.4 ps at FF, under the 10 ps
 margin.
 
@@ -80,19 +82,19 @@ Figure                                  14 um channel    28 um channel
 ======================================= ================ ================
 Placed, worst setup at SS               -23.7 ps         +17.1 ps
 Placed, failing endpoints               1                0
-Global route, overflow                  18 tracks        55 tracks
+Global route, over adjusted capacity    18 edges         55 edges
 Detailed route, violations              0                0
 Routed, setup at SS                     +65.5 ps         +41.6 ps
 Routed, hold at SS and FF               +12.9, +2.4 ps   +30.6, +11.3 ps
 ======================================= ================ ================
 
-The wider channel did not end the overflow at global route: it moved
-to the middle of the channel (x = 44 to 58 um, y = 263 to 303 um), with
-four more edges in the south-east arm, and rose to 55 tracks, since
+Neither run had an edge short of tracks at global route. The wider
+channel did not end the crowding there: the edges over adjusted
+capacity moved to the middle of the channel (x = 44 to 58 um, y = 263
+to 303 um), with four more in the south-east arm, and rose to 55, since
 the placer fills the wider channel to the same density. The detailed
-router resolves it, as it resolved the four-lane block's 116 tracks,
-but a placement density cap over the channel is the next step before
-closure. The routed setup margin fell by 24 ps while hold at FF rose
+router resolves them, as it resolves the four-lane block's 107, but
+less crowding in the channel is the next step before closure. The routed setup margin fell by 24 ps while hold at FF rose
 above the 10 ps margin. Unchecked here: the hold margin at SS and FF
 after routing is the layout tool's, not sign-off's, which is in the
 first full pass.
@@ -100,15 +102,15 @@ first full pass.
 5 Target density, judged at global route
 ========================================
 
-After the first full pass, the channel's overflow was traced to the
+After the first full pass, the channel's crowding was traced to the
 placer's target density, which lets the channel fill to 0.65 while the
 elbow stays below it. The derivative was placed and routed globally
 again in a scratch checkout with lower targets, all else as in the
 second placement. The detailed route was run at 0.60 alone.
 
 ============== ==================== ================== ====================
-Target density Overflow, global     Setup at SS after  Routed hold at FF,
-               route (tracks)       global route       setup at SS
+Target density Edges over adjusted  Setup at SS after  Routed hold at FF,
+               capacity             global route       setup at SS
 ============== ==================== ================== ====================
 0.65 (as run)  55                   +36.5 ps           +11.3, +41.6 ps
 0.60           2                    +29.1 ps           +9.5, +38.3 ps
@@ -116,7 +118,8 @@ Target density Overflow, global     Setup at SS after  Routed hold at FF,
 0.55           10                   +35.6 ps           not routed
 ============== ==================== ================== ====================
 
-The overflow does not fall in step with the target, and at 0.60 the
+The crowding does not fall in step with the target, no run had an
+edge short of tracks, and at 0.60 the
 routed hold at FF drops under the 10 ps margin, so the layout of the
 first full pass keeps 0.65. A target density of the derivative's own,
 with hold repaired to the margin after routing, is left to closure.

@@ -129,10 +129,11 @@ Block bound, 3% in all           2.00% at up to 215 mW
 - No hand-off views (abstract, Liberty, SDC) were written for the
   derivative, and no ``[[rebuilt]]`` entry stands in its configuration.
 - The risk paths of the shift mode were not read (spec 10.4).
-- Global routing ends with 55 tracks of overflow in the image channel
-  and the south-east arm, which the detailed router resolves. A target
-  density of 0.60 brings it to 2 tracks but takes hold at FF under the
-  margin (``16_derivative_placement``, section 5).
+- Global routing leaves no edge short of tracks, but 55 edges over
+  their adjusted capacity in the image channel and the south-east arm,
+  which the detailed router resolves. A target density of 0.60 brings
+  them to 2 but takes hold at FF under the margin
+  (``16_derivative_placement``, section 5).
 - Hold at FF is +10.6 ps at sign-off, 0.6 ps over the 10 ps margin.
 - Figures through the SRAMs, power and drop rest on the kit's
   typical-only SRAM views and the stated macro power, so they are

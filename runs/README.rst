@@ -195,7 +195,7 @@ derivative are at its 941 ps.
      - +65.5 (placed -23.7)
      - 0
      - +2.4
-     - 18
+     - 0
      - 0
      - -
    * - ``16_derivative_placement`` (28 um channel)
@@ -204,7 +204,7 @@ derivative are at its 941 ps.
      - +41.6 (placed +17.1)
      - 0
      - +11.3
-     - 55
+     - 0
      - 0
      - 15,525
    * - ``17_derivative_first_pass``
@@ -213,7 +213,7 @@ derivative are at its 941 ps.
      - +45.8
      - 0
      - +10.6
-     - 55
+     - 0
      - 0
      - 15,525
    * - ``18_four_lane_after_split``
@@ -222,6 +222,6 @@ derivative are at its 941 ps.
      - +29.6
      - 0
      - +9.3
-     - 116
+     - 0
      - 0
      - 10,168
