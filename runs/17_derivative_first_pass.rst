@@ -81,6 +81,9 @@ Floorplan and chains             pass, utilization 51.9% of at most 56%
 Pin edges and order              765 pins on release 1.0's edges and in its
                                  order; scan_en moved to the west edge fails
 SLVT share                       5.4% of 32%
+Gather latency at 8 lanes        7 edges on all 16 banks, alone, shared and in
+                                 conflict, 5,016 checks pass (``make
+                                 unit-gather``)
 Equivalence at 8 lanes           proved, the netlist after global placement
 Risk paths, func                 gather +236.7 ps, load bus +208.4 ps, image adder
                                  +54.1 ps, lanes +45.5 ps at SS (spec 10.4)
