@@ -827,9 +827,8 @@ Lane     x              y
 The image block's lower edge lies at y = 231 um. The upper quad's lanes
 centre 148 to 199 um up and the lower quad's 65 to 128 um, so the two
 quads form two loose rows rather than the planned two rows of four.
-Their rotator input registers gather in the strip west of the sample
-array (section 10.4), which the gather path prefers over the lanes'
-own centres.
+Their rotator input registers sit in the strip west of the sample
+array (section 10.4), nearer the banks than the lanes' centres.
 
 The pins keep the edges of section 7 and the order along each edge of
 release 1.0, at positions that follow the outline. ``in_data`` lies
