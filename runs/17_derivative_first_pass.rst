@@ -27,7 +27,7 @@ section 4 were added), in 81 minutes::
 Every check that judges the design passed. The one failing item is of
 one class: ``record`` compares a run's main figures with the committed
 table, which had no row for the new configuration. The figures of this
-pass are the first row, written by the run of section 4.
+pass are the first row, written by the run of section 5.
 
 1 Figures
 =========
@@ -126,7 +126,27 @@ Chip grid share at that current  0.84% on VDD, 0.90% on VSS
 Block bound, 3% in all           2.00% at up to 215 mW
 ================================ ==============================
 
-5 Not run or left open
+5 The recording run
+===================
+
+The same layout was signed off again with the goals of section 4 and
+``--record`` (``signoff run signoff/needlefish_bf8.toml -j 4 --record``,
+commit 439f7de), with the four-lane sign-off running beside it for its
+first half. It read the same DEF (e35a5563) and netlist (94194909),
+gave the same figures, passed the seven goals, and wrote the
+derivative's first row of ``runs/signoff.csv``::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 369 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS needlefish_bf8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+This is no release: it ran without the release bars, the derivative
+has no hand-off views, and its outline and drop bound are goals of the
+project, not yet locked limits. The derivative's layout was rebuilt
+afterwards from the final settings and came out with the same DEF.
+
+6 Not run or left open
 ======================
 
 - No hand-off views (abstract, Liberty, SDC) were written for the

@@ -216,6 +216,15 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 15,525
+   * - ``17_derivative_first_pass`` (recording run)
+     - 2d0ce38 (flow 439f7de)
+     - SIGNOFF PASS, ``--record``
+     - +45.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 15,525
    * - ``18_four_lane_after_split``
      - 082bd71 (flow 439f7de)
      - SIGNOFF PASS in both grades after the split
