@@ -66,6 +66,17 @@ delay ``left_9``                     1     34.4   19    746      2      4      1
 image adder ``total``                2     35.5   20    711      8      5      0/6/14    54    logic depth
 ==================================== ===== ====== ===== ======== ====== ====== ========= ===== ============
 
+The picture shows the detailed-placed registers of the second run
+coloured by unit (``scripts/unit_map.py``, 0.64 um a pixel, the macros
+in light grey and the notch in dark grey): the image memory's in purple
+up the 28 um channel, each lane in its own colour in the elbow, the
+delay unit's in green beside the grid banks, and the gather and
+sample-bank registers in red and yellow in the south-east arm, with the
+unpacker's in cyan under the notch.
+
+.. image:: img/bf8_units_01.png
+   :width: 160
+
 The image adder moved from -23.7 to +35.5 ps, with 54 um of hops in
 place of 155. The lanes' slice products and the delay unit now lead,
 as in the four-lane block, bound by logic depth with under 7 ps of

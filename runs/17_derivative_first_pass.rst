@@ -29,6 +29,13 @@ one class: ``record`` compares a run's main figures with the committed
 table, which had no row for the new configuration. The figures of this
 pass are the first row, written by the run of section 5.
 
+The routed layout is shown below (``flow/picture.tcl``, 0.9 um a
+pixel), with the image block in the north arm, the sample array under
+the notch and the grid banks in the elbow.
+
+.. image:: img/bf8_route_01.png
+   :width: 160
+
 1 Figures
 =========
 

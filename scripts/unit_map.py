@@ -3,11 +3,12 @@
 # unit_map.py
 # Picture of a placed DEF coloured by unit
 # ----------------------------------------------------------------------
-"""Usage: unit_map.py DEF PNG [--pixel UM]
+"""Usage: unit_map.py DEF PNG [--pixel UM] [--lef LEF...]
 
 Draws every placed register of the DEF as one pixel at its origin,
-coloured by the unit that its instance name starts with, and the macro
-origins in grey. Synthesis keeps the hierarchy in register names alone,
+coloured by the unit that its instance name starts with, the macros
+whose size a --lef file gives as grey boxes, and the notch of the L in
+dark grey. Synthesis keeps the hierarchy in register names alone,
 so gates are left out. Lanes get a colour each. Prints the register
 count and the centre of each unit in um."""
 
@@ -68,7 +69,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--pixel", type=float, default=0.5, help="um a pixel")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the macros' sizes")
     arguments = parser.parse_args()
+
+    sizes = {}
+    for path in arguments.lef:
+        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+)",
+                                              open(path).read(), re.S | re.M):
+            sizes[name] = (float(width), float(height))
 
     text = open(arguments.def_file).read()
     dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -84,8 +92,22 @@ def main():
     pixels = bytearray([255]) * (width * height * 3)
     sums = defaultdict(lambda: [0, 0.0, 0.0])
 
+    def fill(x0, y0, x1, y1, colour):
+        for row in range(max(0, height - 1 - int(y1 * scale)), min(height, height - int(y0 * scale))):
+            for column in range(max(0, int(x0 * scale)), min(width, int(x1 * scale) + 1)):
+                offset = (row * width + column) * 3
+                pixels[offset:offset + 3] = bytes(colour)
+
+    fill(die[2] / 2, die[3] / 2, die[2], die[3], (90, 90, 90))
+    for name, master, x, y in placed:
+        if master in sizes:
+            macro_width, macro_height = sizes[master]
+            fill(int(x), int(y), int(x) + macro_width * dbu, int(y) + macro_height * dbu, (215, 215, 215))
+
     for name, master, x, y in placed:
         x, y = int(x), int(y)
+        if master in sizes:
+            continue
         if master.startswith("fakeram7"):
             colour, unit = (200, 200, 200), None
         else:
