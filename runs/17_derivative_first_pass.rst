@@ -113,9 +113,11 @@ image channel setting reran every four-lane stage. The rebuilt netlist,
 placed DEF and routed DEF equal release 1.1's (dd060199, 00ef14cb,
 3a8d5e45), every committed four-lane view equals the rebuilt one, and
 the GDS gives the content digest of ``tests/release/release_1.1.txt``
-(``make release-files-check``). CI (``.ci/run``) passed on a clean
-clone of commit 5e4b1fd with an empty home folder, ending ``ci: 10
-passed, 0 failed`` in 19 minutes, with a sign-off run going beside it.
+(``make release-files-check``). CI (``.ci/run``) passed on clean
+clones with an empty home folder, ending ``ci: 10 passed, 0 failed``:
+of commit 5e4b1fd in 19 minutes with a sign-off run going beside it,
+and of 96b6c28, with the settings as they now stand, in 16 minutes
+alone.
 
 4 Figures for the lock
 ======================
