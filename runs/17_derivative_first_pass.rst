@@ -13,7 +13,7 @@ global and detailed routing, the ECO and fill stages and the GDS merge
 with the four-lane stages, by ``make route PRODUCT=needlefish_bf8``
 (commit 1585b02, in about four minutes). It was then signed off once,
 alone, with ``signoff run signoff/needlefish_bf8.toml -j 4 --out
-build/signoff/needlefish_bf8`` (commit 9304798, before the goals of
+build/signoff/needlefish_bf8`` (commit ad58f00, before the goals of
 section 4 were added), in 81 minutes::
 
     PASS  slack        36 of 36 items passed, 1271 s

@@ -11,7 +11,7 @@ The product split moved the four-lane numbers into their own settings,
 split the sign-off configuration into a shared include and one include
 for each layout, and added the derivative's files beside the four-lane
 ones. ``make signoff SIGNOFF_JOBS=5`` was then run on the four-lane
-block (commit 439f7de), which rebuilt every stage whose stamp had
+block (commit 9304798), which rebuilt every stage whose stamp had
 changed, ran the own checks, and signed off both grades side by side,
 with the derivative's sign-off running beside them::
 

@@ -208,7 +208,7 @@ derivative are at its 941 ps.
      - 0
      - 15,525
    * - ``17_derivative_first_pass``
-     - 2d0ce38 (flow 9304798)
+     - 2d0ce38 (flow ad58f00)
      - whole sign-off, every check but ``record`` passes
      - +45.8
      - 0
@@ -226,7 +226,7 @@ derivative are at its 941 ps.
      - 0
      - 15,525
    * - ``18_four_lane_after_split``
-     - 082bd71 (flow 439f7de)
+     - 082bd71 (flow 9304798)
      - SIGNOFF PASS in both grades after the split
      - +29.6
      - 0
