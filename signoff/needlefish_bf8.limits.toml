@@ -8,7 +8,8 @@ kit   = "asap7"
 cells = 170000                     # twice the 85,000-cell estimate at 8 lanes
 
 [limits]
-ir_drop_pct = 3                    # static drop per rail
+ir_drop_pct = 2.0                  # static drop per rail in the block: 3% less the
+                                   # chip grid's share at up to 215 mW (see below)
 
 [routing]
 top_layer = "M7"                   # M8 and M9 carry chip power
@@ -109,10 +110,22 @@ min    = 8
 max    = 8
 
 # ----------------------------------------------------------------------
-# Outline and block IR bound
+# Outline, fixed at the derivative's first synthesis
 # ----------------------------------------------------------------------
 
-# The outline (52% utilization over the L of the derivative's first
-# synthesized netlist) and the block's static drop bound (3% less the
-# chip grid's share at the derivative's current) join these limits
-# after the derivative's first full pass.
+# box of 204.12 x 408.24 um with the north-east quarter notched,
+# 52% utilization over the L of the first synthesized netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 83330
+
+# ----------------------------------------------------------------------
+# Current behind the block's drop bound
+# ----------------------------------------------------------------------
+
+# The chip grid's share of the drop grows with the block's current:
+# 0.90% on VSS at 193.4 mW on the workload at TT, 1.00% at 215 mW.
+# The block's 2.0% above holds the 3% in all up to this current.
+[[goal]]
+figure = "power_mw"
+max    = 215
