@@ -3,7 +3,7 @@
 # hold_buffers.py
 # Hold buffers of a routed DEF, by the pins they serve
 # ----------------------------------------------------------------------
-"""Usage: hold_buffers.py DEF
+"""Usage: hold_buffers.py DEF [--by-macro]
 
 Counts the cells that hold repair inserted (named hold<number>) and
 classes each by the pins at the end of its chain of buffers: an SRAM
@@ -11,7 +11,8 @@ input (by macro), a scan input (SI), the D pin of a register fed from
 an in_data port, or another register pin. A buffer that serves pins of
 several classes counts under the first in that order. Fails when the
 DEF has no component or net section, or when a hold buffer's chain ends
-on no pin."""
+on no pin. With --by-macro, the SRAM class is also listed by macro
+instance and by the macro's pin bus."""
 
 import re
 import sys
@@ -44,9 +45,12 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 2:
+    args = sys.argv[1:]
+    by_macro = "--by-macro" in args
+    args = [arg for arg in args if arg != "--by-macro"]
+    if len(args) != 1:
         sys.exit(__doc__)
-    masters, nets = read_def(sys.argv[1])
+    masters, nets = read_def(args[0])
 
     # Each pin to its net, and each net's driver and loads
     pin_net = {}
@@ -89,6 +93,8 @@ def main():
 
     counts = Counter()
     sram_counts = Counter()
+    instance_counts = Counter()
+    bus_counts = Counter()
     faults = 0
     for inst, master in masters.items():
         if not re.fullmatch(r"hold\d+", inst):
@@ -120,6 +126,8 @@ def main():
             for end in found:
                 if masters.get(end[0], "").startswith("fakeram7_"):
                     sram_counts[masters[end[0]]] += 1
+                    instance_counts[end[0]] += 1
+                    bus_counts[(masters[end[0]], re.sub(r"\[\d+\]$", "", end[1]))] += 1
                     break
 
     total = sum(counts.values())
@@ -129,6 +137,11 @@ def main():
         print(f"  {name:9s} {counts[name]:6d} buffers")
     for master, count in sorted(sram_counts.items()):
         print(f"  sram {master:20s} {count:6d} buffers")
+    if by_macro:
+        for inst, count in sorted(instance_counts.items()):
+            print(f"  macro {inst:50s} {count:6d} buffers")
+        for (master, bus), count in sorted(bus_counts.items()):
+            print(f"  bus {master:20s} {bus:12s} {count:6d} buffers")
     if faults or total == 0:
         sys.exit(1)
 
