@@ -20,3 +20,11 @@ proc count_router_faults {report} {
 proc count_wiring_faults {} {
   return [check_wiring]
 }
+
+# laypnr times the inputs of a gate that carry one signal as switching
+# together, which adds about 5 ps where one net reaches several pins of
+# a gate. Sign-off times each arc alone, so the sessions that stand for
+# its own turn this off.
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}
