@@ -694,10 +694,7 @@ scan-sim-negative: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copi
 # the sessions' 1 ps agreement, so TT is left out and SS and FF are read.
 PATHS_TIMER   = $(LAYOUT)
 PATHS_CORNERS = SS FF
-
-# On the derivative the same timer reads the shift mode's worst setup at
-# SS 3.0 ps off sign-off's (401.4 against 398.4 ps), so only func is read.
-PATHS_MODES   = $(if $(filter needlefish_bf8,$(PRODUCT)),func,func shift)
+PATHS_MODES   = func shift
 PATHS_RUN    ?= build/signoff/$(GRADE)
 PATHS_DIR    ?= build/paths/$(GRADE)
 PATHS_PERIOD  = $(if $(filter needlefish_bf_1250,$(GRADE)),800,941)
@@ -722,7 +719,7 @@ paths-negative: paths
 	rm -rf $(PATHS_BAD) && mkdir -p $(PATHS_BAD)/run/timing/func/SS $(PATHS_BAD)/tables
 	ln -s $(realpath $(PATHS_RUN))/layout $(PATHS_BAD)/run/layout
 	ln -s $(realpath $(PATHS_RUN))/timing/func/SS/sta.tcl $(PATHS_BAD)/run/timing/func/SS/sta.tcl
-	awk -F'\t' -v OFS='\t' '$$1 == "worst" && $$2 == "max" { $$3 = sprintf("%.6f", $$3 + 0.005) } $$1 == "worst"' \
+	awk -F'\t' -v OFS='\t' '$$1 == "worst" && $$2 == "max" { $$3 = sprintf("%.6f", $$3 + 0.005) } $$1 == "worst" || $$1 == "nearest"' \
 	  $(PATHS_RUN)/timing/func/SS/sta.tsv > $(PATHS_BAD)/run/timing/func/SS/sta.tsv
 	@if PATHS_RUN=$(PATHS_BAD)/run PATHS_MODE=func PATHS_CORNER=SS PATHS_OUT=$(PATHS_BAD)/shifted.tsv \
 	    $(PATHS_TIMER) scripts/risk_paths.tcl > $(PATHS_BAD)/shifted.log 2>&1; then \

@@ -20,10 +20,10 @@ set reader [interp create -safe]
 $reader eval {namespace eval ::so {}}
 set handle [open $session_dir/sta.tcl]
 foreach line [split [read $handle] \n] {
-  if {[regexp {^set ::so::(libs|spef|sdc|vars|root) } $line]} { $reader eval $line }
+  if {[regexp {^set ::so::(libs|spef|sdc|vars|root|helper) } $line]} { $reader eval $line }
 }
 close $handle
-foreach name {libs spef sdc vars root} {
+foreach name {libs spef sdc vars root helper} {
   if {[catch { set signoff_$name [$reader eval [list set ::so::$name]] }]} {
     error "$session_dir/sta.tcl sets no ::so::$name"
   }
@@ -33,6 +33,11 @@ interp delete $reader
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
+
+# The inputs of a gate that carry one signal are timed arc by arc, as
+# sign-off's timer does.
+source [expr {[info exists ::env(LAYOUT_HOOKS)] ? $::env(LAYOUT_HOOKS) : "tools/layout_hooks.tcl"}]
+time_inputs_apart
 
 suppress_message STA 1212
 read_lef $tech_lef
@@ -53,15 +58,48 @@ read_spef $signoff_spef
 # ----------------------------------------------------------------------
 
 set ::clock_tree_built 1
+
+# The port budgets count from the register whose clock arrival lies
+# nearest the mean, as sign-off's arrival procedures choose it while the
+# constraints are read. In the layout tool's timer those procedures take
+# their other branch, which also counts the SRAM clock pins, and pick a
+# register as near the mean whose arrivals lie up to 3 ps from those of
+# sign-off's choice. So once the constraints have sourced them, each
+# clock takes the register that sign-off recorded instead.
+set signoff_reference {}
+set handle [open $session_dir/sta.tsv]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^nearest\t([^,]+),(.+)$} $line -> clock pin]} { dict set signoff_reference $clock $pin }
+}
+close $handle
+
+proc signoff_arrival {clock} {
+  set name [get_name [get_clocks $clock]]
+  if {![dict exists $::signoff_reference $name]} {
+    error "$::session_dir/sta.tsv names no reference register for $name"
+  }
+  set pin [get_pins -quiet [dict get $::signoff_reference $name]]
+  if {$pin eq ""} { error "no pin [dict get $::signoff_reference $name] for the $name reference" }
+  return [list -clock $name -reference_pin $pin]
+}
+
+proc take_signoff_arrival {command code result operation} {
+  if {[file normalize [lindex $command end]] eq [file normalize $::signoff_helper]} {
+    proc ::at_mean_arrival {clock} { signoff_arrival $clock }
+  }
+}
+
 dict for {name value} $signoff_vars {
   set ::$name $value
   set ::env($name) $value
 }
 set here [pwd]
 cd $signoff_root
+trace add execution source leave take_signoff_arrival
 foreach file $signoff_sdc {
   source $file
 }
+trace remove execution source leave take_signoff_arrival
 cd $here
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
