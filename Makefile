@@ -690,8 +690,9 @@ scan-sim-negative: $(SCAN_NETLIST) $(SCAN_DIR)/chains.hex $(SCAN_DIR)/cells/copi
 
 # One timer session a mode and corner, on the layout and setup that the
 # sign-off run in PATHS_RUN timed. The layout tool's timer reads the
-# img_ready paths of the 800 ps layout 4.8 ps off sign-off's at TT, past
-# the sessions' 1 ps agreement, so TT is left out and SS and FF are read.
+# img_data output budgets of the 800 ps layout 4.8 ps under sign-off's
+# at TT, where they are its worst setup, past the sessions' 1 ps
+# agreement, so TT is left out and SS and FF are read.
 PATHS_TIMER   = $(LAYOUT)
 PATHS_CORNERS = SS FF
 PATHS_MODES   = func shift

@@ -859,8 +859,9 @@ The risk paths were timed stage by stage in the func mode on the
 routed layout with the sign-off corners (``make paths
 PRODUCT=needlefish_bf8``, from the sign-off run of
 ``runs/17_derivative_first_pass``, within 0.3 ps of sign-off's worst
-slacks at SS). The margins at 941 ps are listed below in ps, each at
-the worst bank, macro or lane of the stage, with the wire of that path.
+slacks in both modes at SS and FF). The margins at 941 ps are listed
+below in ps, each at the worst bank, macro or lane of the stage, with
+the wire of that path.
 
 ====================================== ====== ===== ====== ====== ======= =======
 Stage                                  Budget Used  Margin Wire   Hold SS Hold FF
@@ -869,29 +870,29 @@ Stage                                  Budget Used  Margin Wire   Hold SS Hold F
 *Gather crossbar*
 arbiter to address repeater            911    502   409    155    73      26
 address repeater to SRAM               861    416   445    69     101     17
-SRAM to read register                  545    81    464    78     148     171
+SRAM to read register                  545    81    464    78     156     172
 read register to return repeater       911    545   366    155    69      24
-return repeater to lane select         911    674   237    124    181     81
-lane select to rotator input           911    615   296    15     64      20
+return repeater to lane select         911    673   238    124    197     89
+lane select to rotator input           911    614   297    15     64      20
 *Load bus*
-in_data to edge register               581    280   301    75     69      22
-edge and skid to payload register      911    651   260    121    61      26
-payload to bank write register         911    703   208    146    79      29
+in_data to edge register               581    283   298    75     66      23
+edge and skid to payload register      911    651   260    121    68      30
+payload to bank write register         911    703   208    146    95      37
 bank write register to SRAM            861    403   458    8      96      19
 *Image read-modify-write*
-word to add to through the adder       911    855   56     21     48      18
-block sums through the adder           911    857   54     51     56      21
+word to add to through the adder       911    854   57     21     48      19
+block sums through the adder           911    851   60     51     56      21
 write word to SRAM                     861    487   374    45     99      17
 *Lanes*
-weight products                        911    866   46     15     92      43
+weight products                        911    865   46     15     95      43
 rotation products                      911    861   50     15     64      28
 ====================================== ====== ===== ====== ====== ======= =======
 
-The gather crossbar keeps 237 ps and the load bus 208 ps, so neither
+The gather crossbar keeps 238 ps and the load bus 208 ps, so neither
 needs a further stage at 941 ps. The lanes' products and the image
-adder set the period, as in the four-lane block, with 46 to 56 ps and
-under 51 um of wire. The shift mode is not read here, since the layout
-tool's timer reads its worst setup at SS 3.0 ps off sign-off's.
+adder set the period, as in the four-lane block, with 46 to 60 ps and
+under 51 um of wire. In the shift mode the worst setup path is the
+bound on the ``rst_n`` wire, +398.6 ps at SS.
 
 10.5 Clock
 ----------

@@ -234,3 +234,12 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,168
+   * - ``19_path_sessions``
+     - 2d0ce38 (layout of ``17_derivative_first_pass``)
+     - path sessions of both modes, within 0.3 ps of sign-off at SS
+     - +45.8
+     - 0
+     - +10.6
+     - -
+     - -
+     - -
