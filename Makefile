@@ -265,6 +265,22 @@ clock-negative: $(FLOW_DIR)/17_final.odb scripts/clock_report.tcl
 	  echo "the clock report passed weakened leaf buffers"; exit 1; fi
 	@grep -F 'FAIL' $(FLOW_DIR)/weak_leaves.txt | sed 's/^/bad input, weak leaf buffers: /'
 	@echo "the clock report rejects weakened leaf buffers"
+ifeq ($(PRODUCT),needlefish_bf8)
+	$(call sram_clock_fault,weak_sram_clock,s/^(\s+- sram_clock_(?:feed|buffer)_\d+ )BUF\w+/$${1}BUFx2_ASAP7_75t_L/,after its earliest feeder)
+	$(call sram_clock_fault,sram_on_root,s/ \( sram_clock_feed_0 A \)//; s/^(\s+- clk \( PIN clk \))/$$1 ( sram_clock_feed_0 A )/,before the mean)
+	@echo "the clock report rejects SRAM clocks cut to the smallest drive and one SRAM on the root"
+endif
+
+# The derivative's SRAM clock pins must fail when their buffers are cut
+# to the smallest drive (late) and when one feed hangs on the root (early).
+define sram_clock_fault
+	perl -pe '$(2)' $(FINAL).def > $(FLOW_DIR)/$(1).def
+	@! cmp -s $(FINAL).def $(FLOW_DIR)/$(1).def
+	@if CLOCK_CORNER=slow CLOCK_DEF=$(FLOW_DIR)/$(1).def CLOCK_SPEF=$(FINAL).spef \
+	    $(LAYOUT) scripts/clock_report.tcl > $(FLOW_DIR)/$(1).txt 2>&1; then \
+	  echo "the clock report passed $(1)"; exit 1; fi
+	@grep -F 'FAIL SRAM clock pin $(3)' $(FLOW_DIR)/$(1).txt | sed 's/^/bad input, $(1): /'
+endef
 
 # The project's own checks on the routed design: shift through every
 # chain, four-state reset, clock skew and insertion delay, floorplan and

@@ -110,8 +110,14 @@ puts [format "     %-40s %8.1f ps  %s" "latest register" $late $late_name]
 verdict "mean insertion delay" $mean $latency_budget
 verdict "register skew, latest less earliest" [expr {$late - $early}] $skew_budget
 
-# Each group's worst offset from the mean, with its instance.
-foreach {label group} [list "stream register" $stream "SRAM clock pin" $macros] {
+# Each group's worst offset from the mean, with its instance. A product
+# that clocks its SRAMs ahead of their feeding registers
+# (sram_clock_lead in its settings) holds each SRAM clock pin instead to
+# no later than the earliest register that feeds the macro's inputs,
+# and to no more than sram_early_bound before the mean.
+set groups [list "stream register" $stream]
+if {![info exists sram_clock_lead]} { lappend groups "SRAM clock pin" $macros }
+foreach {label group} $groups {
   set worst 0.0
   set worst_name none
   dict for {name time} $group {
@@ -124,8 +130,35 @@ foreach {label group} [list "stream register" $stream "SRAM clock pin" $macros] 
   puts "     at $worst_name"
 }
 
-foreach name [lsort [dict keys $macros]] {
-  puts [format "     %-50s %+7.1f ps" $name [expr {[dict get $macros $name] - $mean}]]
+if {[info exists sram_clock_lead]} {
+  set latest_after -1e30
+  set latest_name none
+  set earliest_before -1e30
+  set earliest_name none
+  set lines {}
+  dict for {name time} $macros {
+    set feeders {}
+    foreach start [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] -startpoints_only] {
+      if {[get_property $start is_port] || ![get_property $start is_register_clock]} continue
+      set cell [get_full_name [get_cells -of_objects $start]]
+      if {[dict exists $registers $cell]} { lappend feeders [dict get $registers $cell] }
+    }
+    if {[llength $feeders] == 0} { error "$name has no feeding register" }
+    set after [expr {$time - [tcl::mathfunc::min {*}$feeders]}]
+    if {$after > $latest_after} { set latest_after $after; set latest_name $name }
+    if {$mean - $time > $earliest_before} { set earliest_before [expr {$mean - $time}]; set earliest_name $name }
+    lappend lines [format "     %-50s %+7.1f ps off the mean, %+7.1f ps after its earliest feeder" $name \
+      [expr {$time - $mean}] $after]
+  }
+  verdict "SRAM clock pin after its earliest feeder" $latest_after 0.0
+  puts "     at $latest_name"
+  verdict "SRAM clock pin before the mean" $earliest_before $sram_early_bound
+  puts "     at $earliest_name"
+  foreach line [lsort $lines] { puts $line }
+} else {
+  foreach name [lsort [dict keys $macros]] {
+    puts [format "     %-50s %+7.1f ps" $name [expr {[dict get $macros $name] - $mean}]]
+  }
 }
 
 if {$failures > 0} {
