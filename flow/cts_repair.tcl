@@ -30,7 +30,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 read_sdc $sdc_file
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_connect
 
 detailed_placement

@@ -20,7 +20,7 @@ report_stage_timing routed
 # ----------------------------------------------------------------------
 
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
-set hold_misses  [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+set hold_misses  [llength [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1]]
 set router_faults [count_router_faults $build_dir/15_eco_drc_before.rpt]
 
 # Slews are counted with the mode lifted, as sign-off counts them.
@@ -44,7 +44,7 @@ if {$setup_misses + $hold_misses + $slew_misses + $router_faults > 0} {
     read_sdc $sdc_file
   }
   if {$setup_misses > 0} { repair_timing -setup -setup_margin 0 }
-  if {$hold_misses > 0}  { repair_timing -hold -hold_margin 0 }
+  if {$hold_misses > 0}  { repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options }
   global_connect
   detailed_placement
   check_placement -verbose

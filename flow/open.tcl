@@ -62,6 +62,21 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A product may pad the masters with the most pins (pin_dense_masters)
+# by pin_dense_padding sites on each side, in every placement and
+# legalization, so that their pins spread over more tracks.
+if {[info exists pin_dense_masters]} {
+  set padded {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $pin_dense_masters {
+        if {[string match $pattern [$master getName]]} { lappend padded [$master getName]; break }
+      }
+    }
+  }
+  set_placement_padding -masters $padded -left $pin_dense_padding -right $pin_dense_padding
+}
+
 # ----------------------------------------------------------------------
 # Stage checks
 # ----------------------------------------------------------------------

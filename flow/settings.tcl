@@ -150,6 +150,14 @@ set setup_margin      25             ;# ps, for the 10 to 25 ps that routing and
 set slew_margin       15             ;# percent of each slew limit
 set hold_margin       10             ;# ps, for 4 to 6 ps worse hold once the block sits in the top
 
+# A product may keep hold repair from spending setup slack below a
+# margin of its own (repair_timing -setup_margin with -hold).
+if {![info exists hold_repair_options]} { set hold_repair_options {} }
+
+# Hold left under this margin (ps) on the routed design is repaired by
+# the ECO stage; the default mends misses only.
+if {![info exists eco_hold_margin]} { set eco_hold_margin 0 }
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
