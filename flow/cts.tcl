@@ -141,7 +141,7 @@ foreach entry $sram_pins {
       lappend levels [[$driver findITerm A] getNet]
     }
     set feeder [odb::dbInst_create $block [[ord::get_db] findMaster $sram_feed_buffer] sram_clock_feed_$index]
-    set wire [odb::dbNet_create $block sram_clock_feed_$index]
+    set wire [odb::dbNet_create $block sram_feed_$index]
     $wire setSigType CLOCK
     [$feeder findITerm Y] connect $wire
     [$buffer findITerm A] connect $wire
