@@ -281,22 +281,23 @@ own-checks: route
 	$(MAKE) reset-sim unit-gather
 ifeq ($(PRODUCT),needlefish_bf)
 	$(MAKE) release-files-check release-files-negative
+endif
 	$(MAKE) abstract-negative
 	$(MAKE) outline-check outline-check-negative
 	for grade in $(GRADES); do $(MAKE) view-check view-check-negative GRADE=$$grade || exit 1; done
-endif
 
 # The four-lane layout, closed at 1.25 GHz, is signed off in both grades
 # side by side, each run in its own folder, and the derivative in its
 # one. Sign-off runs even where an own check fails, and the target then
-# fails. Each four-lane grade's hand-off constraints and path tables are
-# then checked against its own run, and both runs must have read the same
-# GDS, DEF and netlists. A release takes SIGNOFF_FLAGS=--release.
+# fails. Each grade's hand-off constraints are then checked against its
+# own run, and each four-lane grade's path tables too. Both four-lane
+# runs must have read the same GDS, DEF and netlists. A release takes
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= $(if $(filter needlefish_bf8,$(PRODUCT)),4,7)
-SIGNOFF_NEEDS  = route $(if $(filter needlefish_bf,$(PRODUCT)),views)
+SIGNOFF_AFTER  = handoff-check handoff-check-negative $(if $(filter needlefish_bf,$(PRODUCT)),paths paths-negative)
 
-signoff: $(SIGNOFF_NEEDS)
+signoff: route views
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) own-checks || status=1; \
 	pids=""; \
@@ -309,29 +310,33 @@ signoff: $(SIGNOFF_NEEDS)
 	if [ $(PRODUCT) = needlefish_bf ]; then \
 	  python3 scripts/run_inputs.py $(foreach grade,$(GRADES),build/signoff/$(grade)) \
 	    --also $(FINAL).gds $(FINAL).v || status=1; \
-	  for grade in $(GRADES); do \
-	    $(MAKE) -k handoff-check handoff-check-negative paths paths-negative GRADE=$$grade || status=1; \
-	  done; \
 	fi; \
+	for grade in $(GRADES); do \
+	  $(MAKE) -k $(SIGNOFF_AFTER) GRADE=$$grade || status=1; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
 
+# View files are named by product, and so are the Liberty libraries
+# (needlefish_bf8_slow). The cell inside every view stays needlefish_bf,
+# the GDS's top cell, which sign-off's DRC and LVS read by that name.
 VIEW_DIR     ?= $(BUILD)/views
+VIEW_STEM     = $(VIEW_DIR)/$(PRODUCT)
 VIEW_CORNERS  = slow typical fast
 SDC_NAMES     = $(notdir $(SDC_FILES))
-VIEW_SDC      = $(VIEW_DIR)/model_sdc/needlefish_bf_1250.func.sdc
+VIEW_SDC      = $(VIEW_DIR)/model_sdc/$(notdir $(SDC_FUNC))
 
-VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/needlefish_bf.$(corner).lib)
-VIEW_ABSTRACT = $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt $(BUILD)/abstract/check.txt
+VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM).$(corner).lib)
+VIEW_ABSTRACT = $(VIEW_STEM).lef $(VIEW_STEM).pins.txt $(BUILD)/abstract/check.txt
 VIEW_MODES    = func shift
 VIEW_SDCS     = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/$(grade).$(mode).sdc))
 
-VIEW_SPEF     = $(VIEW_DIR)/needlefish_bf.spef
+VIEW_SPEF     = $(VIEW_STEM).spef
 
-views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_SPEF) $(VIEW_DIR)/needlefish_bf.v
+views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_SPEF) $(VIEW_STEM).v
 
 # The hand-off parasitics are extracted as at sign-off, and the timing
 # views and the hand-off constraints' reference registers rest on them.
@@ -360,27 +365,28 @@ $(VIEW_DIR)/model_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	sed -e '/set_driving_cell/d' -e 's|constraints/|$(VIEW_DIR)/model_sdc/|' $< > $@
 
-$(VIEW_DIR)/needlefish_bf.%.lib: $(FLOW_DIR)/17_final.odb flow/views.tcl $(FLOW_COMMON) $(VIEW_SPEF) \
+$(VIEW_STEM).%.lib: $(FLOW_DIR)/17_final.odb flow/views.tcl $(FLOW_COMMON) $(VIEW_SPEF) \
     $(addprefix $(VIEW_DIR)/model_sdc/,$(SDC_NAMES))
 	@echo "views at the $* corner"
 	@VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(VIEW_SPEF) FLOW_SDC=$(VIEW_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
 	  || { grep -v '^read ' $(VIEW_DIR)/views_$*.log | tail -20; exit 1; }
 	@grep '^timing' $(VIEW_DIR)/views_$*.log
 
-$(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt &: $(FLOW_DIR)/17_final.odb flow/abstract.tcl $(FLOW_COMMON)
+$(VIEW_STEM).lef $(VIEW_STEM).pins.txt &: $(FLOW_DIR)/17_final.odb flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR)
 	@echo "abstract and pin order"
 	@VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 	  || { grep -v '^read ' $(VIEW_DIR)/abstract.log | tail -20; exit 1; }
 	@sed -n '/^read-back of/,$$p' $(VIEW_DIR)/abstract.log | grep -E '^(read-back|\[(WARNING|ERROR))'
 
-$(VIEW_DIR)/needlefish_bf.v: $(FLOW_DIR)/17_final.odb
+$(VIEW_STEM).v: $(FLOW_DIR)/17_final.odb
 	@mkdir -p $(dir $@)
 	cp $(FINAL).v $@
 
 # The committed views are copies of the built ones, which the sign-off
-# compares with each new build.
-COMMITTED_VIEWS = $(VIEW_LIBS) $(VIEW_DIR)/needlefish_bf.lef $(VIEW_DIR)/needlefish_bf.pins.txt $(VIEW_SDCS)
+# compares with each new build. Each product commits its own, with
+# update-views PRODUCT=needlefish_bf8 for the derivative.
+COMMITTED_VIEWS = $(VIEW_LIBS) $(VIEW_STEM).lef $(VIEW_STEM).pins.txt $(VIEW_SDCS)
 
 .PHONY: update-views
 
@@ -402,7 +408,7 @@ VIEW_CHECK_SDC     = constraints/$(GRADE).func.sdc
 # within 5 ps at SS and FF.
 view-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).txt $(VIEW_CHECK_DIR)/view_$(corner).txt)
 
-$(VIEW_CHECK_DIR)/flat_%.txt: $(FLOW_DIR)/17_final.odb $(VIEW_DIR)/needlefish_bf.%.lib $(VIEW_SPEF) scripts/check_views.tcl $(SDC_FILES)
+$(VIEW_CHECK_DIR)/flat_%.txt: $(FLOW_DIR)/17_final.odb $(VIEW_STEM).%.lib $(VIEW_SPEF) scripts/check_views.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
 	@FLOW_SDC=$(VIEW_CHECK_SDC) VIEW_CHECK_SIDE=flat VIEW_CHECK_CORNER=$* VIEW_CHECK_SPEF=$(VIEW_SPEF) \
 	  VIEW_CHECK_FLAT=$@ VIEW_CHECK_TABLE=$@.tmp $(LAYOUT) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/flat_$*.log 2>&1 \
@@ -410,13 +416,13 @@ $(VIEW_CHECK_DIR)/flat_%.txt: $(FLOW_DIR)/17_final.odb $(VIEW_DIR)/needlefish_bf
 	@mv $@.tmp $@
 
 define view_check
-FLOW_SDC=$(VIEW_CHECK_SDC) VIEW_CHECK_SIDE=view VIEW_CHECK_CORNER=$(1) VIEW_CHECK_LIB=$(2) VIEW_CHECK_LEF=$(VIEW_DIR)/needlefish_bf.lef \
+FLOW_SDC=$(VIEW_CHECK_SDC) VIEW_CHECK_SIDE=view VIEW_CHECK_CORNER=$(1) VIEW_CHECK_LIB=$(2) VIEW_CHECK_LEF=$(VIEW_STEM).lef \
 	  VIEW_CHECK_FLAT=$(VIEW_CHECK_DIR)/flat_$(1).txt VIEW_CHECK_TABLE=$(3) $(LAYOUT) scripts/check_views.tcl
 endef
 
-$(VIEW_CHECK_DIR)/view_%.txt: $(VIEW_CHECK_DIR)/flat_%.txt $(VIEW_DIR)/needlefish_bf.%.lib $(VIEW_DIR)/needlefish_bf.lef \
+$(VIEW_CHECK_DIR)/view_%.txt: $(VIEW_CHECK_DIR)/flat_%.txt $(VIEW_STEM).%.lib $(VIEW_STEM).lef \
     scripts/check_views.tcl
-	@status=0; $(call view_check,$*,$(VIEW_DIR)/needlefish_bf.$*.lib,$@.tmp) > $(VIEW_CHECK_DIR)/view_$*.log 2>&1 || status=1; \
+	@status=0; $(call view_check,$*,$(VIEW_STEM).$*.lib,$@.tmp) > $(VIEW_CHECK_DIR)/view_$*.log 2>&1 || status=1; \
 	  sed -n '/^group/,$$p' $(VIEW_CHECK_DIR)/view_$*.log; exit $$status
 	@mv $@.tmp $@
 
@@ -424,9 +430,9 @@ $(VIEW_CHECK_DIR)/view_%.txt: $(VIEW_CHECK_DIR)/flat_%.txt $(VIEW_DIR)/needlefis
 # slow view written with the driving cells left in is no bad input: the
 # layout tool's model leaves the input drivers out either way, and the
 # two files are equal.
-view-check-negative: $(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_DIR)/needlefish_bf.typical.lib $(VIEW_DIR)/needlefish_bf.lef \
+view-check-negative: $(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_STEM).typical.lib $(VIEW_STEM).lef \
     scripts/check_views.tcl
-	@if $(call view_check,slow,$(VIEW_DIR)/needlefish_bf.typical.lib,$(VIEW_CHECK_DIR)/wrong_corner.txt) \
+	@if $(call view_check,slow,$(VIEW_STEM).typical.lib,$(VIEW_CHECK_DIR)/wrong_corner.txt) \
 	    > $(VIEW_CHECK_DIR)/wrong_corner.log 2>&1; then \
 	  echo "the view check passed the typical view as the slow one"; exit 1; fi
 	@grep -F 'FAIL' $(VIEW_CHECK_DIR)/wrong_corner.log | sed 's/^/bad input, typical view as slow: /'
@@ -443,16 +449,16 @@ HANDOFF_DIR  = build/handoff/$(GRADE)
 
 .PHONY: handoff-check handoff-check-negative
 
-handoff-check: $(VIEW_SDCS) $(VIEW_DIR)/needlefish_bf.v
+handoff-check: $(VIEW_SDCS) $(VIEW_STEM).v
 	python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(VIEW_DIR)/sdc --name $(GRADE) \
-	  --corners SS TT FF --shown --netlist $(VIEW_DIR)/needlefish_bf.v --out $(HANDOFF_DIR)/compare --layout '$(LAYOUT)'
+	  --corners SS TT FF --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/compare --layout '$(LAYOUT)'
 
 # A plain copy of the mode's constraints must fail to read alone.
-handoff-check-negative: $(VIEW_DIR)/needlefish_bf.v
+handoff-check-negative: $(VIEW_STEM).v
 	@mkdir -p $(HANDOFF_DIR)/copied
 	cp constraints/$(GRADE).func.sdc $(HANDOFF_DIR)/copied/
 	@if python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(HANDOFF_DIR)/copied --name $(GRADE) \
-	    --modes func --corners SS --shown --netlist $(VIEW_DIR)/needlefish_bf.v --out $(HANDOFF_DIR)/copied/compare \
+	    --modes func --corners SS --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/copied/compare \
 	    > $(HANDOFF_DIR)/copied/compare.log 2>&1; then \
 	  echo "the hand-off comparison passed a copy that sources other files"; exit 1; fi
 	@grep -iE 'fail|error' $(HANDOFF_DIR)/copied/compare.log | head -3 | sed 's/^/bad input, copied constraints: /'
@@ -462,14 +468,15 @@ handoff-check-negative: $(VIEW_DIR)/needlefish_bf.v
 # ----------------------------------------------------------------------
 
 ABSTRACT_DIR   = $(BUILD)/abstract
-ABSTRACT_LEF   = $(VIEW_DIR)/needlefish_bf.lef
-ABSTRACT_PINS  = $(VIEW_DIR)/needlefish_bf.pins.txt
+ABSTRACT_LEF   = $(VIEW_STEM).lef
+ABSTRACT_PINS  = $(VIEW_STEM).pins.txt
 # Width, spacing and wide-shape spacing of the notch pin layers, in um
 ABSTRACT_CHECK = python3 scripts/check_abstract.py --pins $(ABSTRACT_PINS) \
                    --rule M4:0.024:0.024:0.072 --rule M5:0.024:0.024:0.072
 
 # Commit 90c969b holds the last abstract script that closed the whole
-# box, and the notch on every layer.
+# box, and the notch on every layer. It names its files by the cell, for
+# either product.
 ABSTRACT_CLOSED = 90c969b
 
 .PHONY: abstract-negative
@@ -479,6 +486,19 @@ $(ABSTRACT_DIR)/check.txt: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstra
 	@$(ABSTRACT_CHECK) --lef $(ABSTRACT_LEF) > $@.tmp || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@tail -1 $@
+
+# The bad copies' shapes are placed from the product's box width W (the
+# box is W x 2W with its north-east quarter notched) and from the first
+# pin on the notch's horizontal edge, in um. They are a 1 um square at
+# the notch's centre, an M8 strip over the L and a cover on that pin.
+BOX_WIDTH  := $(shell awk '$$2 == "box_width" { print $$3 }' flow/$(PRODUCT).settings.tcl)
+um          = $(shell awk 'BEGIN { printf "%.3f", $(1) }')
+EDGE_PIN    = $(shell awk '$$2 == "notch_horizontal" { print $$3, $$4; exit }' $(ABSTRACT_PINS))
+NOTCH_SHAPE = $(call um,0.75 * $(BOX_WIDTH)) $(call um,1.5 * $(BOX_WIDTH)) \
+              $(call um,0.75 * $(BOX_WIDTH) + 1) $(call um,1.5 * $(BOX_WIDTH) + 1)
+STRAP_SHAPE = $(call um,0.25 * $(BOX_WIDTH)) 0 $(call um,0.25 * $(BOX_WIDTH) + 1) $(call um,$(BOX_WIDTH))
+PIN_SHAPE   = $(call um,$(word 2,$(EDGE_PIN)) - 0.1) $(call um,$(BOX_WIDTH) - 0.26) \
+              $(call um,$(word 2,$(EDGE_PIN)) + 0.1) $(call um,$(BOX_WIDTH))
 
 # Each bad copy must fail for its own reason.
 define abstract_fault
@@ -497,25 +517,27 @@ abstract-negative: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstract.py
 	  echo "the abstract check passed the closed abstract"; exit 1; fi
 	@for fault in 'no obstruction inside the notch' 'no obstruction on M8' 'no obstruction covers a notch pin' 'the OVERLAP shapes'; do \
 	  grep -F "FAIL  $$fault" $(ABSTRACT_DIR)/closed.txt || exit 1; done | sed 's/^/bad input, closed abstract: /'
-	$(call abstract_fault,notch_obstruction,s/(\n  END\nEND needlefish_bf)/\n    LAYER M3 ;\n     RECT  120 250 121 251 ;$$1/,no obstruction inside the notch)
-	$(call abstract_fault,strap_obstruction,s/(\n  END\nEND needlefish_bf)/\n    LAYER M8 ;\n     RECT  40 0 41 183.06 ;$$1/,no obstruction on M8)
-	$(call abstract_fault,covered_pin,s/(\n  END\nEND needlefish_bf)/\n    LAYER M5 ;\n     RECT  92.6 182.8 92.8 183.06 ;$$1/,no obstruction covers a notch pin)
+	$(call abstract_fault,notch_obstruction,s/(\n  END\nEND needlefish_bf)/\n    LAYER M3 ;\n     RECT  $(NOTCH_SHAPE) ;$$1/,no obstruction inside the notch)
+	$(call abstract_fault,strap_obstruction,s/(\n  END\nEND needlefish_bf)/\n    LAYER M8 ;\n     RECT  $(STRAP_SHAPE) ;$$1/,no obstruction on M8)
+	$(call abstract_fault,covered_pin,s/(\n  END\nEND needlefish_bf)/\n    LAYER $(word 1,$(EDGE_PIN)) ;\n     RECT  $(PIN_SHAPE) ;$$1/,no obstruction covers a notch pin)
 	$(call abstract_fault,no_shape,s/\n    LAYER OVERLAP ;\n[^\n]*//,the OVERLAP shapes)
 	$(call abstract_fault,unknown_statement,s/(\n  SIZE )/\n  PROPERTY lifetime 10 ;$$1/,line)
 	@echo "the abstract check rejects the closed abstract and each bad copy"
 
 # ----------------------------------------------------------------------
-# Outline against release 1.0
+# Outline against its reference
 # ----------------------------------------------------------------------
 
-# Every speed grade must keep the size, the L, the pin shapes (supply
-# pins included) and the pin order of release 1.0, so that the chip takes
-# either grade without a floorplan change. The reference is written from
-# the views of commit c5266f5 with --write-reference.
+# Every four-lane speed grade must keep the size, the L, the pin shapes
+# (supply pins included) and the pin order of release 1.0, so that the
+# chip takes either grade without a floorplan change. That reference is
+# written from the views of commit c5266f5 with --write-reference. The
+# derivative's outline is fixed on its own, and its reference is written
+# the same way from its own committed views.
 OUTLINE_DIR       = $(BUILD)/outline
-OUTLINE_LEF       = $(VIEW_DIR)/needlefish_bf.lef
-OUTLINE_PINS      = $(VIEW_DIR)/needlefish_bf.pins.txt
-OUTLINE_REFERENCE = tests/outline/release_1.0.txt
+OUTLINE_LEF       = $(VIEW_STEM).lef
+OUTLINE_PINS      = $(VIEW_STEM).pins.txt
+OUTLINE_REFERENCE = tests/outline/$(if $(filter needlefish_bf8,$(PRODUCT)),needlefish_bf8,release_1.0).txt
 OUTLINE_CHECK     = python3 scripts/check_outline.py --reference $(OUTLINE_REFERENCE)
 
 .PHONY: outline-check outline-check-negative

@@ -28,8 +28,8 @@ proc rect_line {rect} {
 # Closed abstract and shapes near the notch
 # ----------------------------------------------------------------------
 
-set closed_lef $view_dir/$design.closed.lef
-set shapes_lef $view_dir/$design.shapes.lef
+set closed_lef $view_dir/$product.closed.lef
+set shapes_lef $view_dir/$product.shapes.lef
 write_abstract_lef -bloat_occupied_layers $closed_lef
 write_abstract_lef -bloat_factor 0 $shapes_lef
 
@@ -210,7 +210,7 @@ set body [string range $closed 0 $obs_start]
 if {[string index $body 0] eq "#"} {
   set body [string range $body [string first \n $body]+1 end]
 }
-set file [open $view_dir/$design.lef w]
+set file [open $view_dir/$product.lef w]
 puts $file $header
 puts -nonewline $file $body
 puts $file [join $obstruction \n]
@@ -247,7 +247,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set file [open $view_dir/$design.pins.txt w]
+set file [open $view_dir/$product.pins.txt w]
 puts $file $header
 puts $file [format "%-16s %-16s %-5s %10s %10s" port edge layer x_um y_um]
 foreach row [lsort -dictionary -index 0 $rows] {
@@ -266,8 +266,8 @@ if {$inside > 0} {
 
 # The abstract is read back beside the kit's libraries, and what the
 # reader kept is logged with its warnings.
-puts "read-back of $design.lef"
-read_lef $view_dir/$design.lef
+puts "read-back of $product.lef"
+read_lef $view_dir/$product.lef
 set master [[ord::get_db] findMaster $design]
 set kept {}
 foreach box [$master getObstructions] {
