@@ -282,7 +282,7 @@ own-checks: route
 ifeq ($(PRODUCT),needlefish_bf)
 	$(MAKE) release-files-check release-files-negative
 endif
-	$(MAKE) abstract-negative
+	$(MAKE) abstract-negative notch-placement notch-placement-negative
 	$(MAKE) outline-check outline-check-negative
 	for grade in $(GRADES); do $(MAKE) view-check view-check-negative GRADE=$$grade || exit 1; done
 
@@ -479,7 +479,7 @@ ABSTRACT_CHECK = python3 scripts/check_abstract.py --pins $(ABSTRACT_PINS) \
 # either product.
 ABSTRACT_CLOSED = 90c969b
 
-.PHONY: abstract-negative
+.PHONY: abstract-negative notch-placement notch-placement-negative
 
 $(ABSTRACT_DIR)/check.txt: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstract.py
 	@mkdir -p $(dir $@)
@@ -523,6 +523,27 @@ abstract-negative: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstract.py
 	$(call abstract_fault,no_shape,s/\n    LAYER OVERLAP ;\n[^\n]*//,the OVERLAP shapes)
 	$(call abstract_fault,unknown_statement,s/(\n  SIZE )/\n  PROPERTY lifetime 10 ;$$1/,line)
 	@echo "the abstract check rejects the closed abstract and each bad copy"
+
+# The abstract is read back alone into a chip with two cells in the
+# notch, which must stay there without an overlap, and a copy without the
+# L must fail. OpenROAD runs the check, since the layout tool can add no
+# layer to the technology, and its legalizer keeps cells out of the box.
+NOTCH_DIR   = $(ABSTRACT_DIR)/notch
+NOTCH_CHECK = openroad -no_splash -threads 4 -exit scripts/check_notch_placement.tcl
+
+notch-placement: $(ABSTRACT_LEF) scripts/check_notch_placement.tcl
+	@mkdir -p $(NOTCH_DIR)
+	@NOTCH_LEF=$(ABSTRACT_LEF) NOTCH_DIR=$(NOTCH_DIR) $(NOTCH_CHECK) > $(NOTCH_DIR)/check.log 2>&1 \
+	  || { grep -E '^(read-back|FAIL|Error)' $(NOTCH_DIR)/check.log; exit 1; }
+	@grep -E '^(read-back|notch|L:|pass)' $(NOTCH_DIR)/check.log
+
+notch-placement-negative: $(ABSTRACT_LEF) scripts/check_notch_placement.tcl
+	@mkdir -p $(NOTCH_DIR)
+	perl -0pe 's/\n    LAYER OVERLAP ;\n[^\n]*//' $(ABSTRACT_LEF) > $(NOTCH_DIR)/no_shape.lef
+	@! cmp -s $(ABSTRACT_LEF) $(NOTCH_DIR)/no_shape.lef
+	@if NOTCH_LEF=$(NOTCH_DIR)/no_shape.lef NOTCH_DIR=$(NOTCH_DIR) $(NOTCH_CHECK) > $(NOTCH_DIR)/no_shape.log 2>&1; then \
+	  echo "the notch placement check passed an abstract without the L"; exit 1; fi
+	@grep '^FAIL' $(NOTCH_DIR)/no_shape.log | sed 's/^/bad input, no OVERLAP shape: /'
 
 # ----------------------------------------------------------------------
 # Outline against its reference
