@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # needlefish_bf8.layout.toml
-# Build folders and planted faults of the eight-lane layout
+# Build folders, views and planted faults of the eight-lane layout
 # ----------------------------------------------------------------------
 
 # The synthesis and layout folders may be named with -D synth=FOLDER
@@ -13,6 +13,33 @@ flow  = "build/bf8/flow"
 synth = "$synth/needlefish_bf.synth.v"
 def   = "$flow/needlefish_bf.final.def"
 gds   = "$flow/needlefish_bf.final.gds"
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+# The GDS is left out, since its writer stamps the time and a committed
+# copy never equals a rebuilt one. Netlist and parasitics are not
+# committed, as for the four-lane layout.
+[[rebuilt]]
+committed = "views/needlefish_bf8.*.lib"
+built     = "build/bf8/views/needlefish_bf8.*.lib"
+
+[[rebuilt]]
+committed = "views/needlefish_bf8.lef"
+built     = "build/bf8/views/needlefish_bf8.lef"
+
+[[rebuilt]]
+committed = "views/needlefish_bf8.pins.txt"
+built     = "build/bf8/views/needlefish_bf8.pins.txt"
+
+[[rebuilt]]
+committed = "views/needlefish_bf8.func.sdc"
+built     = "build/bf8/views/sdc/needlefish_bf8.func.sdc"
+
+[[rebuilt]]
+committed = "views/needlefish_bf8.shift.sdc"
+built     = "build/bf8/views/sdc/needlefish_bf8.shift.sdc"
 
 # ----------------------------------------------------------------------
 # Faults
