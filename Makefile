@@ -554,7 +554,10 @@ notch-placement-negative: $(ABSTRACT_LEF) scripts/check_notch_placement.tcl
 # chip takes either grade without a floorplan change. That reference is
 # written from the views of commit c5266f5 with --write-reference. The
 # derivative's outline is fixed on its own, and its reference is written
-# the same way from its own committed views.
+# from its views of commit e9470aa with
+#   python3 scripts/check_outline.py --write-reference --commit e9470aa \
+#     --lef views/needlefish_bf8.lef --pins views/needlefish_bf8.pins.txt \
+#     --reference tests/outline/needlefish_bf8.txt
 OUTLINE_DIR       = $(BUILD)/outline
 OUTLINE_LEF       = $(VIEW_STEM).lef
 OUTLINE_PINS      = $(VIEW_STEM).pins.txt
