@@ -524,10 +524,11 @@ abstract-negative: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstract.py
 	$(call abstract_fault,unknown_statement,s/(\n  SIZE )/\n  PROPERTY lifetime 10 ;$$1/,line)
 	@echo "the abstract check rejects the closed abstract and each bad copy"
 
-# The abstract is read back alone into a chip with two cells in the
-# notch, which must stay there without an overlap, and a copy without the
-# L must fail. OpenROAD runs the check, since the layout tool can add no
-# layer to the technology, and its legalizer keeps cells out of the box.
+# The abstract is read back alone into a chip with a cell in the notch,
+# which must pass the placement check and stay put in the legalizer, and
+# a copy without the L must fail. OpenROAD runs the check, since the
+# layout tool can add no layer to the technology, and its legalizer keeps
+# cells out of the whole box.
 NOTCH_DIR   = $(ABSTRACT_DIR)/notch
 NOTCH_CHECK = openroad -no_splash -threads 4 -exit scripts/check_notch_placement.tcl
 

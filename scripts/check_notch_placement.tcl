@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # check_notch_placement.tcl
-# Abstract read back alone, with cells in the notch
+# Abstract read back alone, with a cell in the notch
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -45,6 +45,8 @@ close $channel
 read_verilog $netlist_file
 link_design notch_chip
 
+# The die reaches 10.8 um past the block to the east and north, so that
+# the second inverter can wait beside the block.
 set die [list 0 0 [expr {$width / double($dbu) + 10.8}] [expr {$height / double($dbu) + 10.8}]]
 initialize_floorplan -die_area $die -core_area $die -site $site_name
 set block [ord::get_db_block]
@@ -64,11 +66,14 @@ proc place {name x_share y_share} {
   return [format "%s at %.3f %.3f um" $name [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
-# Cells that the placement check finds overlapping the block. Its
-# padding check takes the block's box rather than the L, and flags the
-# block whenever a cell lies in the notch, so it is not read.
-proc overlapping {} {
+# The placement check's report, and the cells that it finds overlapping
+# the block.
+proc placement_report {} {
   with_output_to_variable report { catch { check_placement -verbose } }
+  return [string trim $report]
+}
+
+proc overlapping {report} {
   set names {}
   foreach line [split $report \n] {
     if {[regexp {^\s*(\S+) \(\S+\) overlaps (\S+) } $line -> first second] && "u_block" in [list $first $second]} {
@@ -91,26 +96,28 @@ if {![dict exists $kept OVERLAP]} {
   lappend faults "the abstract has no OVERLAP shape"
 }
 
-puts "notch: [place u_notch 0.75 0.75], [place u_beside 0.80 0.85]"
-set found [overlapping]
-if {[llength $found]} {
-  lappend faults "cells in the notch overlap the block: $found"
+# One cell goes in the notch. With a second one there the placement
+# check's padding test flags the block, though no cell overlaps it.
+puts "notch: [place u_notch 0.75 0.75], beside: [place u_beside 1.01 0.25]"
+set report [placement_report]
+if {$report ne ""} {
+  lappend faults "the placement check is not clean with a cell in the notch: [join [split $report \n] {; }]"
 } else {
-  puts "pass  no overlap with both cells in the notch"
+  puts "pass  the placement check is clean with a cell in the notch"
 }
 
 set before [corners]
 detailed_placement
 if {[corners] ne $before} {
-  lappend faults "the legalizer moved cells out of the notch: [corners], placed at $before"
+  lappend faults "the legalizer moved cells: [corners], placed at $before"
 } else {
-  puts "pass  the legalizer leaves both cells in the notch"
+  puts "pass  the legalizer leaves the cell in the notch"
 }
 
 # The same check must find a cell in the L, or a clean result above
 # would mean nothing.
 puts "L: [place u_beside 0.25 0.25]"
-if {"u_beside" ni [overlapping]} {
+if {"u_beside" ni [overlapping [placement_report]]} {
   lappend faults "no overlap found with a cell in the L"
 } else {
   puts "pass  a cell in the L overlaps the block"
