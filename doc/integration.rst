@@ -58,6 +58,38 @@ following when they are used.
   about 200 ps more slack than the bound leaves. The chip must keep the
   bound and treat both inputs as asynchronous.
 
+1.1 The eight-lane derivative
+-----------------------------
+
+The derivative ``needlefish_bf8`` is delivered as the same views, built
+from its own layout by ``make route views PRODUCT=needlefish_bf8`` into
+``build/bf8/flow`` and ``build/bf8/views``. Its file names and Liberty
+library names (``needlefish_bf8_slow``, ``_typical`` and ``_fast``)
+carry the product. The cell inside every view, and the GDS's top cell,
+stays ``needlefish_bf``, so a chip that holds both layouts must rename
+one of them. The derivative has one grade, and its files are listed
+below.
+
+============================== ==================================================
+View                           File
+============================== ==================================================
+GDS                            build/bf8/flow/needlefish_bf.final.gds
+Scan-inserted netlist          build/bf8/views/needlefish_bf8.v
+Abstract                       views/needlefish_bf8.lef
+Timing views, SS, TT and FF    views/needlefish_bf8.{slow,typical,fast}.lib
+Parasitics                     build/bf8/views/needlefish_bf8.spef
+Constraints, 1.0625 GHz        views/needlefish_bf8.{func,shift}.sdc
+Pin order                      views/needlefish_bf8.pins.txt
+============================== ==================================================
+
+The committed views come from the derivative's first-pass layout
+(``runs/19_derivative_views``). Its timing views agreed with the flat
+routed block within 1.53 ps at SS and FF in the func mode. Its hand-off
+constraints differ from sign-off's port slacks by up to 2.41 ps at SS
+(setup of the ``clk`` groups), 0.64 ps at TT and 0.21 ps at FF, for the
+reason given above. The notes on the shift mode and the resets apply
+unchanged.
+
 2 Outline and pins
 ==================
 
@@ -262,9 +294,10 @@ Layout         Power at TT  Block drop   Chip grid      Sum
 Derivative     193.4 mW     1.45 / 1.55% 0.84 / 0.90%   2.29 / 2.45%
 ============== ============ ============ ============== ==============
 
-The derivative's block drop is 0.45 points under its bound. It has no
-hand-off views yet, so sections 1 to 3 describe the four-lane block
-alone.
+The derivative's block drop is 0.45 points under its bound. Its
+hand-off views are listed in section 1.1. Sections 2 and 3 give the
+four-lane block's outline and clock figures, and the derivative's are
+in the specification, section 10.
 
 5 Scan
 ======
@@ -295,7 +328,8 @@ SRAM layout                             Black boxes in the GDS, in DRC and in LV
                                         since the kit ships no macro layout
 Chip-level timing                       Not run. The timing views were compared with
                                         the flat block at block level only
-Chip placement in the notch             Not run. The abstract was read back alone
+Chip placement in the notch             Not run. Each abstract was read back alone
+                                        into a small chip with a cell in the notch
 Chip grid and its drop                  Not run. The rule of section 4 is derived
                                         from the block's analysis
 ======================================= ================================================

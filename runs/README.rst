@@ -234,3 +234,12 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,168
+   * - ``19_derivative_views``
+     - 2d0ce38 (layout of ``17_derivative_first_pass``)
+     - hand-off views, view and outline checks pass, hand-off SDC 2.41 ps off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
