@@ -243,3 +243,12 @@ derivative are at its 941 ps.
      - -
      - -
      - -
+   * - ``21_derivative_views``
+     - 2d0ce38 (layout of ``17_derivative_first_pass``)
+     - hand-off views, view and outline checks pass, hand-off SDC 2.41 ps off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
