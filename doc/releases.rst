@@ -1,0 +1,245 @@
+.. ----------------------------------------------------------------------
+.. releases.rst
+.. Releases of needlefish_bf and how to rebuild them
+.. ----------------------------------------------------------------------
+
+========================================
+needlefish_bf releases
+========================================
+
+Two products are built from one RTL. The four-lane block
+``needlefish_bf`` was released as 1.0 at 1.0625 GHz and as 1.1, one
+layout signed off in two speed grades. The eight-lane derivative
+``needlefish_bf8`` is the same RTL with ``LANES`` = 8 at 1.0625 GHz on
+an outline of its own, and it has had a first full pass but no
+release. A release is a commit from which ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilds synthesis, layout, GDS and views
+and signs them off, and each release and sign-off run has a record
+under ``runs/``.
+
+The releases and the sign-off runs between them are listed below.
+
+============================ ======= ================================== ======================
+Release or run               Commit  Record                             Configurations
+============================ ======= ================================== ======================
+Release 1.0                  c5266f5 ``runs/11_release`` (64f812b)      ``needlefish_bf``
+Release 1.1                  2a08ee8 ``runs/14_release`` (a4303f8)      ``needlefish_bf_1250``
+                                                                        and ``needlefish_bf``
+Four-lane block after split  9304798 ``runs/18_four_lane_after_split``  ``needlefish_bf_1250``
+                                                                        and ``needlefish_bf``
+Derivative, first full pass  ad58f00 ``runs/17_derivative_first_pass``  ``needlefish_bf8``
+                             439f7de
+============================ ======= ================================== ======================
+
+1 Release 1.0
+=============
+
+Release 1.0 is commit c5266f5, with its record committed at 64f812b
+(``runs/11_release``). It has one configuration, ``needlefish_bf`` at
+1.0625 GHz (941 ps). ``make signoff SIGNOFF_FLAGS=--release`` in a
+fresh clone of c5266f5 with an empty home folder rebuilt everything,
+ran the project's own checks and the sign-off with its release bars,
+and exited 0 after 43 minutes. The verdict was::
+
+    SIGNOFF PASS needlefish_bf: 31 passed; not applicable: frozen, antenna, levels
+
+The hand-off constraints agreed with sign-off within 0.94 ps, and
+every own check passed. Setup at SS was +42.3 ps, hold at FF +9.7 ps,
+the worst static drop 2.29% and the workload 279,947 cycles
+(``runs/11_release``). The earlier release run of the same RTL, made
+before the views were committed and the faults planted, gave
+``SIGNOFF PASS needlefish_bf: 29 passed`` with the same figures
+(``runs/07_release``).
+
+2 Release 1.1
+=============
+
+Release 1.1 is commit 2a08ee8, with its record committed at a4303f8
+(``runs/14_release``). Its RTL was frozen for the 1.25 GHz grade at
+082bd71 (``runs/12_grade_baseline``) and laid out at 800 ps
+(``runs/13_grade_route``). The one layout keeps release 1.0's outline,
+pins and pin order and is signed off in the two grades below.
+
+==================== ========== ====== ============ ========== ========== ==========
+Configuration        Clock      Period Setup at SS  Worst drop Drop bound Power, TT
+==================== ========== ====== ============ ========== ========== ==========
+needlefish_bf_1250   1.25 GHz   800 ps +29.6 ps     1.71%      2.05%      200.1 mW
+needlefish_bf        1.0625 GHz 941 ps +170.6 ps    1.46%      3%         170.5 mW
+==================== ========== ====== ============ ========== ========== ==========
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 2a08ee8
+with an empty home folder rebuilt synthesis, the layout stages, the
+GDS and the views of both grades, and signed off both configurations
+side by side::
+
+    SIGNOFF PASS needlefish_bf_1250: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS needlefish_bf: 31 passed; not applicable: frozen, antenna, levels
+    pass  2 runs read the same 3 layout files
+
+Both runs read the GDS fcb9868cb25b0f6b, the DEF 3a8d5e4560f38e6f and
+the netlist dd060199d148fd0e. The make target then failed on one own
+check, since the hand-off constraints agree with sign-off within
+1.14 ps at SS hold against the project's 1 ps::
+
+    FAIL: func SS stream hold: sign-off 32.54, hand-off 33.67
+    FAIL: hand-off constraints against sign-off within 1.0 ps at SS and TT and FF
+
+Make stopped each grade's hand-off and path targets at that failure,
+and the targets after it were run by hand in the same clone, each
+rejecting its bad inputs. The miss stays open as ``handoff_sdc`` in
+``tb/pending``.
+
+Release 1.1 closed the following for the four-lane block
+(``runs/13_grade_route``, ``runs/14_release``):
+
+- the specification with its grade section, the review table with G1
+  to G6, the reference model and its cases
+- the RTL, the top-level testbench and the unit benches
+- constraints by grade and mode, and synthesis
+- floorplan, power grid, placement, scan with the chains re-ordered by
+  clock leaf, clock tree, routing, ECO and fill stages, and the merged
+  GDS
+- CI, the views and hand-off files of both grades, and the sign-off of
+  both grades on one layout
+- the worst and risk paths at 800 ps
+
+3 The four-lane block after the split
+=====================================
+
+The product split moved the four-lane numbers into their own settings
+and split the sign-off configuration by layout. ``make signoff
+SIGNOFF_JOBS=5`` on commit 9304798 signed off both grades again with
+release 1.1's figures (``runs/18_four_lane_after_split``)::
+
+    SIGNOFF PASS needlefish_bf_1250: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS needlefish_bf: 31 passed; not applicable: frozen, antenna, levels
+    pass  2 runs read the same 3 layout files
+
+The new release-file check found the DEF and netlist equal to release
+1.1's and the GDS equal to its content digest::
+
+    pass  gds  build/flow/needlefish_bf.final.gds  1038767d0654e48b
+    pass  def  build/flow/needlefish_bf.final.def  3a8d5e4560f38e6f
+    pass  netlist  build/synth/needlefish_bf.synth.v  dd060199d148fd0e
+    release files check passed
+
+The hand-off comparison first failed in every session because the
+shared settings sourced the product's file by a path from the
+project's root. With that fixed, it gave release 1.1's 1.14 ps miss in
+both grades.
+
+4 The derivative's first full pass
+==================================
+
+The derivative was synthesized at commit 2d0ce38 (82,924 cells against
+an estimate of 85,000, ``runs/15_derivative_synthesis``), its outline
+fixed at 204.12 x 408.24 um, and its floorplan given a 28 um image
+channel in place of 14 um (``runs/16_derivative_placement``). The
+layout of commit 1585b02 was routed, merged to GDS and signed off once
+alone at commit ad58f00 (``runs/17_derivative_first_pass``)::
+
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL needlefish_bf8 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every check that judges the design passed. ``record`` failed because
+the run table had no row for the new configuration yet. The same
+layout, signed off again with ``--record`` and the goals that held its
+die area, current and drop bound at commit 439f7de, gave equal figures
+and wrote the derivative's first row::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS needlefish_bf8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+That run applied no release bars. The figures of the pass are listed
+below against the derivative's targets (``runs/17_derivative_first_pass``).
+
+===================================== ========================= ========================== ==============================
+Target                                Specification             Measured                   Source
+===================================== ========================= ========================== ==============================
+Sign-off                              SIGNOFF PASS              SIGNOFF PASS, ``--record`` ``signoff run``
+Transmit, 256 elements, 8 lanes       at most 160,000 cycles    149,070 cycles (0.932)     bench ``workload``
+Gather latency, every bank and lane   7 cycles                  7 on all 16 banks          gather unit bench at 8 lanes
+Setup at SS, 5% OCV                   slack >= 0 at 941 ps      +45.8 ps                   ``slack``
+Hold at SS, TT and FF                 slack >= 0                +30.4, +19.9, +10.6 ps     ``slack``
+IR drop, worst rail, static           2.00% (goal), 3%          1.55%                      ``ir``
+Die area                              83,330 um2 (goal)         83,329.9 um2               ``goals``
+Pin edges and order                   those of release 1.0      equal, 765 pins            ``make pin-order-check``
+Cells                                 170,000 ceiling           82,900 synthesized         ``size``
+DRC, LVS, routing                     clean                     0, clean, 0                ``drc``, ``lvs``, ``routing``
+SLVT share                            at most 32%               5.4% of cells              ``scripts/vt_share.py``
+Register skew and insertion at SS     47.1 ps, 357 ps           36.3 ps, 296.9 ps          ``make clock-report``
+Scan chains                           16, shift through each    16 of 16 pass              ``make scan-sim``
+Coverage, lines and branches          at least 90%              99.5%, 98.1%               ``coverage``
+Mutants, all and control              85% and 70% at least      29 of 30, 19 of 20         ``mutants``
+Planted faults                        each caught               6 of 6                     ``faults``
+Four-lane files                       release 1.1's             equal (GDS by content)     ``make release-files-check``
+===================================== ========================= ========================== ==============================
+
+The derivative draws 193.4 mW on the workload at TT. Its first pass
+closed the design file and constraints, the first synthesis, the
+outline, the floorplan with its pins on release 1.0's edges and order,
+placement, scan, clock tree, routing, ECO, fill and GDS, the own checks
+on its routed layout, its part of CI, its section of the
+specification, the review rows D1 to D5, and the figures that its lock
+needed (the integration notes, section 4.2).
+
+The derivative's path session of the shift mode read its worst setup
+2.95 ps off sign-off and was refused. The sessions now take
+sign-off's reference register of each clock and time the inputs of a
+gate carrying one signal arc by arc, and every session of both modes
+on both layouts meets sign-off's worst setup within 0.22 ps at SS
+(``runs/19_path_sessions``).
+
+5 Release 1.2
+=============
+
+The record of release 1.2 is ``runs/21_release``.
+
+6 Rebuilding a release
+======================
+
+A release is rebuilt in a clone of its own, with an empty home folder
+and a bare environment. Only the runs named below were made. A recipe
+that the records of this repository do not show run is not claimed to
+pass.
+
+6.1 Release 1.0
+---------------
+
+Release 1.0's checkout predates the 1.25 GHz grade's locked limits, so
+it is rebuilt from its record's commit in a folder of its own, where
+the lock check has nothing to compare::
+
+    git clone REPOSITORY /some/folder/needlefish-bf-1.0
+    cd /some/folder/needlefish-bf-1.0 && git checkout 64f812b
+    env -i PATH="$PATH" HOME=$(mktemp -d) make signoff SIGNOFF_FLAGS=--release
+
+This recipe was run (``runs/14_release``, section 2). The first run
+rebuilt everything and passed its own checks, but its sign-off was
+killed for memory while two other sign-offs ran beside it. Run again
+in the same clone alone, it reused the built layout, exited 0 and
+gave::
+
+    SIGNOFF PASS needlefish_bf: 30 passed; not applicable: lock, frozen, antenna, levels
+    pass: hand-off constraints against sign-off within 1.0 ps at SS and TT and FF
+
+Every own check passed, and the figures equal release 1.0's record.
+
+6.2 Release 1.1
+---------------
+
+Release 1.1 is rebuilt in the same way from its own commit::
+
+    git clone REPOSITORY /some/folder/needlefish-bf-1.1
+    cd /some/folder/needlefish-bf-1.1 && git checkout 2a08ee8
+    env -i PATH="$PATH" HOME=$(mktemp -d) make signoff SIGNOFF_FLAGS=--release
+
+The run of ``runs/14_release`` was made in a fresh clone of 2a08ee8
+with an empty home folder, where the lock check passed 3 of 3 items.
+It gave ``SIGNOFF PASS`` for both configurations, as in section 2,
+and the make target failed on the hand-off constraints' 1.14 ps. At
+2a08ee8 the target stops each grade's hand-off and path targets at
+that failure, since the ``-k`` that lets them go on came with the
+record (a4303f8). The recipe as written above, in a folder where the
+lock check has nothing to compare, has not been run and is not
+claimed to pass.
