@@ -49,6 +49,12 @@ A transfer on either stream takes place on a rising edge of ``clk`` at
 which valid and ready are both high. The sender must hold a beat stable
 until it is taken. ``in_ready`` may fall without a beat being taken.
 
+The eight-lane derivative ``needlefish_bf8`` has the same ports with
+the same widths, and runs ``clk`` at 1.0625 GHz (941 ps) only. Its lane
+count changes no port, block format or register field. It is seen in
+the ID register (section 4) and in the counts of a transmit's cycles
+and stalls (TX_CYCLES and STALLS).
+
 2 Input blocks
 ==============
 
@@ -190,6 +196,9 @@ Offset  Name         Access  Clock  Contents
                                     reset began)
 0x020   IRQ_ENABLE   RW      pclk   mask of IRQ_STATUS, bits 2:0; resets to 0
 ======= ============ ======= ====== ============================================
+
+ID reads 0x4E460104 in the four-lane block and 0x4E460108 in the
+eight-lane derivative, whose LANES is 8.
 
 ``irq`` is high while any bit of IRQ_STATUS is set with its IRQ_ENABLE
 bit. Counters saturate at their largest value and reset with clk.
