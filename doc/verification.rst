@@ -366,3 +366,78 @@ and the eight-lane derivative from ``signoff/needlefish_bf8.layout.toml``,
 whose scan cut and linked DEF are made from the derivative's routed
 netlist and synthesis in ``build/bf8``. The derivative's first full pass
 caught all six (``runs/17_derivative_first_pass``).
+
+
+7 Checks of the layout
+======================
+
+The project's own checks read the netlists, DEFs, views and sign-off
+runs of each layout. CI runs those of the placed design, ``make
+own-checks`` those of the routed design, and ``make signoff`` the own
+checks and, for the four-lane grades, the hand-off and path checks.
+The derivative's path checks are run as ``make paths-negative
+PRODUCT=needlefish_bf8``. Every check has a bad input that must fail.
+The checks are listed below with the run record, named as in the run
+table, in which that failure was seen.
+
+======================== ================================== ================================== ============================
+Target                   Rule                               Bad input that must fail           Seen failing in
+======================== ================================== ================================== ============================
+``scan-sim``             a pattern shifts through each of   two chains crossed, and one        ``14_release``,
+                         the 16 chains of the netlist       chain's inversion flipped          ``17_derivative_first_pass``
+``clock-report``         at SS and FF, mean insertion       every second leaf buffer cut to    ``14_release``,
+                         within the product's budget, and   the smallest drive                 ``17_derivative_first_pass``
+                         register skew and each stream
+                         register's offset from the mean
+                         within 5% of the period
+``clock-report``         four-lane SRAM clock pins, each    as above                           ``14_release``
+                         within 5% of the period of the
+                         registers' mean
+``clock-report``         derivative SRAM clock pins at SS   ``weak_sram_clock``, every SRAM    none yet
+                         and FF, each no later than the     clock buffer cut to the smallest
+                         earliest register feeding the      drive, and ``sram_on_root``, one
+                         macro's inputs and no more than    SRAM's feed moved onto the clock
+                         100 ps before the registers' mean  root, in ``make clock-negative``
+                                                            ``PRODUCT=needlefish_bf8``
+``ci-flow``              macros, pins and utilization as    ``clk`` moved from the notch       CI of
+                         the settings give them after       corner to the south edge           ``17_derivative_first_pass``
+                         global placement, and the legal    (``check-negative``)
+                         placement and scan chains on the
+                         routed DEF
+``pin-order-check``      every pin on release 1.0's edge    ``scan_en`` moved to the west edge ``17_derivative_first_pass``
+                         and in its order along that edge,  (``pin-order-check-negative``)
+                         after global placement and on the
+                         routed DEF
+``scripts/vt_share.py``  SLVT at most 32% of the cells      every cell SLVT                    ``14_release``,
+                                                                                               ``17_derivative_first_pass``
+``equiv``                the netlist after global placement the ``irq`` port buffer made an    CI of
+                         equal to the RTL                   inverter (``equiv-negative``)      ``17_derivative_first_pass``
+``release-files-check``  four-lane GDS content digest, DEF  a cell moved by a site, one GDS    ``18_four_lane_after_split``
+                         and netlist equal to release       coordinate changed, and a cut GDS
+                         1.1's                              (``release-files-negative``)
+``release-placed``       four-lane placed DEF equal to      a cell moved by a site             CI of
+                         release 1.1's                      (``release-placed-negative``)      ``17_derivative_first_pass``
+``outline-check``        four-lane abstract's L, pin shapes a pin moved by a track, two pins   ``14_release``
+                         and pin order equal to release     swapped, and a cut LEF
+                         1.0's                              (``outline-check-negative``)
+``abstract-negative``    four-lane abstract with nothing in the closed abstract and five bad   ``14_release``
+                         the notch or on M8 and M9, and     copies
+                         every notch pin open
+``view-check``           each four-lane grade's Liberty     the typical view as the slow one   ``14_release``
+                         views within 5 ps of the routed    (``view-check-negative``)
+                         block at SS and FF
+``handoff-check``        port slacks of each four-lane      a plain copy of the mode's         ``14_release``
+                         grade's SDC, read alone, within    constraints
+                         1 ps of sign-off at SS, TT and FF  (``handoff-check-negative``)
+``paths``                both modes at SS and FF on both    sign-off's worst slack moved by    ``19_path_sessions``
+                         layouts, worst setup at SS and     5 ps, and a table without the
+                         hold at SS and FF within 1 ps of   ``gather.return.15`` path
+                         sign-off                           (``paths-negative``)
+======================== ================================== ================================== ============================
+
+The hand-off constraints miss their own bound in both grades (1.14 ps
+against 1 ps), which stays open in ``tb/pending``. The derivative has
+none of the hand-off checks yet:
+
+- derivative hand-off view checks (view-check, handoff-check, abstract,
+  outline against its own committed pin order): see the Makefile
