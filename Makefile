@@ -307,22 +307,27 @@ endif
 # one. Sign-off runs even where an own check fails, and the target then
 # fails. Each grade's hand-off constraints are then checked against its
 # own run, and each four-lane grade's path tables too. Both four-lane
-# runs must have read the same GDS, DEF and netlists. A release takes
-# SIGNOFF_FLAGS=--release.
+# runs must have read the same GDS, DEF and netlists. Each run's peak
+# memory, of its process tree and of the machine, is written beside its
+# log. A release takes SIGNOFF_FLAGS=--release, or make release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= $(if $(filter needlefish_bf8,$(PRODUCT)),4,7)
-SIGNOFF_AFTER  = handoff-check handoff-check-negative $(if $(filter needlefish_bf,$(PRODUCT)),paths paths-negative)
+SIGNOFF_AFTER  = handoff-check handoff-check-negative paths paths-negative
 
 signoff: route views
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) own-checks || status=1; \
 	pids=""; \
 	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$$grade \
+	  python3 scripts/memory_peak.py --out build/signoff/$$grade.memory -- \
+	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$$grade \
 	    > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do echo "== $$grade"; grep -vE '^(PASS|N/A) ' build/signoff/$$grade.log; done; \
+	for grade in $(GRADES); do \
+	  echo "== $$grade"; grep -vE '^(PASS|N/A) ' build/signoff/$$grade.log; \
+	  grep -E '^(minutes|tree|machine)' build/signoff/$$grade.memory || status=1; \
+	done; \
 	if [ $(PRODUCT) = needlefish_bf ]; then \
 	  python3 scripts/run_inputs.py $(foreach grade,$(GRADES),build/signoff/$(grade)) \
 	    --also $(FINAL).gds $(FINAL).v || status=1; \
@@ -330,6 +335,22 @@ signoff: route views
 	for grade in $(GRADES); do \
 	  $(MAKE) -k $(SIGNOFF_AFTER) GRADE=$$grade || status=1; \
 	done; \
+	exit $$status
+
+# A release rebuilds both layouts and signs off the four-lane pair side
+# by side, then the derivative alone, so that no more than two runs share
+# the machine's memory: release 1.0's rebuild was killed for memory
+# beside two other sign-offs. Each run writes its figures to
+# runs/signoff.csv. Every step runs even after a failure.
+RELEASE_FLAGS = --release --record
+
+.PHONY: release
+
+release:
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
+	$(MAKE) signoff PRODUCT=needlefish_bf8 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
+	echo "== verdicts"; tail -qn 1 $(foreach grade,needlefish_bf_1250 needlefish_bf needlefish_bf8,build/signoff/$(grade).log); \
 	exit $$status
 
 # ----------------------------------------------------------------------
