@@ -243,9 +243,18 @@ derivative are at its 941 ps.
      - -
      - -
      - -
+   * - ``20_derivative_closure``
+     - 2d0ce38 (flow 886d279)
+     - whole sign-off, every check but ``faults`` passes (full disk); ``faults`` alone 6 of 6
+     - +62.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 15,226
    * - ``21_derivative_views``
      - 2d0ce38 (layout of ``17_derivative_first_pass``)
-     - hand-off views, view and outline checks pass, hand-off SDC 2.41 ps off
+     - hand-off views; on the closed layout every view check passes, hand-off SDC within 0.93 ps
      - -
      - -
      - -

@@ -21,20 +21,20 @@ needlefish_bf8,bench_conflict_stalls,0
 needlefish_bf8,bench_lanes,8
 needlefish_bf8,bench_transmit_cycles,149070
 needlefish_bf8,bench_transmit_elements,256
-needlefish_bf8,cell_area_um2,15525.1
+needlefish_bf8,cell_area_um2,15225.5
 needlefish_bf8,core_area_um2,82011.9
 needlefish_bf8,die_area_um2,83329.9
 needlefish_bf8,excepted_endpoints,176
 needlefish_bf8,exceptions,7
-needlefish_bf8,hold_slack_ns,0.010629
+needlefish_bf8,hold_slack_ns,0.013803
 needlefish_bf8,max_delays_ns,0.941
 needlefish_bf8,period_ns,0.941
-needlefish_bf8,power_mw,193.382
-needlefish_bf8,setup_slack_ns,0.045821
+needlefish_bf8,power_mw,193.361
+needlefish_bf8,setup_slack_ns,0.062539
 needlefish_bf8,synth_cells,82900
 needlefish_bf8,timed_endpoints,85948
 needlefish_bf8,transmit_bound_ratio,0.931688
-needlefish_bf8,wire_length_um,699806
+needlefish_bf8,wire_length_um,698177
 needlefish_bf_1250,bench_conflict_stalls,0
 needlefish_bf_1250,bench_lanes,4
 needlefish_bf_1250,bench_transmit_cycles,280142
