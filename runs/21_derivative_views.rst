@@ -210,3 +210,39 @@ unchanged.
 - ``make signoff PRODUCT=needlefish_bf8`` was not run, so sign-off has
   not compared the committed views with a build. No chip-level timing,
   placement or grid was run for either product.
+
+4 Views of the closed layout
+============================
+
+The derivative's layout was closed afterwards (``20_derivative_closure``),
+and its views were built again from it in a folder of their own
+(``make views PRODUCT=needlefish_bf8``, 80 s) and committed with
+``make update-views PRODUCT=needlefish_bf8`` (commit 79de874). The pin
+order is unchanged; the abstract, the three timing views and the two
+hand-off SDCs changed with the layout. The checks were run again, the
+hand-off check against the closed layout's sign-off run
+(``HANDOFF_RUN`` and ``PATHS_RUN`` set to that run's folder).
+
+- Timing views against the flat block: within 0.88 ps at SS and FF in
+  every port group (image hold at FF, -0.88 ps); the typical view
+  handed over as the slow one fails in 7 groups.
+- Hand-off constraints: the ``clk`` reference register is now
+  ``u_image_mem.g_macro[1].read_register[181]$_DFF_P_/CLK``, at most
+  0.823 ps from each corner's own choice, and every group of both modes
+  agrees with sign-off within 0.926 ps at SS, 0.060 ps at TT and
+  0.258 ps at FF; the check passes::
+
+      func SS: ... output ports alone within 0.926 ps of sign-off
+        stream  setup  sign-off    305.72  hand-off    306.64  difference  +0.93  pass
+        stream  hold   sign-off     61.85  hand-off     62.53  difference  +0.68  pass
+      func TT: ... output ports alone within 0.060 ps of sign-off
+      func FF: ... output ports alone within 0.258 ps of sign-off
+
+  The copied constraints still fail to read alone.
+- Abstract, notch placement and outline: each passes, and each bad
+  copy fails with the lines of section 2.5 (the M5 obstructions now
+  number 66, against 76).
+
+The miss of section 2.2 belonged to the first pass's layout and its
+reference register; on the closed layout, which is the one handed off,
+the check passes, so no open item stands for it.
