@@ -15,7 +15,8 @@ three independent reviews (ordinary operation, limits and errors, and
 budgets), giving R1 to R8. A second reading of the plan gave cases C1
 to C4, which the specification settled before the RTL was written. The
 plan of the 1.25 GHz grade was reviewed in the same way, giving G1 to
-G6, and the plan of the eight-lane derivative, giving D1 to D5. Each
+G6, the plan of the eight-lane derivative, giving D1 to D5, and its
+plan for closure, hand-off and release, giving DR1 to DR4. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Bench
 runs are named as in the test plan (``verification.rst``).
@@ -134,7 +135,7 @@ runs are named as in the test plan (``verification.rst``).
    * - D3
      - The derivative's outline and block IR bound stood outside the lock, so block and chip grid together could reach about 4%
      - medium
-     - The first full pass fixes the outline at 52% from the first synthesis and measures the current. Die area, power and the block's bound are recorded (integration 4.2) and held as goals of ``needlefish_bf8.toml`` until the lock takes them.
+     - The first full pass fixes the outline at 52% from the first synthesis and measures the current. Die area, power and the block's bound are recorded (integration 4.2) and held as goals of ``needlefish_bf8.toml`` until the lock took them; the derivative's locked limits now hold all three.
      - The first full pass's record of outline, power and derived share (``runs/17_derivative_first_pass``).
    * - D4
      - CI would never synthesize, place or constrain the derivative, so its SDCs, outline and pin settings would land unrun
@@ -146,6 +147,27 @@ runs are named as in the test plan (``verification.rst``).
      - medium
      - One include for what both layouts share and one for each layout (build folders, committed views, planted faults), with the derivative's feed points written from its own grid.
      - Both four-lane configurations after the split, and the derivative's faults caught in its own build (``runs/17_derivative_first_pass``).
+   * - DR1
+     - The draft committed every derivative view, the GDS, netlist and SPEF included, under ``[[rebuilt]]``; the GDS writer stamps the write time, so a committed GDS never equals the rebuilt one and a release run fails ``rebuilt``
+     - high
+     - The derivative commits the same seven kinds of file as the four-lane block (abstract, Liberty at SS, TT and FF, ``func`` and ``shift`` SDC, pin order), named ``needlefish_bf8``, and lists only those under ``[[rebuilt]]``; GDS, netlist and SPEF are built by the Makefile.
+     - ``rebuilt`` in the release run of ``needlefish_bf8`` (``runs/22_release``).
+   * - DR2
+     - The draft renamed the cell to ``needlefish_bf8`` inside every view, while DRC and LVS read the GDS's top cell as ``needlefish_bf`` and the abstract's FOREIGN and the view checks name it so; both products' Liberty libraries would also have had one name
+     - high
+     - The cell stays ``needlefish_bf`` in every view, the files and the Liberty library names carry the product (``needlefish_bf8_slow``), and the integration notes state that one chip library holds one of the two products.
+     - The view, abstract, notch-placement, outline and hand-off checks on the derivative's views, each seen failing on a bad view of the derivative (``runs/21_derivative_views``), and again in the release run.
+   * - DR3
+     - Three release sign-offs side by side with the Makefile's 7, 7 and 4 threads on 15 cores and 47 GiB, where release 1.0's rebuild was killed for memory beside two other sign-offs, and no run recorded its peak memory
+     - medium
+     - ``make release`` signs off the four-lane pair side by side and then the derivative alone, and each run writes its peak memory, of its process tree and of the machine, beside its log (``scripts/memory_peak.py``).
+     - The release record (``runs/22_release``).
+   * - DR4
+     - The plan held the four-lane GDS to the raw checksum fcb9868cb25b0f6b, which carries the write time and cannot be rebuilt
+     - low
+     - The plan names the GDS's content digest with the dates zeroed, as the release-files check compares it.
+     - ``release-files-check`` in the release run (``runs/22_release``).
+
 
 2 Decisions taken with the findings
 ===================================

@@ -66,9 +66,11 @@ from its own layout by ``make route views PRODUCT=needlefish_bf8`` into
 ``build/bf8/flow`` and ``build/bf8/views``. Its file names and Liberty
 library names (``needlefish_bf8_slow``, ``_typical`` and ``_fast``)
 carry the product. The cell inside every view, and the GDS's top cell,
-stays ``needlefish_bf``, so a chip that holds both layouts must rename
-one of them. The derivative has one grade, and its files are listed
-below.
+stays ``needlefish_bf``: that is the cell that sign-off's DRC and LVS
+read and that the abstract's FOREIGN names, so the files delivered are
+those that were signed off. The two products are alternatives, and one
+chip library holds one of them. The derivative has one grade, and its
+files are listed below.
 
 ============================== ==================================================
 View                           File
@@ -107,6 +109,14 @@ beside the image memory, and APB, the interrupt, ``pclk``, ``presetn``
 and the scan ports on the south edge. Pins on vertical edges are on M4
 or M6, on horizontal edges on M5 or M7, and all lie on the routing
 tracks.
+
+The derivative's outline is the same L in a box of 204.12 x 408.24 um
+(83,330 um2), with the north-east quarter (102.06 x 204.12 um) notched;
+the L covers 62,497 um2. Its pins keep the same edges and the same
+order along each edge as release 1.0, at positions that follow its
+outline, and its committed pin order is ``views/needlefish_bf8.pins.txt``.
+Its abstract is built in the same way, with the obstructions of the
+table below and the L as one OVERLAP polygon.
 
 2.1 Abstract
 ------------
@@ -211,6 +221,31 @@ synchronized and need no exception at the top. ``rst_n`` and
 ``presetn`` may be asserted asynchronously, and each is synchronized in
 its own domain.
 
+3.1 The eight-lane derivative
+-----------------------------
+
+The derivative's tree also starts at the notch corner, at its 941 ps
+period. Its SRAMs are clocked ahead of the registers that feed them
+(specification, section 10.5), so its SRAM clock pins are held to no
+later than their earliest feeding register and to no more than 100 ps
+before the registers' mean, not to the registers' skew bound. The
+figures below are from the project's clock report on its routed block
+(``runs/20_derivative_closure``).
+
+=================================== ========== ========== ===========
+Figure                              SS         FF         Bound
+=================================== ========== ========== ===========
+Mean insertion delay                302.1 ps   170.9 ps   357, 204 ps
+Register skew                       41.2 ps    23.6 ps    47.1 ps
+Stream registers off mean           9.4 ps     7.9 ps     47.1 ps
+SRAM clock pins after their feeders -33.9 ps   -15.6 ps   0 ps
+SRAM clock pins before the mean     77.9 ps    45.8 ps    100 ps
+=================================== ========== ========== ===========
+
+The port budgets are those of the 1.0625 GHz grade, counted from the
+mean arrival at the registers, and its hand-off constraints are
+``views/needlefish_bf8.{func,shift}.sdc``.
+
 4 Power
 =======
 
@@ -274,30 +309,28 @@ The derivative ``needlefish_bf8`` has its own outline, 204.12 x
 ``scripts/power_sources.py`` from its grid into
 ``signoff/needlefish_bf8.power.toml``: the same rows every 43.2 um and
 every second M7 strap of each net, 135 points a net. The chip grid rule
-above is unchanged. On the workload at TT the derivative draws
-193.4 mW (its first full pass, ``runs/17_derivative_first_pass``),
-1.178 times release 1.0's current, so the chip grid adds 0.84% (5.9 mV)
-on VDD and 0.90% (6.3 mV) on VSS.
+above is unchanged. On the workload at TT the closed derivative draws
+193.4 mW (``runs/20_derivative_closure``), 1.178 times release 1.0's
+current, so the chip grid adds 0.84% (5.9 mV) on VDD and 0.90%
+(6.3 mV) on VSS.
 
-The block's own drop is held to 3% less the larger share. Closure will
-add current (hold and setup repair, a denser tree), so the bound is
-taken at 215 mW, 11% over the first pass: the VSS share is then 1.00%,
-and the block keeps to 2.00%. ``signoff/needlefish_bf8.toml`` holds
-both as goals (``ir_drop_pct`` at most 2.0, ``power_mw`` at most 215),
-with the die area at most 83,330 um2, until the derivative's locked
-limits take them. The drops of the first pass are listed below.
+The block's own drop is held to 3% less the larger share. The bound is
+taken at 215 mW, 11% over the first pass's current, which left room
+for closure: the VSS share is then 1.00%, and the block keeps to
+2.00%. The derivative's locked limits hold both (``ir_drop_pct`` at
+most 2.0, ``power_mw`` at most 215), with the die area at most
+83,330 um2. Closure took 3,407 hold buffers out and changed the
+current by less than 0.1 mW. The drops of the closed layout are listed
+below.
 
 ============== ============ ============ ============== ==============
 Layout         Power at TT  Block drop   Chip grid      Sum
                             VDD / VSS    VDD / VSS      VDD / VSS
 ============== ============ ============ ============== ==============
-Derivative     193.4 mW     1.45 / 1.55% 0.84 / 0.90%   2.29 / 2.45%
+Derivative     193.4 mW     1.45 / 1.56% 0.84 / 0.90%   2.29 / 2.46%
 ============== ============ ============ ============== ==============
 
-The derivative's block drop is 0.45 points under its bound. Its
-hand-off views are listed in section 1.1. Sections 2 and 3 give the
-four-lane block's outline and clock figures, and the derivative's are
-in the specification, section 10.
+The derivative's block drop is 0.44 points under its bound.
 
 5 Scan
 ======

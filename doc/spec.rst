@@ -848,17 +848,17 @@ distance, so the seven cycles hold for all sixteen banks and all eight
 lanes, and the eight lanes add only width to the crossbar: eight lane
 selects of sixteen returns in place of four. The placer puts the lanes'
 rotator input registers in the strip west of the sample array (their
-mean at x = 116 um, y = 108 um), so the farthest bank is bank 15 in the
+mean at x = 113 um, y = 106 um), so the farthest bank is bank 15 in the
 south-east corner, 153 um from them, and the 300 um of the plan is not
 reached. The load bus runs
 from the notch edge down the sample array, and its farthest bank is
-again bank 15, 245 um from the ``in_data`` pins through the payload
+again bank 15, 248 um from the ``in_data`` pins through the payload
 register.
 
 The risk paths were timed stage by stage in the func mode on the
 routed layout with the sign-off corners (``make paths
-PRODUCT=needlefish_bf8``, from the sign-off run of
-``runs/17_derivative_first_pass``, within 0.3 ps of sign-off's worst
+PRODUCT=needlefish_bf8``, from the sign-off run of the closed layout in
+``runs/20_derivative_closure``, within 0.2 ps of sign-off's worst
 slacks in both modes at SS and FF). The margins at 941 ps are listed
 below in ps, each at the worst bank, macro or lane of the stage, with
 the wire of that path.
@@ -868,31 +868,33 @@ Stage                                  Budget Used  Margin Wire   Hold SS Hold F
                                                            (um)
 ====================================== ====== ===== ====== ====== ======= =======
 *Gather crossbar*
-arbiter to address repeater            911    502   409    155    73      26
-address repeater to SRAM               861    416   445    69     101     17
-SRAM to read register                  545    81    464    78     156     172
-read register to return repeater       911    545   366    155    69      24
-return repeater to lane select         911    673   238    124    197     89
-lane select to rotator input           911    614   297    15     64      20
+arbiter to address repeater            911    405   506    93     75      29
+address repeater to SRAM               861    356   505    43     110     22
+SRAM to read register                  545    39    506    70     103     138
+read register to return repeater       911    490   421    53     65      24
+return repeater to lane select         911    639   272    113    173     70
+lane select to rotator input           911    541   371    16     70      25
 *Load bus*
-in_data to edge register               581    283   298    75     66      23
-edge and skid to payload register      911    651   260    121    68      30
-payload to bank write register         911    703   208    146    95      37
-bank write register to SRAM            861    403   458    8      96      19
+in_data to edge register               581    268   313    17     62      22
+edge and skid to payload register      911    684   227    161    69      26
+payload to bank write register         911    701   210    142    82      34
+bank write register to SRAM            861    347   514    40     107     23
 *Image read-modify-write*
-word to add to through the adder       911    854   57     21     48      19
-block sums through the adder           911    851   60     51     56      21
-write word to SRAM                     861    487   374    45     99      17
+word to add to through the adder       911    810   101    19     57      24
+block sums through the adder           911    812   99     18     62      23
+write word to SRAM                     861    345   516    30     103     21
 *Lanes*
-weight products                        911    865   46     15     95      43
-rotation products                      911    861   50     15     64      28
+weight sums                            911    845   66     24     59      22
+product sums                           911    849   62     19     51      22
+weight products                        911    827   84     17     63      30
+rotation products                      911    815   96     17     70      32
 ====================================== ====== ===== ====== ====== ======= =======
 
-The gather crossbar keeps 238 ps and the load bus 208 ps, so neither
-needs a further stage at 941 ps. The lanes' products and the image
-adder set the period, as in the four-lane block, with 46 to 60 ps and
-under 51 um of wire. In the shift mode the worst setup path is the
-bound on the ``rst_n`` wire, +398.6 ps at SS.
+The gather crossbar keeps 272 ps and the load bus 210 ps, so neither
+needs a further stage at 941 ps. The lanes' sums set the period, with
+62 to 66 ps and under 25 um of wire, and the image adder keeps 99 to
+101 ps. In the shift mode the worst setup path is the bound on the
+``rst_n`` wire, +432.6 ps at SS.
 
 10.5 Clock
 ----------
@@ -903,27 +905,46 @@ four-lane block. The insertion budget is that of the four-lane block
 with the trunk scaled: eight buffer levels of 30 ps and 40 x 306 / 270
 = 45.3 ps of trunk at SS, with a quarter more as margin, give 357 ps,
 and 0.57 of it at FF gives 204 ps. Register skew is held to 5% of the
-period, 47.1 ps. The routed tree meets both at SS and FF, as listed
-below (``make clock-report PRODUCT=needlefish_bf8``).
+period, 47.1 ps.
 
-=========================== ========== ========== ===========
-Figure                      SS         FF         Budget
-=========================== ========== ========== ===========
-Mean insertion delay        296.9 ps   175.2 ps   357, 204 ps
-Register skew               36.3 ps    27.1 ps    47.1 ps
-Stream register off mean    16.6 ps    13.0 ps    47.1 ps
-SRAM clock pin off mean     27.6 ps    23.8 ps    47.1 ps
-=========================== ========== ========== ===========
+Each SRAM is clocked ahead of the registers that feed it. Every macro
+input has a 50 ps hold check at each corner, so a macro clocked after
+its feeders takes that lateness in hold delay on each of its inputs;
+at the first pass the upper image macros were 60 ps late at FF and
+their write data took 2,441 hold buffers. The SRAM's clock pin has a
+buffer beside it, fed by a second buffer at the driver of the tree net
+chosen for it, so that no tree net carries a long stub. The net is the
+lowest of five levels above the macro's nearest leaf at which the pin
+is clocked at least 30 ps at SS before the earliest register that
+feeds the macro's inputs (``sram_clock_lead``). The macro inputs keep
+at least 431 ps of setup slack at SS on the closed layout, and the
+clock report holds each SRAM clock
+pin to no later than its earliest feeder and to no more than 100 ps
+before the registers' mean. The routed tree meets every bound at SS
+and FF (``make clock-report PRODUCT=needlefish_bf8``,
+``runs/20_derivative_closure``).
+
+=================================== ========== ========== ===========
+Figure                              SS         FF         Bound
+=================================== ========== ========== ===========
+Mean insertion delay                302.1 ps   170.9 ps   357, 204 ps
+Register skew                       41.2 ps    23.6 ps    47.1 ps
+Stream register off mean            9.4 ps     7.9 ps     47.1 ps
+SRAM clock pin after its feeders    -33.9 ps   -15.6 ps   0 ps
+SRAM clock pin before the mean      77.9 ps    45.8 ps    100 ps
+=================================== ========== ========== ===========
 
 10.6 Power and drop
 -------------------
 
 The grid is the four-lane block's, with the same pitches, M6 pairs on
 the chip's feed rows and M5 straps over every SRAM, on the larger
-outline. The derivative draws 193.4 mW on the workload at TT, of which
-the macros take 134.5 mW (an estimate, from the stated full-rate macro
-power), and its block drop is 1.45% on VDD and 1.55% on VSS with the
-supply fed at its own 135 points a net (``runs/17_derivative_first_pass``).
-The chip grid's share grows with the current, so the block's bound is
-3% less that share at up to 215 mW, 2.00%, derived in the integration
-notes, section 4.2.
+outline. On the closed layout the derivative draws 193.4 mW on the
+workload at TT, of which the macros take 134.4 mW (an estimate, from
+the stated full-rate macro power), and its block drop is 1.45% on VDD
+and 1.56% on VSS with the supply fed at its own 135 points a net
+(``runs/20_derivative_closure``). The 3,407 fewer hold buffers of
+closure changed the total by less than 0.1 mW. The chip grid's share
+grows with the current, so the block's bound is 3% less that share at
+up to 215 mW, 2.00%, which the derivative's locked limits hold with the
+215 mW; the integration notes, section 4.2, derive it.
