@@ -30,7 +30,7 @@ set image_channel   28.0
 
 # The edges that global route left over their adjusted capacity, in the
 # image channel and west of the sample array, lay among clusters of the
-# seven- and eight-input cells (4,190 OA332x1 and 1,770 more of their
+# seven- and eight-input cells (4,190 OA332x1 and 1,769 more of their
 # kind), so those cells get a site of room on each side.
 set pin_dense_masters {OA332x1_* AO332x1_* OA331x1_* AO331x1_*}
 set pin_dense_padding 1
