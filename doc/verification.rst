@@ -374,9 +374,8 @@ caught all six (``runs/17_derivative_first_pass``).
 The project's own checks read the netlists, DEFs, views and sign-off
 runs of each layout. CI runs those of the placed design, ``make
 own-checks`` those of the routed design, and ``make signoff`` the own
-checks and, for the four-lane grades, the hand-off and path checks.
-The derivative's path checks are run as ``make paths-negative
-PRODUCT=needlefish_bf8``. Every check has a bad input that must fail.
+checks and, after each sign-off run, the hand-off and path checks of
+each product. Every check has a bad input that must fail.
 The checks are listed below with the run record, named as in the run
 table, in which that failure was seen.
 
@@ -393,7 +392,7 @@ Target                   Rule                               Bad input that must 
 ``clock-report``         four-lane SRAM clock pins, each    as above                           ``14_release``
                          within 5% of the period of the
                          registers' mean
-``clock-report``         derivative SRAM clock pins at SS   ``weak_sram_clock``, every SRAM    none yet
+``clock-report``         derivative SRAM clock pins at SS   ``weak_sram_clock``, every SRAM    ``20_derivative_closure``
                          and FF, each no later than the     clock buffer cut to the smallest
                          earliest register feeding the      drive, and ``sram_on_root``, one
                          macro's inputs and no more than    SRAM's feed moved onto the clock
@@ -417,27 +416,29 @@ Target                   Rule                               Bad input that must 
                          1.1's                              (``release-files-negative``)
 ``release-placed``       four-lane placed DEF equal to      a cell moved by a site             CI of
                          release 1.1's                      (``release-placed-negative``)      ``17_derivative_first_pass``
-``outline-check``        four-lane abstract's L, pin shapes a pin moved by a track, two pins   ``14_release``
-                         and pin order equal to release     swapped, and a cut LEF
-                         1.0's                              (``outline-check-negative``)
-``abstract-negative``    four-lane abstract with nothing in the closed abstract and five bad   ``14_release``
-                         the notch or on M8 and M9, and     copies
-                         every notch pin open
-``view-check``           each four-lane grade's Liberty     the typical view as the slow one   ``14_release``
-                         views within 5 ps of the routed    (``view-check-negative``)
-                         block at SS and FF
-``handoff-check``        port slacks of each four-lane      a plain copy of the mode's         ``14_release``
-                         grade's SDC, read alone, within    constraints
-                         1 ps of sign-off at SS, TT and FF  (``handoff-check-negative``)
+``outline-check``        each product's abstract, pin       a pin moved by a track, two pins   ``14_release``,
+                         shapes and pin order equal to its  swapped, and a cut LEF             ``21_derivative_views``
+                         reference (release 1.0's, or the   (``outline-check-negative``)
+                         derivative's committed views)
+``abstract-negative``    each product's abstract with       the closed abstract and five bad   ``14_release``,
+                         nothing in the notch or on M8 and  copies                             ``21_derivative_views``
+                         M9, and every notch pin open
+``notch-placement``      the abstract read back alone, a    the abstract without its OVERLAP   ``21_derivative_views``
+                         cell kept in the notch and one in  polygon
+                         the L found overlapping            (``notch-placement-negative``)
+``view-check``           each grade's Liberty views within  the typical view as the slow one   ``14_release``,
+                         5 ps of the routed block at SS     (``view-check-negative``)          ``21_derivative_views``
+                         and FF
+``handoff-check``        port slacks of each grade's SDC,   a plain copy of the mode's         ``14_release``,
+                         read alone, within 1 ps of         constraints                        ``21_derivative_views``
+                         sign-off at SS, TT and FF          (``handoff-check-negative``)
 ``paths``                both modes at SS and FF on both    sign-off's worst slack moved by    ``19_path_sessions``
                          layouts, worst setup at SS and     5 ps, and a table without the
                          hold at SS and FF within 1 ps of   ``gather.return.15`` path
                          sign-off                           (``paths-negative``)
 ======================== ================================== ================================== ============================
 
-The hand-off constraints miss their own bound in both grades (1.14 ps
-against 1 ps), which stays open in ``tb/pending``. The derivative has
-none of the hand-off checks yet:
-
-- derivative hand-off view checks (view-check, handoff-check, abstract,
-  outline against its own committed pin order): see the Makefile
+The four-lane hand-off constraints miss their own bound in both grades
+(1.14 ps against 1 ps), which stays open in ``tb/pending``; the
+derivative's agree within 0.93 ps on its closed layout
+(``21_derivative_views``).
