@@ -340,9 +340,11 @@ signoff: route views
 # A release rebuilds both layouts and signs off the four-lane pair side
 # by side, then the derivative alone, so that no more than two runs share
 # the machine's memory: release 1.0's rebuild was killed for memory
-# beside two other sign-offs. Each run writes its figures to
-# runs/signoff.csv. Every step runs even after a failure.
-RELEASE_FLAGS = --release --record
+# beside two other sign-offs. Sign-off holds a release's figures to the
+# rows of runs/signoff.csv, which a recording run of the same layout
+# wrote, and refuses --record with --release. Every step runs even after
+# a failure.
+RELEASE_FLAGS = --release
 
 .PHONY: release
 

@@ -214,6 +214,11 @@ unchanged.
 4 Views of the closed layout
 ============================
 
+.. image:: img/bf8_route_02.png
+   :width: 160
+
+The closed layout whose views are handed off (0.9 um a pixel).
+
 The derivative's layout was closed afterwards (``20_derivative_closure``),
 and its views were built again from it in a folder of their own
 (``make views PRODUCT=needlefish_bf8``, 80 s) and committed with
