@@ -11,9 +11,8 @@ Two products are built from one RTL. The four-lane block
 ``needlefish_bf`` was released as 1.0 at 1.0625 GHz and as 1.1, one
 layout signed off in two speed grades. The eight-lane derivative
 ``needlefish_bf8`` is the same RTL with ``LANES`` = 8 at 1.0625 GHz on
-an outline of its own, and it has had a first full pass but no
-release. A release is a commit from which ``make signoff
-SIGNOFF_FLAGS=--release`` rebuilds synthesis, layout, GDS and views
+an outline of its own, released with both four-lane grades in 1.2. A release is a commit from which ``make signoff
+SIGNOFF_FLAGS=--release`` (``make release`` from 1.2 on) rebuilds synthesis, layout, GDS and views
 and signs them off, and each release and sign-off run has a record
 under ``runs/``.
 
@@ -29,6 +28,9 @@ Four-lane block after split  9304798 ``runs/18_four_lane_after_split``  ``needle
                                                                         and ``needlefish_bf``
 Derivative, first full pass  ad58f00 ``runs/17_derivative_first_pass``  ``needlefish_bf8``
                              439f7de
+Release 1.2                  69bc506 ``runs/22_release``                ``needlefish_bf_1250``,
+                                                                        ``needlefish_bf`` and
+                                                                        ``needlefish_bf8``
 ============================ ======= ================================== ======================
 
 1 Release 1.0
@@ -193,7 +195,24 @@ on both layouts meets sign-off's worst setup within 0.22 ps at SS
 5 Release 1.2
 =============
 
-The record of release 1.2 is ``runs/22_release``.
+Release 1.2 is commit 69bc506 (``runs/22_release``). The derivative was
+closed on its own layout (``runs/20_derivative_closure``) and given its
+views (``runs/21_derivative_views``). ``make release`` in a fresh clone
+of 69bc506 with an empty home folder signed off the four-lane pair side
+by side and then the derivative::
+
+    SIGNOFF PASS needlefish_bf_1250: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS needlefish_bf: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS needlefish_bf8: 31 passed; not applicable: frozen, antenna, levels
+
+The four-lane GDS (by content), DEF and netlist equalled release 1.1's,
+and the derivative's seven committed views equalled the rebuilt ones.
+The target ended with status 2 on the four-lane hand-off constraints'
+known 1.14 ps miss; the derivative's agree within 0.93 ps.
+
+Release 1.2 is rebuilt as 1.1 is, in a clone of 69bc506 beside the
+lock folder, with ``env -i PATH="$PATH" HOME=$(mktemp -d) make
+release``; that is the run of ``runs/22_release``.
 
 6 Rebuilding a release
 ======================

@@ -261,3 +261,12 @@ derivative are at its 941 ps.
      - -
      - -
      - -
+   * - ``22_release``
+     - 2d0ce38 (release 69bc506)
+     - SIGNOFF PASS with release bars, all three configurations
+     - +29.6, +170.6, +62.5
+     - 0
+     - +9.3, +9.3, +13.8
+     - 0
+     - 0
+     - 10,168; 15,226
