@@ -55,6 +55,7 @@ export FLOW_BUILD    = $(FLOW_DIR)
 export FLOW_NETLIST  = $(NETLIST)
 
 include tests/tests.mk
+include eco/r2/sources.mk
 
 .PHONY: pin-order-check pin-order-check-negative synth floorplan place route views clock-report clock-negative own-checks signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
