@@ -700,6 +700,49 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # ----------------------------------------------------------------------
+# Spare cells of revision 2
+# ----------------------------------------------------------------------
+
+SPARE_DIR   = $(BUILD)/spares
+SPARE_DEF   = $(SPARE_DIR)/spares.def
+SPARE_TRIAL = SPARE_REPORT=$(SPARE_DIR)/placing.txt $(LAYOUT) eco/r2/spares_trial.tcl
+SPARE_CHAIN = python3 scripts/check_floorplan.py --outline $(FLOW_DIR)/outline.txt --settings $(SETTINGS) \
+              --legal --chains
+
+.PHONY: spares spares-negative
+
+spares: $(SPARE_DIR)/spares.txt $(SPARE_DIR)/spares.png
+
+# The spares are added to a copy of the routed design without its
+# fillers, as the revision's own session does, and the trial fails on an
+# untied input, a connected output, a spare under signal wiring on M1, V1
+# or M2, or any other cell moved.
+$(SPARE_DIR)/spares.txt: $(FLOW_DIR)/17_final.odb eco/r2/spares.tcl eco/r2/spares_trial.tcl eco/r2/spare_report.py
+	@mkdir -p $(SPARE_DIR)
+	SPARE_DEF=$(SPARE_DEF) $(SPARE_TRIAL) > $(SPARE_DIR)/spares.log 2>&1 \
+	  || { grep -v '^read ' $(SPARE_DIR)/spares.log | tail -20; exit 1; }
+	python3 eco/r2/spare_report.py $(SPARE_DEF) >> $(SPARE_DIR)/placing.txt
+	@mv $(SPARE_DIR)/placing.txt $@
+	@grep -E '^(trial|clusters|cells|area|total)' $(SPARE_DIR)/spares.log $@ | sed 's/^[^:]*://'
+
+$(SPARE_DEF): $(SPARE_DIR)/spares.txt
+
+$(SPARE_DIR)/spares.png: $(SPARE_DIR)/spares.txt eco/r2/spares_picture.tcl
+	PICTURE_DEF=$(SPARE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit eco/r2/spares_picture.tcl > $(SPARE_DIR)/picture.log 2>&1
+
+# The trial must fail with a spare inverter moved over a signal wire on
+# M2, and with one input of a spare NAND2 left open.
+spares-negative: $(FLOW_DIR)/17_final.odb eco/r2/spares.tcl eco/r2/spares_trial.tcl
+	@mkdir -p $(SPARE_DIR)
+	@for fault in wire open; do \
+	  if SPARE_FAULT=$$fault SPARE_DEF=$(SPARE_DIR)/$$fault.def $(SPARE_TRIAL) > $(SPARE_DIR)/$$fault.log 2>&1; then \
+	    echo "the spare trial passed a planted $$fault fault"; exit 1; fi; \
+	  grep -F 'trial: FAIL' $(SPARE_DIR)/$$fault.log | head -1 | sed "s/^/bad input, $$fault: /"; \
+	done
+	@echo "the spare trial rejects a spare over a wire and an open input"
+
+# ----------------------------------------------------------------------
 # Equivalence and scan shift of the netlists
 # ----------------------------------------------------------------------
 
