@@ -709,7 +709,7 @@ SPARE_TRIAL = SPARE_REPORT=$(SPARE_DIR)/placing.txt $(LAYOUT) eco/r2/spares_tria
 SPARE_CHAIN = python3 scripts/check_floorplan.py --outline $(FLOW_DIR)/outline.txt --settings $(SETTINGS) \
               --legal --chains
 
-.PHONY: spares spares-negative
+.PHONY: spares spares-negative spare-chains spare-chains-negative
 
 spares: $(SPARE_DIR)/spares.txt $(SPARE_DIR)/spares.png
 
@@ -741,6 +741,22 @@ spares-negative: $(FLOW_DIR)/17_final.odb eco/r2/spares.tcl eco/r2/spares_trial.
 	  grep -F 'trial: FAIL' $(SPARE_DIR)/$$fault.log | head -1 | sed "s/^/bad input, $$fault: /"; \
 	done
 	@echo "the spare trial rejects a spare over a wire and an open input"
+
+# The chain check passes the routed design as before and the design with
+# its spares, whose flops it leaves out by name.
+spare-chains: $(SPARE_DIR)/spares.txt scripts/check_floorplan.py
+	$(SPARE_CHAIN) --def $(FINAL).def | tail -1
+	$(SPARE_CHAIN) --def $(SPARE_DEF) > $(SPARE_DIR)/chains.txt || { grep FAIL $(SPARE_DIR)/chains.txt; exit 1; }
+	@grep -E '^skip|every scan flop|passed' $(SPARE_DIR)/chains.txt
+
+# One spare flop renamed is an unchained flop of another name, which the
+# chain check must reject.
+spare-chains-negative: $(SPARE_DIR)/spares.txt scripts/check_floorplan.py
+	perl -0pe '($$flop) = /- (spare_\w+_sdff_0) /; s/\b\Q$$flop\E\b/eco_unchained_flop/g' $(SPARE_DEF) \
+	  > $(SPARE_DIR)/unchained_flop.def
+	@if $(SPARE_CHAIN) --def $(SPARE_DIR)/unchained_flop.def > $(SPARE_DIR)/unchained_flop.txt; then \
+	  echo "the chain check passed an unchained flop"; exit 1; fi
+	@grep -F 'FAIL  every scan flop' $(SPARE_DIR)/unchained_flop.txt | sed 's/^/bad input, unchained flop: /'
 
 # ----------------------------------------------------------------------
 # Equivalence and scan shift of the netlists
