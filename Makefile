@@ -716,7 +716,8 @@ spares: $(SPARE_DIR)/spares.txt $(SPARE_DIR)/spares.png
 # The spares are added to a copy of the routed design without its
 # fillers, as the revision's own session does, and the trial fails on an
 # untied input, a connected output, a spare under signal wiring on M1, V1
-# or M2, or any other cell moved.
+# or M2, or any other cell moved. It then routes the tie nets and puts
+# the fill back, and fails on a router violation or an unrouted tie net.
 $(SPARE_DIR)/spares.txt: $(FLOW_DIR)/17_final.odb eco/r2/spares.tcl eco/r2/spares_trial.tcl eco/r2/spare_report.py
 	@mkdir -p $(SPARE_DIR)
 	SPARE_DEF=$(SPARE_DEF) $(SPARE_TRIAL) > $(SPARE_DIR)/spares.log 2>&1 \

@@ -25,6 +25,11 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
+# The router takes the tie nets alone, as the revision will route its
+# own nets.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+global_route -start_incremental
+
 set start [clock milliseconds]
 source eco/r2/spares.tcl
 puts [format "trial: spares took %.1f s, %d tie nets" [expr {([clock milliseconds] - $start) / 1000.0}] \
@@ -142,7 +147,25 @@ foreach fault [lrange $faults 0 9] { puts "trial: FAIL $fault" }
 if {[llength $faults]} { error "[llength $faults] spare faults" }
 puts "trial: spares tied, unwired and no other cell moved"
 
+# ----------------------------------------------------------------------
+# Tie nets routed, fill back
+# ----------------------------------------------------------------------
+
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(SPARE_DEF)]_drc.rpt -or_seed $route_seed \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+set router_faults [detailed_route_num_drvs]
+set unrouted [llength [lmap name $::spare_tie_nets {
+  if {[[$block findNet $name] getWire] eq "NULL"} { set name } else continue
+}]]
+filler_placement $fill_masters
+global_connect
 check_placement -verbose
 require_supplies
+set wiring_faults [count_wiring_faults]
+puts "trial: $router_faults router violations, $wiring_faults wiring faults, $unrouted tie nets unrouted"
+if {$router_faults + $wiring_faults + $unrouted > 0} {
+  error "the tie nets did not route cleanly"
+}
 
 write_def $::env(SPARE_DEF)
