@@ -701,6 +701,66 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # ----------------------------------------------------------------------
+# Spare cells of revision 2
+# ----------------------------------------------------------------------
+
+SPARE_DIR   = $(BUILD)/spares
+SPARE_DEF   = $(SPARE_DIR)/spares.def
+SPARE_TRIAL = SPARE_REPORT=$(SPARE_DIR)/placing.txt $(LAYOUT) eco/r2/spares_trial.tcl
+SPARE_CHAIN = python3 scripts/check_floorplan.py --outline $(FLOW_DIR)/outline.txt --settings $(SETTINGS) \
+              --legal --chains
+
+.PHONY: spares spares-negative spare-chains spare-chains-negative
+
+spares: $(SPARE_DIR)/spares.txt $(SPARE_DIR)/spares.png
+
+# The spares are added to a copy of the routed design without its
+# fillers, as the revision's own session does, and the trial fails on an
+# untied input, a connected output, a spare under signal wiring on M1, V1
+# or M2, or any other cell moved. It then routes the tie nets and puts
+# the fill back, and fails on a router violation or an unrouted tie net.
+$(SPARE_DIR)/spares.txt: $(FLOW_DIR)/17_final.odb eco/r2/spares.tcl eco/r2/spares_trial.tcl eco/r2/spare_report.py
+	@mkdir -p $(SPARE_DIR)
+	SPARE_DEF=$(SPARE_DEF) $(SPARE_TRIAL) > $(SPARE_DIR)/spares.log 2>&1 \
+	  || { grep -v '^read ' $(SPARE_DIR)/spares.log | tail -20; exit 1; }
+	python3 eco/r2/spare_report.py $(SPARE_DEF) >> $(SPARE_DIR)/placing.txt
+	@mv $(SPARE_DIR)/placing.txt $@
+	@grep -E '^(trial|clusters|cells|area|total)' $(SPARE_DIR)/spares.log $@ | sed 's/^[^:]*://'
+
+$(SPARE_DEF): $(SPARE_DIR)/spares.txt
+
+$(SPARE_DIR)/spares.png: $(SPARE_DIR)/spares.txt eco/r2/spares_picture.tcl
+	PICTURE_DEF=$(SPARE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit eco/r2/spares_picture.tcl > $(SPARE_DIR)/picture.log 2>&1
+
+# The trial must fail with a spare inverter moved over a signal wire on
+# M2, and with one input of a spare NAND2 left open.
+spares-negative: $(FLOW_DIR)/17_final.odb eco/r2/spares.tcl eco/r2/spares_trial.tcl
+	@mkdir -p $(SPARE_DIR)
+	@for fault in wire open; do \
+	  if SPARE_FAULT=$$fault SPARE_DEF=$(SPARE_DIR)/$$fault.def $(SPARE_TRIAL) > $(SPARE_DIR)/$$fault.log 2>&1; then \
+	    echo "the spare trial passed a planted $$fault fault"; exit 1; fi; \
+	  grep -F 'trial: FAIL' $(SPARE_DIR)/$$fault.log | head -1 | sed "s/^/bad input, $$fault: /"; \
+	done
+	@echo "the spare trial rejects a spare over a wire and an open input"
+
+# The chain check passes the routed design as before and the design with
+# its spares, whose flops it leaves out by name.
+spare-chains: $(SPARE_DIR)/spares.txt scripts/check_floorplan.py
+	$(SPARE_CHAIN) --def $(FINAL).def | tail -1
+	$(SPARE_CHAIN) --def $(SPARE_DEF) > $(SPARE_DIR)/chains.txt || { grep FAIL $(SPARE_DIR)/chains.txt; exit 1; }
+	@grep -E '^skip|every scan flop|passed' $(SPARE_DIR)/chains.txt
+
+# One spare flop renamed is an unchained flop of another name, which the
+# chain check must reject.
+spare-chains-negative: $(SPARE_DIR)/spares.txt scripts/check_floorplan.py
+	perl -0pe '($$flop) = /- (spare_\w+_sdff_0) /; s/\b\Q$$flop\E\b/eco_unchained_flop/g' $(SPARE_DEF) \
+	  > $(SPARE_DIR)/unchained_flop.def
+	@if $(SPARE_CHAIN) --def $(SPARE_DIR)/unchained_flop.def > $(SPARE_DIR)/unchained_flop.txt; then \
+	  echo "the chain check passed an unchained flop"; exit 1; fi
+	@grep -F 'FAIL  every scan flop' $(SPARE_DIR)/unchained_flop.txt | sed 's/^/bad input, unchained flop: /'
+
+# ----------------------------------------------------------------------
 # Equivalence and scan shift of the netlists
 # ----------------------------------------------------------------------
 
