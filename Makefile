@@ -39,9 +39,23 @@ CONFIG      = signoff/needlefish_bf8.toml
 SDC_FUNC    = constraints/needlefish_bf8.func.sdc
 SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf8.func.sdc \
               constraints/needlefish_bf8.shift.sdc
+else ifeq ($(PRODUCT),needlefish_bf_r2)
+LANES       = 4
+BUILD       = build/r2
+GRADES      = needlefish_bf_1250_r2 needlefish_bf_r2
+GRADE      ?= needlefish_bf_1250_r2
+CONFIG      = signoff/needlefish_bf_1250_r2.toml
+SDC_FUNC    = constraints/needlefish_bf_1250.func.sdc
+SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.func.sdc \
+              constraints/needlefish_bf.shift.sdc constraints/needlefish_bf_1250.func.sdc \
+              constraints/needlefish_bf_1250.shift.sdc
+RTL_FILES   = $(patsubst rtl/%,build/r2/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
 else
-$(error PRODUCT is needlefish_bf or needlefish_bf8, not $(PRODUCT))
+$(error PRODUCT is needlefish_bf, needlefish_bf8 or needlefish_bf_r2, not $(PRODUCT))
 endif
+
+# A grade's constraints: revision 2 takes those of its frozen grade.
+GRADE_SDC   = $(patsubst %_r2,%,$(GRADE))
 
 SETTINGS    = flow/settings.tcl flow/$(PRODUCT).settings.tcl
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
@@ -56,6 +70,7 @@ export FLOW_NETLIST  = $(NETLIST)
 
 include tests/tests.mk
 include eco/r2/sources.mk
+include eco/r2/r2.mk
 
 .PHONY: pin-order-check pin-order-check-negative synth floorplan place route views clock-report clock-negative own-checks signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
@@ -114,6 +129,9 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	echo "$(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
+# Revision 2 has no stages of its own: eco/r2/r2.mk makes its final
+# database from the frozen one.
+ifneq ($(PRODUCT),needlefish_bf_r2)
 $(eval $(call layout_stage,1_floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,2_pins,$(FLOW_DIR)/1_floorplan.odb,pins))
 $(eval $(call layout_stage,3_macros,$(FLOW_DIR)/2_pins.odb,macros))
@@ -132,6 +150,7 @@ $(eval $(call layout_stage,14_detail_route,$(FLOW_DIR)/13_antenna.odb,detail_rou
 $(eval $(call layout_stage,15_eco,$(FLOW_DIR)/14_detail_route.odb,eco))
 $(eval $(call layout_stage,16_fill,$(FLOW_DIR)/15_eco.odb,fill))
 $(eval $(call layout_stage,17_final,$(FLOW_DIR)/16_fill.odb,final))
+endif
 
 floorplan: $(FLOW_DIR)/5_pdn.odb
 
@@ -329,7 +348,7 @@ signoff: route views
 	  echo "== $$grade"; grep -vE '^(PASS|N/A) ' build/signoff/$$grade.log; \
 	  grep -E '^(minutes|tree|machine)' build/signoff/$$grade.memory || status=1; \
 	done; \
-	if [ $(PRODUCT) = needlefish_bf ]; then \
+	if [ $(PRODUCT) != needlefish_bf8 ]; then \
 	  python3 scripts/run_inputs.py $(foreach grade,$(GRADES),build/signoff/$(grade)) \
 	    --also $(FINAL).gds $(FINAL).v || status=1; \
 	fi; \
@@ -439,7 +458,7 @@ update-views: views
 
 VIEW_CHECK_DIR     = build/handoff/view_check/$(GRADE)
 VIEW_CHECK_CORNERS = slow fast
-VIEW_CHECK_SDC     = constraints/$(GRADE).func.sdc
+VIEW_CHECK_SDC     = constraints/$(GRADE_SDC).func.sdc
 
 .PHONY: view-check view-check-negative
 
@@ -496,7 +515,7 @@ handoff-check: $(VIEW_SDCS) $(VIEW_STEM).v
 # A plain copy of the mode's constraints must fail to read alone.
 handoff-check-negative: $(VIEW_STEM).v
 	@mkdir -p $(HANDOFF_DIR)/copied
-	cp constraints/$(GRADE).func.sdc $(HANDOFF_DIR)/copied/
+	cp constraints/$(GRADE_SDC).func.sdc $(HANDOFF_DIR)/copied/$(GRADE).func.sdc
 	@if python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(HANDOFF_DIR)/copied --name $(GRADE) \
 	    --modes func --corners SS --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/copied/compare \
 	    > $(HANDOFF_DIR)/copied/compare.log 2>&1; then \
@@ -811,7 +830,9 @@ $(SCAN_DIR)/cells/copied:
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(dir $@)$$(basename $$model .v)_$$vt.v; done; done
 	@touch $@
 
-$(SCAN_DIR)/chains.hex: $(FLOW_DIR)/10_scan_order.odb tests/scan/chains.py
+SCAN_ORDER_DB ?= $(FLOW_DIR)/10_scan_order.odb
+
+$(SCAN_DIR)/chains.hex: $(SCAN_ORDER_DB) tests/scan/chains.py
 	@mkdir -p $(dir $@)
 	python3 tests/scan/chains.py table $(FLOW_DIR)/scan_chains.txt $@
 
@@ -845,7 +866,7 @@ PATHS_CORNERS = SS FF
 PATHS_MODES   = func shift
 PATHS_RUN    ?= build/signoff/$(GRADE)
 PATHS_DIR    ?= build/paths/$(GRADE)
-PATHS_PERIOD  = $(if $(filter needlefish_bf_1250,$(GRADE)),800,941)
+PATHS_PERIOD  = $(if $(filter needlefish_bf_1250%,$(GRADE)),800,941)
 
 .PHONY: paths paths-negative
 

@@ -8,7 +8,8 @@ set clock_tree_built 1
 set previous_stage   17_final
 source flow/open.tcl
 
-set eco_dir $::env(ECO_DIR)
+set eco_dir  $::env(ECO_DIR)
+set base_dir $build_dir
 source eco/r2/settings.tcl
 
 remove_fillers
@@ -96,28 +97,37 @@ source $eco_dir/cones.tcl
 # Each new register takes the clock leaf net and scan enable of a
 # register of its own clock beside which it is placed, and follows it in
 # that register's chain.
-proc scan_successor {inst} {
-  set net [[$inst findITerm QN] getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set load [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
-    }
-    foreach bterm [$net getBTerms] { return $bterm }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set load [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
-        set output [$load findITerm Y]
-        if {[llength [[$output getNet] getITerms]] > 0} { set next [$output getNet] }
+# The chain leaves a flop's QN directly or through buffers and inverter
+# pairs that timing repair put in, which may also drive other loads, so
+# every such branch is searched.
+proc chain_next {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set branches {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return $bterm }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+          lappend branches [[$load findITerm Y] getNet]
+        }
       }
     }
-    if {$next eq ""} break
-    set net $next
+    set nets $branches
   }
-  error "no scan successor of [$inst getName]"
+  return ""
+}
+
+proc scan_successor {inst} {
+  set next [chain_next [[$inst findITerm QN] getNet]]
+  if {$next eq ""} { error "no scan successor of [$inst getName]" }
+  return $next
 }
 
 proc join_chain {anchor_name registers} {
@@ -156,6 +166,41 @@ foreach name [dict keys $touched] {
 }
 
 global_connect
+
+# ----------------------------------------------------------------------
+# Chains as stitched now
+# ----------------------------------------------------------------------
+
+# Each chain is walked from its scan_in port through SI pins, and the
+# clock of each chain is the frozen block's.
+proc walk_chain {index} {
+  set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  for {set step 0} {$step < 4000} {incr step} {
+    set next [chain_next $net]
+    if {$next eq ""} { error "chain $index ends at net [$net getName]" }
+    if {[string match *dbBTerm $next]} {
+      if {[$next getName] ne "scan_out\[$index\]"} { error "chain $index ends at [$next getName]" }
+      return $flops
+    }
+    set inst [$next getInst]
+    lappend flops [$inst getName]
+    set net [[$inst findITerm QN] getNet]
+  }
+  error "chain $index does not end"
+}
+
+set base_chains [open $base_dir/scan_chains.txt]
+set chain_file  [open $eco_dir/scan_chains.txt w]
+while {[gets $base_chains line] >= 0} {
+  if {[string trim $line] eq ""} continue
+  set index [lindex $line 0]
+  set clock [lindex $line 1]
+  set flops [walk_chain $index]
+  puts $chain_file [format "%2d %-6s %4d %s %s" $index $clock [llength $flops] [lindex $flops 0] [lindex $flops end]]
+}
+close $base_chains
+close $chain_file
 
 set report [open $eco_dir/edit.txt w]
 puts $report "cells_new      [llength $r2_new_cells]"

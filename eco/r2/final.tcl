@@ -23,22 +23,27 @@ check_placement -verbose
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} { error "the grid of $net is not connected" }
 }
-set router_faults  [count_router_faults $eco_dir/4_final_drc.rpt]
-set antenna_faults [check_antennas -report_file $eco_dir/4_final_antenna.rpt]
+set router_faults  [count_router_faults $eco_dir/17_final_drc.rpt]
+set antenna_faults [check_antennas -report_file $eco_dir/17_final_antenna.rpt]
 set wiring_faults  [count_wiring_faults]
 puts "final: $router_faults router violations, $antenna_faults antenna violations, $wiring_faults wiring faults"
+if {$router_faults + $antenna_faults + $wiring_faults > 0} {
+  error "the routed design is not clean"
+}
 
 # ----------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------
 
-write_db  $eco_dir/4_final.odb
-write_def $eco_dir/4_final.def
-write_verilog -remove_cells $fill_masters $eco_dir/4_final.v
+write_db  $eco_dir/17_final.odb
+write_def $eco_dir/17_final.def
+write_db  $final_name.odb
+write_def $final_name.def
+write_verilog -remove_cells $fill_masters $final_name.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/4_final.spef
-read_spef $eco_dir/4_final.spef
+write_spef $final_name.spef
+read_spef $final_name.spef
 read_sdc $sdc_file
 proc report_timing_by_corner {label} {
   foreach corner $::stage_corners {
@@ -56,7 +61,3 @@ unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 read_sdc $sdc_file
 report_design_area
-
-if {$router_faults + $antenna_faults + $wiring_faults > 0} {
-  error "the routed design is not clean"
-}

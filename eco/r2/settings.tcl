@@ -17,4 +17,4 @@ set clk_anchor  {u_apb_regs.frame_toggle$_DFFE_PP_}
 # ----------------------------------------------------------------------
 
 set base_spef    build/flow/needlefish_bf.final.spef
-set spare_script ""
+set spare_script eco/r2/spares.tcl
