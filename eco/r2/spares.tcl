@@ -33,7 +33,8 @@ set spares::cells {
 # Grid of cluster windows
 # ----------------------------------------------------------------------
 
-set spares::pitch_um       22.68   ;# 84 rows
+set spares::pitch_x_um     22.68   ;# 420 sites
+set spares::pitch_y_um     30.24   ;# 112 rows
 set spares::half_width_um  8.1     ;# window about each grid point
 set spares::half_height_um 4.05    ;# 15 rows
 set spares::edge_um        5.4     ;# kept from the die edge and the notch
@@ -67,7 +68,8 @@ proc spares::merged {a b} {
 
 # Windows whose grid cell the box reaches
 proc spares::windows_touching {box} {
-  variable pitch
+  variable pitch_x
+  variable pitch_y
   variable half_width
   variable half_height
   variable origin_x
@@ -75,10 +77,10 @@ proc spares::windows_touching {box} {
   variable window_of
   lassign $box x0 y0 x1 y1
   set found {}
-  set first_column [expr {int(ceil(double($x0 - $half_width - $origin_x) / $pitch))}]
-  set last_column  [expr {int(floor(double($x1 + $half_width - $origin_x) / $pitch))}]
-  set first_line   [expr {int(ceil(double($y0 - $half_height - $origin_y) / $pitch))}]
-  set last_line    [expr {int(floor(double($y1 + $half_height - $origin_y) / $pitch))}]
+  set first_column [expr {int(ceil(double($x0 - $half_width - $origin_x) / $pitch_x))}]
+  set last_column  [expr {int(floor(double($x1 + $half_width - $origin_x) / $pitch_x))}]
+  set first_line   [expr {int(ceil(double($y0 - $half_height - $origin_y) / $pitch_y))}]
+  set last_line    [expr {int(floor(double($y1 + $half_height - $origin_y) / $pitch_y))}]
   for {set line $first_line} {$line <= $last_line} {incr line} {
     for {set column $first_column} {$column <= $last_column} {incr column} {
       if {[info exists window_of($column,$line)]} { lappend found $window_of($column,$line) }
@@ -147,12 +149,14 @@ proc spares::nearest_slot {name width} {
 
 proc spares::add {} {
   variable cells
-  variable pitch_um
+  variable pitch_x_um
+  variable pitch_y_um
   variable half_width_um
   variable half_height_um
   variable edge_um
   variable halo_um
-  variable pitch
+  variable pitch_x
+  variable pitch_y
   variable half_width
   variable half_height
   variable origin_x
@@ -165,7 +169,8 @@ proc spares::add {} {
   set db    [ord::get_db]
   set dbu   [$block getDbUnitsPerMicron]
 
-  set pitch       [expr {round($pitch_um * $dbu)}]
+  set pitch_x     [expr {round($pitch_x_um * $dbu)}]
+  set pitch_y     [expr {round($pitch_y_um * $dbu)}]
   set half_width  [expr {round($half_width_um * $dbu)}]
   set half_height [expr {round($half_height_um * $dbu)}]
   set edge        [expr {round($edge_um * $dbu)}]
@@ -173,12 +178,13 @@ proc spares::add {} {
 
   set die      [$block getDieArea]
   set die_box  [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  set origin_x [expr {[$die xMin] + $pitch / 2}]
-  set origin_y [expr {[$die yMin] + $pitch / 2}]
-  set columns  [expr {([$die xMax] - [$die xMin]) / $pitch}]
-  set lines    [expr {([$die yMax] - [$die yMin]) / $pitch}]
+  set origin_x [expr {[$die xMin] + $pitch_x / 2}]
+  set origin_y [expr {[$die yMin] + $pitch_y / 2}]
+  set columns  [expr {([$die xMax] - [$die xMin]) / $pitch_x}]
+  set lines    [expr {([$die yMax] - [$die yMin]) / $pitch_y}]
 
-  # Grid points clear of the edge, the notch and the macros
+  # Grid points clear of the edge and the notch. A point on a macro still
+  # gets a cluster where its window reaches free rows, such as a channel.
   set macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -195,15 +201,13 @@ proc spares::add {} {
   set windows {}
   for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {$origin_x + $column * $pitch}]
-      set y [expr {$origin_y + $line * $pitch}]
+      set x [expr {$origin_x + $column * $pitch_x}]
+      set y [expr {$origin_y + $line * $pitch_y}]
       lassign $inner_die dx0 dy0 dx1 dy1
       if {$x < $dx0 || $y < $dy0 || $x > $dx1 || $y > $dy1} continue
       set window [list [expr {max($x - $half_width, $dx0)}] [expr {max($y - $half_height, $dy0)}] \
                        [expr {min($x + $half_width, $dx1)}] [expr {min($y + $half_height, $dy1)}]]
       if {[llength [lmap box $keepouts { if {[boxes_overlap $window $box]} { set box } else continue }]]} continue
-      set point [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
-      if {[llength [lmap box $macro_boxes { if {[boxes_overlap $point $box]} { set box } else continue }]]} continue
       set name [format "x%dy%d" $column $line]
       set window_of($column,$line) $name
       dict set windows $name [dict create center [list $x $y] box $window rows {}]
@@ -338,11 +342,11 @@ proc spares::add {} {
     incr total_cells $placed
     set total_area [expr {$total_area + $area}]
   }
-  puts $report [format "clusters %d of %d grid points, %d without room" \
+  puts $report [format "clusters %d of %d grid points, %d without room for one" \
     [llength $spare_clusters] [dict size $windows] [llength $spare_skipped]]
   puts $report [format "cells    %d" $total_cells]
   puts $report [format "area     %.3f um2" $total_area]
-  puts $report [format "pitch    %.2f um, window %.2f x %.2f um" $pitch_um \
+  puts $report [format "pitch    %.2f x %.2f um, window %.2f x %.2f um" $pitch_x_um $pitch_y_um \
     [expr {2 * $half_width_um}] [expr {2 * $half_height_um}]]
   puts $report [format "shapes   %d signal shapes on M1, V1, M2 in the windows" $wire_shapes]
   puts $report [join $kind_lines \n]
@@ -355,7 +359,10 @@ proc spares::add {} {
   }
   foreach name $spare_skipped {
     lassign [dict get $windows $name center] center_x center_y
-    puts $report [format "no room %-6s grid (%.3f, %.3f) um" $name \
+    set point [list $center_x $center_y [expr {$center_x + 1}] [expr {$center_y + 1}]]
+    set reason [expr {[llength [lmap box $macro_boxes { if {[boxes_overlap $point $box]} { set box } else continue }]] \
+                      ? "on a macro" : "no room"}]
+    puts $report [format "%-10s %-6s grid (%8.3f, %8.3f) um" $reason $name \
       [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
   }
   close $report

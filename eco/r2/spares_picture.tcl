@@ -15,8 +15,9 @@ foreach macro $macro_masters {
 read_def $::env(PICTURE_DEF)
 
 # Highlighting needs the viewer, which gui::show opens for these commands
-# alone. The wiring is hidden, so that the spares (yellow) stand out.
+# alone. Wiring and fill are hidden, so that the spares (yellow) stand out.
 set png [file normalize $::env(PICTURE_PNG)]
 set hidden {}
 foreach nets {Power Ground Signal Clock} { lappend hidden -display_option [list Nets/$nets false] }
+lappend hidden -display_option [list "Instances/Physical/Fill cell" false]
 gui::show [list select -type Inst -name spare_* -highlight 1]\n[list save_image -resolution 0.25 {*}$hidden $png] false
