@@ -270,3 +270,12 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,168; 15,226
+   * - ``23_spares``
+     - 19b0480 (layout of release 1.2)
+     - revision 2 spare clusters on a copy of the routed design, tie nets routed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 59.0 of spares
