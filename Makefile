@@ -705,7 +705,7 @@ clean-flow:
 
 SPARE_DIR   = $(BUILD)/spares
 SPARE_DEF   = $(SPARE_DIR)/spares.def
-SPARE_TRIAL = SPARE_REPORT=$(SPARE_DIR)/placing.txt $(LAYOUT) eco/r2/spares_trial.tcl
+SPARE_TRIAL = $(LAYOUT) eco/r2/spares_trial.tcl
 SPARE_CHAIN = python3 scripts/check_floorplan.py --outline $(FLOW_DIR)/outline.txt --settings $(SETTINGS) \
               --legal --chains
 
@@ -720,7 +720,7 @@ spares: $(SPARE_DIR)/spares.txt $(SPARE_DIR)/spares.png
 # the fill back, and fails on a router violation or an unrouted tie net.
 $(SPARE_DIR)/spares.txt: $(FLOW_DIR)/17_final.odb eco/r2/spares.tcl eco/r2/spares_trial.tcl eco/r2/spare_report.py
 	@mkdir -p $(SPARE_DIR)
-	SPARE_DEF=$(SPARE_DEF) $(SPARE_TRIAL) > $(SPARE_DIR)/spares.log 2>&1 \
+	SPARE_REPORT=$(SPARE_DIR)/placing.txt SPARE_DEF=$(SPARE_DEF) $(SPARE_TRIAL) > $(SPARE_DIR)/spares.log 2>&1 \
 	  || { grep -v '^read ' $(SPARE_DIR)/spares.log | tail -20; exit 1; }
 	python3 eco/r2/spare_report.py $(SPARE_DEF) >> $(SPARE_DIR)/placing.txt
 	@mv $(SPARE_DIR)/placing.txt $@
@@ -737,7 +737,8 @@ $(SPARE_DIR)/spares.png: $(SPARE_DIR)/spares.txt eco/r2/spares_picture.tcl
 spares-negative: $(FLOW_DIR)/17_final.odb eco/r2/spares.tcl eco/r2/spares_trial.tcl
 	@mkdir -p $(SPARE_DIR)
 	@for fault in wire open; do \
-	  if SPARE_FAULT=$$fault SPARE_DEF=$(SPARE_DIR)/$$fault.def $(SPARE_TRIAL) > $(SPARE_DIR)/$$fault.log 2>&1; then \
+	  if SPARE_FAULT=$$fault SPARE_REPORT=$(SPARE_DIR)/$$fault.txt SPARE_DEF=$(SPARE_DIR)/$$fault.def \
+	      $(SPARE_TRIAL) > $(SPARE_DIR)/$$fault.log 2>&1; then \
 	    echo "the spare trial passed a planted $$fault fault"; exit 1; fi; \
 	  grep -F 'trial: FAIL' $(SPARE_DIR)/$$fault.log | head -1 | sed "s/^/bad input, $$fault: /"; \
 	done
