@@ -25,7 +25,7 @@ $(R2_DIR)/patched: $(R2_DIR)/inputs.sum
 	done
 	@touch $@
 
-# The bench of both grades, coverage and mutants at 800 ps.
+# The bench at both grades' periods, coverage and mutants at 800 ps.
 ci-r2-function: r2-sources
-	signoff run signoff/needlefish_bf_1250_r2.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function-r2-1250
+	signoff run signoff/needlefish_bf_1250_r2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function-r2-1250
 	signoff run signoff/needlefish_bf_r2.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-r2
