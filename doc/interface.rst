@@ -259,6 +259,32 @@ transfers from the fourth pclk rising edge after ``presetn`` rises. A
 transfer whose setup phase ends before that edge is taken there, and
 its wait states grow by the difference.
 
+4.2 Revision 2
+--------------
+
+Revision 2 of the four-lane block adds IRQ_STATUS bit 3 TRANSMIT, set
+when a transmit ends, so that the host can read each transmit's
+TX_CYCLES and STALLS before the next transmit overwrites them
+(specification, section 11). The registers that differ are listed
+below beside those of the frozen block. Every other register, field,
+address and access rule is unchanged.
+
+============ =========================== ==================================
+Register     Frozen block                Revision 2
+============ =========================== ==================================
+ID           0x4E460104, 1 in bits 15:8  0x4E460204, 2 in bits 15:8
+IRQ_STATUS   bits 2:0 FRAME, ERROR,      bits 2:0 as before, bit 3 TRANSMIT
+             CLK_RESET                   (a transmit ended), RW1C
+IRQ_ENABLE   bits 2:0, ones read 0x7     bits 3:0, ones read 0xF
+``irq``      any of bits 2:0 enabled     any of bits 3:0 enabled
+============ =========================== ==================================
+
+TRANSMIT is set at the third pclk rising edge after the clk edge that
+loads TX_CYCLES and STALLS, and a clk reset does not set it. Like the
+other bits it is cleared by writing 1, and an event in the cycle of a
+clearing write wins. The eight-lane derivative does not carry the
+interrupt: its ID stays 0x4E460108 and its IRQ_STATUS has bits 2:0.
+
 5 Resets and ordering
 =====================
 

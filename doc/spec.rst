@@ -948,3 +948,90 @@ closure changed the total by less than 0.1 mW. The chip grid's share
 grows with the current, so the block's bound is 3% less that share at
 up to 215 mW, 2.00%, which the derivative's locked limits hold with the
 215 mW; the integration notes, section 4.2, derive it.
+
+11 Revision 2
+=============
+
+Revision 2 of the four-lane block raises an interrupt at the end of
+every transmit. TX_CYCLES and STALLS hold the counts of the last
+transmit that ended, and the end of the next transmit overwrites them.
+A host that polls is not told when a transmit ends, so it cannot be
+sure to read every transmit's counts before they are overwritten. The
+workload's transmit takes 280,142 cycles, about 264 us at 1.0625 GHz
+and 224 us at 1.25 GHz, and the host would have to read within that
+time of an end that it cannot see. IRQ_STATUS.TRANSMIT tells the host
+of each end, after which it has the whole of the next transmit to read
+both counts.
+
+Function, ports, addresses, block formats, timing budgets and the
+layout are those of the frozen block. The eight-lane derivative does
+not carry the interrupt, and its ID stays 0x4E460108.
+
+11.1 Registers
+--------------
+
+The rows below replace those of the interface specification, section
+4. Section 4.2 there sets them beside the frozen block's.
+
+======= ============ ======= ====== ============================================
+Offset  Name         Access  Clock  Contents
+======= ============ ======= ====== ============================================
+0x000   ID           RO      pclk   0x4E46 in bits 31:16, 2 in bits 15:8, LANES
+                                    in bits 7:0 (0x4E460204)
+0x01C   IRQ_STATUS   RW1C    pclk   bits 2:0 as before, bit 3 TRANSMIT (a
+                                    transmit ended)
+0x020   IRQ_ENABLE   RW      pclk   mask of IRQ_STATUS, bits 3:0; resets to 0
+======= ============ ======= ====== ============================================
+
+TRANSMIT is cleared by writing 1 to bit 3, and an event in the pclk
+cycle of a clearing write sets the bit, as for the other bits. ``irq``
+is high while any of the four bits is set with its enable bit. Writing
+ones to IRQ_ENABLE reads back 0xF. Addresses above IRQ_ENABLE are still
+refused.
+
+11.2 Crossing
+-------------
+
+A transmit ends in the clk cycle that loads TX_CYCLES and STALLS
+(``transmit_end`` in ``nf_apb_regs``). In that cycle the register
+``transmit_toggle`` changes state. It resets with clk like the FRAME
+and ERROR toggles, and crosses to pclk through the same two-stage
+synchronizer, ``u_toggle_sync``, widened from two bits to three. A
+third bit of ``toggles_last`` detects its edge, and the event is taken
+only while the pclk side does not see the clk domain in reset, so that
+a clk reset that clears the toggle sets nothing.
+
+TRANSMIT is set at the third pclk rising edge after the clk edge that
+loads the counts, 20 to 30 ns later with the 10 ns pclk, so both
+counts hold that transmit's values when the host sees the bit. The
+last transmit of a frame ends 8 clk cycles before the frame's first
+image beat when ``img_ready`` is high. The crossings table of section
+5.3 gains one row.
+
+=============== ============== ===========================================
+Signal          Direction      Scheme
+=============== ============== ===========================================
+transmit toggle clk to pclk    synchronizer
+=============== ============== ===========================================
+
+11.3 Implementation
+-------------------
+
+The released RTL in ``rtl/`` stays frozen. Revision 2 is the patch
+``eco/r2/rtl.patch`` to ``rtl/nf_apb_regs.sv``, applied to a copy of
+``rtl/`` and ``tb/`` in ``build/r2/src`` by ``make r2-sources``. It
+adds the six flip-flops below and changes the logic in front of
+``irq``, ``prdata[3]``, ``prdata[8]`` and ``prdata[9]`` only. Every
+other register keeps its name and its logic, so that a layout ECO can
+copy the new registers' fan-in cones into the routed database by
+register name.
+
+====================== ====== ===========================================
+Flip-flop              Clock  Function
+====================== ====== ===========================================
+``transmit_toggle``    clk    changes state at each transmit end
+``u_toggle_sync``      pclk   two synchronizer stages, bit 2
+``toggles_last[2]``    pclk   previous synchronized toggle, edge detect
+``irq_status[3]``      pclk   TRANSMIT
+``irq_enable[3]``      pclk   its enable
+====================== ====== ===========================================

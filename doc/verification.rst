@@ -442,3 +442,118 @@ The four-lane hand-off constraints miss their own bound in both grades
 (1.14 ps against 1 ps), which stays open in ``tb/pending``; the
 derivative's agree within 0.93 ps on its closed layout
 (``21_derivative_views``).
+
+8 Revision 2
+============
+
+Revision 2 (specification, section 11) is tested by a patched copy of
+the testbench, ``eco/r2/tb.patch``, which ``make r2-sources`` applies
+in ``build/r2/src`` beside the patched RTL. The runs, plusargs and case
+files are those of section 3. The patch expects ID 0x4E460204 and
+IRQ_ENABLE to read 0xF after a write of ones, and keeps every other
+check of the locked testbench as it stands.
+
+8.1 Checks of TRANSMIT
+----------------------
+
+A monitor polls IRQ_STATUS whenever no check point or event holds the
+APB port. When it finds TRANSMIT, it clears the bit by writing 8 and
+reads TX_CYCLES and STALLS. A check point takes a pending TRANSMIT in
+the same way when it begins and after its images have drained, as does
+the reset in a drain of ``rst_mid`` before it clears IRQ_STATUS. Events
+keep the port for their whole length, so the timing of every trial is
+unchanged.
+
+The testbench derives the transmits that must end from the blocks that
+the port accepted, by the rules of the interface specification: the
+restart rule after power-up and after every clk reset, whole blocks
+only (1, 4, 12 and 257 beats for types 0 to 3), a transmit of G groups
+ending with its G-th whole trace group, and every open transmit lost at
+a clk reset. The checks are listed below.
+
+============ ===================== ==============================================
+Check        Where                 Rule
+============ ===================== ==============================================
+count        every check point and TRANSMIT events equal the transmits ended;
+             the end of every run  an event with no ended transmit fails at once
+counts       every event           TX_CYCLES read after it at least the lower
+                                   bound of section 2.2 for that transmit's G
+counts       every check point     TX_CYCLES and STALLS read after the last event
+                                   equal those of the check point, which are
+                                   checked against their bounds and the model
+mask         ``registers``, check  with TRANSMIT and ERROR pending, ``irq`` low
+             point 0               with IRQ_ENABLE 0x0 and 0x5 and high with
+                                   0x8; writing 8 leaves IRQ_STATUS 0x2 and
+                                   ``irq`` low
+same cycle   ``registers``, check  a write of 8 taken at the pclk edge that sets
+             point 1               TRANSMIT; ``irq``, with 0x8 enabled, low in
+                                   the cycle after that edge and high in the
+                                   next, and IRQ_STATUS 0x8
+clk reset    the end of every run  after IRQ_STATUS is cleared, a clk reset of 20
+                                   cycles leaves it at exactly 0x4
+============ ===================== ==============================================
+
+The same-cycle check times its write from the frame's first image beat,
+which comes 8 clk cycles after the transmit's end (specification,
+section 11.2), and the set edge is the third pclk edge after that end.
+Any other pattern of ``irq`` and IRQ_STATUS fails, as a lost event
+when the bit stays clear and ``irq`` never rises, and otherwise as a
+write that missed the edge, so the check cannot pass without the two
+meeting in one cycle.
+
+The closing clk reset clears ``transmit_toggle`` only where an odd
+number of transmits ended since the previous clk reset. That holds in
+``workload``, ``backpressure`` (both seeds), ``fullscale``, ``rst_mid``,
+``apb_reset`` and ``malformed``. In ``frames``, ``conflict``,
+``preset`` and ``registers`` the reset checks CLK_RESET alone.
+
+8.2 Results
+-----------
+
+Both grades' function groups passed on the patched sources
+(``runs/23_r2_function``), the 800 ps configuration with lock, design,
+bench, coverage, mutants and faults, and the 941 ps one with lock,
+design and bench. The 22 runs of both periods passed in the simulator
+as well. The results are listed below.
+
+============== ========================================================
+Check          Result
+============== ========================================================
+bench          11 runs at 800 ps and 11 at 941 ps, each ``BENCH PASS``
+coverage       lines 99.5% (1,164 of 1,170), branches 98.2% (426 of
+               434)
+mutants        29 of 30 and, in control logic, 19 of 20 caught; no
+               mutant fell in the new logic, and the two survivors are
+               the frozen block's (``nf_unpacker.sv`` line 412,
+               ``nf_sample_mem.sv`` line 67)
+faults         3 of 3, table below
+============== ========================================================
+
+8.3 Planted faults
+------------------
+
+Three hazards of revision 2 are kept in ``eco/r2/faults/`` and listed
+in ``signoff/needlefish_bf_r2.faults.toml``. Each patch applies to the
+patched copy, ``build/r2/src/rtl/nf_apb_regs.sv``, so none has a build
+step. Each failed its run in ``runs/23_r2_function`` as listed below.
+
+==================== ================================== =====================================================
+Fault                Change                             Failure
+==================== ================================== =====================================================
+transmit_not_enabled ``irq`` leaves out TRANSMIT        ``registers``: irq 0, expected 1, with TRANSMIT
+                                                        enabled
+clear_wins           a clearing write wins over a       ``registers``: TRANSMIT lost to a clearing write in
+                     TRANSMIT event in its cycle        the cycle that sets it
+transmit_in_reset    TRANSMIT events taken while the    ``workload``: IRQ_STATUS after the closing clk reset
+                     clk domain is in reset             read 0000000c, expected 00000004
+==================== ================================== =====================================================
+
+8.4 Not covered
+---------------
+
+- Crossings and structure read a layout and were not run. The shared
+  settings still list ``pwdata[3]`` as unread and do not name
+  ``u_apb_regs.transmit_toggle`` among the synchronizer sources.
+- Gate-level simulation and equivalence of revision 2 were not run.
+- The eight-lane derivative does not carry the interrupt, and its
+  bench is the locked one.

@@ -270,3 +270,12 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,168; 15,226
+   * - ``23_r2_function``
+     - 00cea1a (revision 2 patches)
+     - function groups of revision 2 on the patched sources, each check passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
