@@ -57,7 +57,9 @@ endif
 # A grade's constraints: revision 2 takes those of its frozen grade.
 GRADE_SDC   = $(patsubst %_r2,%,$(GRADE))
 
-SETTINGS    = flow/settings.tcl flow/$(PRODUCT).settings.tcl
+# Revision 2 keeps the frozen block's settings, which its own file reads.
+PRODUCT_SETTINGS = flow/$(patsubst %_r2,%,$(PRODUCT)).settings.tcl
+SETTINGS    = flow/settings.tcl flow/$(PRODUCT).settings.tcl $(filter-out flow/$(PRODUCT).settings.tcl,$(PRODUCT_SETTINGS))
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR  ?= $(BUILD)/synth
 FLOW_DIR   ?= $(BUILD)/flow
@@ -550,7 +552,7 @@ $(ABSTRACT_DIR)/check.txt: $(ABSTRACT_LEF) $(ABSTRACT_PINS) scripts/check_abstra
 # box is W x 2W with its north-east quarter notched) and from the first
 # pin on the notch's horizontal edge, in um. They are a 1 um square at
 # the notch's centre, an M8 strip over the L and a cover on that pin.
-BOX_WIDTH  := $(shell awk '$$2 == "box_width" { print $$3 }' flow/$(PRODUCT).settings.tcl)
+BOX_WIDTH  := $(shell awk '$$2 == "box_width" { print $$3 }' $(PRODUCT_SETTINGS))
 um          = $(shell awk 'BEGIN { printf "%.3f", $(1) }')
 EDGE_PIN    = $(shell awk '$$2 == "notch_horizontal" { print $$3, $$4; exit }' $(ABSTRACT_PINS))
 NOTCH_SHAPE = $(call um,0.75 * $(BOX_WIDTH)) $(call um,1.5 * $(BOX_WIDTH)) \

@@ -436,12 +436,12 @@ Target                   Rule                               Bad input that must 
                          layouts, worst setup at SS and     5 ps, and a table without the
                          hold at SS and FF within 1 ps of   ``gather.return.15`` path
                          sign-off                           (``paths-negative``)
-``spares``               revision 2's spare clusters on a   a spare inverter moved over a      ``23_spares``
+``spares``               revision 2's spare clusters on a   a spare inverter moved over a      ``24_spares``
                          copy of the routed design: inputs  signal wire on M2, and a spare
                          tied, no signal shape on M1, V1 or NAND2 input left open
                          M2 over a spare, no other cell     (``spares-negative``)
                          moved, tie nets routed clean
-``spare-chains``         the chain check on the routed DEF  one spare flop renamed             ``23_spares``
+``spare-chains``         the chain check on the routed DEF  one spare flop renamed             ``24_spares``
                          and on the DEF with spares, whose  (``spare-chains-negative``)
                          ``spare_*`` flops it leaves out
 ======================== ================================== ================================== ============================

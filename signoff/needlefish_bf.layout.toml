@@ -73,3 +73,14 @@ name  = "single_flop_request"
 patch = "tests/faults/single_flop_request.patch"
 build = "make fault-linked-def && mv build/faults/linked.def build/flow/needlefish_bf.final.def"
 fails = "crossings:synchroniser/u_apb_regs.request"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# IRQ_STATUS and IRQ_ENABLE are three bits wide here, so the fourth
+# write-data bit is read by revision 2 alone.
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[3]"]
+reason = "no register of this layout is wider than three bits"

@@ -83,3 +83,14 @@ name  = "single_flop_request"
 patch = "tests/faults/single_flop_request.patch"
 build = "make fault-linked-def PRODUCT=needlefish_bf8 && mv build/bf8/faults/linked.def build/bf8/flow/needlefish_bf.final.def"
 fails = "crossings:synchroniser/u_apb_regs.request"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# IRQ_STATUS and IRQ_ENABLE are three bits wide here, so the fourth
+# write-data bit is read by revision 2 alone.
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[3]"]
+reason = "no register of this layout is wider than three bits"

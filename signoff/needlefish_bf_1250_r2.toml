@@ -2,10 +2,48 @@
 # needlefish_bf_1250_r2.toml
 # Sign-off of revision 2, 1.25 GHz grade
 # ----------------------------------------------------------------------
+# Revision 2 is an ECO on the frozen block's routed database, signed off
+# with the grade's locked limits and the revision's own targets.
 
 include = ["signoff/needlefish_bf_1250.limits.toml", "signoff/needlefish_bf.power.toml",
-           "signoff/needlefish_bf.common.toml", "signoff/needlefish_bf_r2.faults.toml"]
+           "signoff/needlefish_bf.common.toml", "signoff/needlefish_bf_r2.layout.toml",
+           "signoff/needlefish_bf_r2.faults.toml"]
 design  = "design_1250_r2.json"
+
+# ----------------------------------------------------------------------
+# Targets of revision 2
+# ----------------------------------------------------------------------
+
+# Setup and hold no worse than release 1.1's in this grade less 2 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0276
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0073
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The block's worst rail keeps to the grade's share of the chip grid, as
+# for the frozen block (doc/integration.rst section 4).
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.05
+
+# ----------------------------------------------------------------------
+# Committed hand-off constraints of the grade
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/needlefish_bf_1250_r2.func.sdc"
+built     = "build/r2/views/sdc/needlefish_bf_1250_r2.func.sdc"
+
+[[rebuilt]]
+committed = "views/needlefish_bf_1250_r2.shift.sdc"
+built     = "build/r2/views/sdc/needlefish_bf_1250_r2.shift.sdc"
 
 # ----------------------------------------------------------------------
 # Modes

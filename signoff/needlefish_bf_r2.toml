@@ -2,10 +2,42 @@
 # needlefish_bf_r2.toml
 # Sign-off of revision 2, 1.0625 GHz grade
 # ----------------------------------------------------------------------
+# Revision 2 is an ECO on the frozen block's routed database, signed off
+# with the grade's locked limits and the revision's own targets.
 
 include = ["signoff/needlefish_bf.limits.toml", "signoff/needlefish_bf.power.toml",
-           "signoff/needlefish_bf.common.toml", "signoff/needlefish_bf_r2.faults.toml"]
+           "signoff/needlefish_bf.common.toml", "signoff/needlefish_bf_r2.layout.toml",
+           "signoff/needlefish_bf_r2.faults.toml"]
 design  = "design_r2.json"
+
+# ----------------------------------------------------------------------
+# Targets of revision 2
+# ----------------------------------------------------------------------
+
+# Setup and hold no worse than release 1.1's in this grade less 2 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.1686
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0073
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------
+# Committed hand-off constraints of the grade
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/needlefish_bf_r2.func.sdc"
+built     = "build/r2/views/sdc/needlefish_bf_r2.func.sdc"
+
+[[rebuilt]]
+committed = "views/needlefish_bf_r2.shift.sdc"
+built     = "build/r2/views/sdc/needlefish_bf_r2.shift.sdc"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 RESET_DIR      = build/reset
-RESET_FILES    = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) tests/reset/reset_tb.sv
+RESET_FILES    = $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/reset/reset_tb.sv
 
 .PHONY: unit-gather unit-image reset-sim ci-function ci-early ci-tests
 

@@ -118,3 +118,24 @@ $(R2_FLOW)/17_final.odb: $(R2_FLOW)/3_route.def eco/r2/final.tcl eco/r2/open_def
 	  --allowed-removed $(R2_FLOW)/removed.txt --report $(R2_FLOW)/compare.txt
 
 endif
+
+# ----------------------------------------------------------------------
+# Hand-off constraints of revision 2
+# ----------------------------------------------------------------------
+
+# Revision 2's constraints are its frozen grade's, and the hand-off files
+# carry the revision in their names.
+ifeq ($(PRODUCT),needlefish_bf_r2)
+define r2_handoff_sdc
+build/r2/views/sdc/%_r2.$(1).sdc: constraints/%.$(1).sdc $(SDC_FILES) flow/handoff_sdc.tcl build/r2/views/needlefish_bf_r2.spef
+	@echo "hand-off constraints $$*_r2.$(1)"
+	@mkdir -p $$(dir $$@)
+	@HANDOFF_SDC=$$< HANDOFF_SPEF=build/r2/views/needlefish_bf_r2.spef HANDOFF_FILE=$$@.tmp \
+	  $(LAYOUT) flow/handoff_sdc.tcl > build/r2/views/sdc/$$*_r2.$(1).log 2>&1 \
+	  || { grep -v '^read ' build/r2/views/sdc/$$*_r2.$(1).log | tail -20; exit 1; }
+	@mv $$@.tmp $$@
+	@grep '^handoff' build/r2/views/sdc/$$*_r2.$(1).log
+endef
+$(eval $(call r2_handoff_sdc,func))
+$(eval $(call r2_handoff_sdc,shift))
+endif

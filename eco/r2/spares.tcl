@@ -38,6 +38,7 @@ set spares::pitch_y_um     30.24   ;# 112 rows
 set spares::half_width_um  8.1     ;# window about each grid point
 set spares::half_height_um 4.05    ;# 15 rows
 set spares::edge_um        5.4     ;# kept from the die edge and the notch
+set spares::wire_clearance_um 0.036 ;# past each M1, V1 and M2 shape, for end-of-line keep-outs
 set spares::halo_um        [expr {[info exists ::macro_halo] ? $::macro_halo : 2.0}]
 
 # ----------------------------------------------------------------------
@@ -154,6 +155,7 @@ proc spares::add {} {
   variable half_width_um
   variable half_height_um
   variable edge_um
+  variable wire_clearance_um
   variable halo_um
   variable pitch_x
   variable pitch_y
@@ -249,6 +251,9 @@ proc spares::add {} {
 
   # A via's box holds its enclosures on both layers, so every via with a
   # cut on V1 or V2 is counted, since V2 lands on M2.
+  # A wire's end-of-line keep-out reaches past its shape, so each shape
+  # is grown before the sites under it are taken.
+  set wire_margin [expr {round($wire_clearance_um * [$block getDbUnitsPerMicron])}]
   set shape [odb::dbShape]
   set wire_shapes 0
   foreach net [$block getNets] {
@@ -266,7 +271,7 @@ proc spares::add {} {
       } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
         continue
       }
-      take_sites [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      take_sites [grown [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $wire_margin]
       incr wire_shapes
     }
   }
