@@ -6,7 +6,7 @@
 RESET_DIR      = build/reset
 RESET_FILES    = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) tests/reset/reset_tb.sv
 
-.PHONY: unit-gather unit-image reset-sim ci-function ci-early ci-tests
+.PHONY: unit-gather unit-image unit-unpacker unit-sample-mem reset-sim ci-function ci-early ci-tests
 
 # ----------------------------------------------------------------------
 # Unit benches
@@ -15,6 +15,12 @@ RESET_FILES    = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) te
 # Each bench must pass, and must fail on its deliberate bad input.
 unit-gather:
 	$(MAKE) -C tests/gather run fail
+
+unit-unpacker:
+	$(MAKE) -C tests/unpacker run fail
+
+unit-sample-mem:
+	$(MAKE) -C tests/sample_mem run fail
 
 unit-image:
 	bash tests/image/run.sh 4
@@ -50,7 +56,7 @@ endif
 ci-early: $(FLOW_DIR)/7_global_place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/7_global_place.def --out build/signoff/ci-early-$(PRODUCT)
 
-ci-tests: unit-gather unit-image reset-sim
+ci-tests: unit-gather unit-unpacker unit-sample-mem unit-image reset-sim
 
 # ----------------------------------------------------------------------
 # Planted faults
