@@ -56,6 +56,20 @@ endif
 ci-early: $(FLOW_DIR)/7_global_place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/7_global_place.def --out build/signoff/ci-early-$(PRODUCT)
 
+# The sign-off's two surviving mutants, each synthesized from a changed
+# copy and compared with the RTL, must differ from it at SRAM pins alone.
+# A lost reset of in_ready, which the ports show, must fail that rule.
+MUTANT_DIR = $(BUILD)/mutant_equiv
+
+.PHONY: mutant-equiv
+
+mutant-equiv:
+	@mkdir -p $(MUTANT_DIR)
+	$(MUTANT_EQUIV) $(MUTANT_DIR) lost_reset
+	$(MUTANT_EQUIV) $(MUTANT_DIR) bank10
+	! $(MUTANT_EQUIV) $(MUTANT_DIR) ready_reset > $(MUTANT_DIR)/ready_reset.log 2>&1
+	grep "outside the SRAM macro pins" $(MUTANT_DIR)/ready_reset.log
+
 ci-tests: unit-gather unit-unpacker unit-sample-mem unit-image reset-sim
 
 # ----------------------------------------------------------------------
