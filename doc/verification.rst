@@ -304,13 +304,24 @@ The following are not covered, for the reasons given.
   in which that memory is itself in reset, since every unit takes its
   reset from the same root in the same cycle. The ``rst_mid`` run has a
   reset inside a trace block, and its next frame is exact either way.
+  The unpacker's unit testbench (``tests/unpacker``) checks that no
+  sample write follows a rising edge with the reset asserted.
 - A lost reset of the unpacker's ``node_y`` cannot be seen either. Every
   grid header clears it before the first node is written, and after a
   reset the restart rule discards the stream until a header.
 - A sample bank enabled in every cycle cannot be seen at the ports. Its
   address repeater follows the arbiter in every cycle anyway, and the
   extra reads reach the return repeater only in cycles whose data no
-  lane takes, so they change only the power.
+  lane takes, so they change only the power. The sample memory's unit
+  testbench (``tests/sample_mem``) checks that every bank is valid
+  exactly three cycles after its read and in no other cycle.
+- The sign-off's mutants check leaves these two as survivors in both
+  layouts (``rtl/nf_unpacker.sv`` line 412 and ``rtl/nf_sample_mem.sv``
+  line 67). It places its mutants in one flattened copy of the top, so
+  the unit testbenches above cannot catch them there. A synthesized copy
+  of each differs from the RTL at SRAM pins (``make mutant-equiv``,
+  ``runs/23_mutants``), and no proof that the ports never show them was
+  reached.
 - The image memory's unit bench sends a block to a macro no sooner than
   eight cycles after the block before it, as the sequencer does, since
   the read-modify-write takes five cycles. The RTL asserts the spacing

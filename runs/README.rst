@@ -270,3 +270,12 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,168; 15,226
+   * - ``23_mutants``
+     - 19b0480
+     - RTL sign-off group mutants, both layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
