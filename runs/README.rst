@@ -273,6 +273,9 @@ derivative are at its 941 ps.
    * - ``23_r2_function``
      - 00cea1a (revision 2 patches)
      - function groups of revision 2 on the patched sources, each check passes
+   * - ``25_mutants``
+     - 19b0480
+     - RTL sign-off group mutants, both layouts
      - -
      - -
      - -

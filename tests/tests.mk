@@ -6,7 +6,7 @@
 RESET_DIR      = build/reset
 RESET_FILES    = $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/reset/reset_tb.sv
 
-.PHONY: unit-gather unit-image reset-sim ci-function ci-early ci-tests
+.PHONY: unit-gather unit-image unit-unpacker unit-sample-mem reset-sim ci-function ci-early ci-tests
 
 # ----------------------------------------------------------------------
 # Unit benches
@@ -15,6 +15,12 @@ RESET_FILES    = $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/reset/reset_
 # Each bench must pass, and must fail on its deliberate bad input.
 unit-gather:
 	$(MAKE) -C tests/gather run fail
+
+unit-unpacker:
+	$(MAKE) -C tests/unpacker run fail
+
+unit-sample-mem:
+	$(MAKE) -C tests/sample_mem run fail
 
 unit-image:
 	bash tests/image/run.sh 4
@@ -50,7 +56,21 @@ endif
 ci-early: $(FLOW_DIR)/7_global_place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/7_global_place.def --out build/signoff/ci-early-$(PRODUCT)
 
-ci-tests: unit-gather unit-image reset-sim
+# The sign-off's two surviving mutants, each synthesized from a changed
+# copy and compared with the RTL, must differ from it at SRAM pins alone.
+# A lost reset of in_ready, which the ports show, must fail that rule.
+MUTANT_DIR = $(BUILD)/mutant_equiv
+
+.PHONY: mutant-equiv
+
+mutant-equiv:
+	@mkdir -p $(MUTANT_DIR)
+	$(MUTANT_EQUIV) $(MUTANT_DIR) lost_reset
+	$(MUTANT_EQUIV) $(MUTANT_DIR) bank10
+	! $(MUTANT_EQUIV) $(MUTANT_DIR) ready_reset > $(MUTANT_DIR)/ready_reset.log 2>&1
+	grep "outside the SRAM macro pins" $(MUTANT_DIR)/ready_reset.log
+
+ci-tests: unit-gather unit-unpacker unit-sample-mem unit-image reset-sim
 
 # ----------------------------------------------------------------------
 # Planted faults
