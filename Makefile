@@ -320,6 +320,9 @@ own-checks: route
 ifeq ($(PRODUCT),needlefish_bf)
 	$(MAKE) release-files-check release-files-negative
 endif
+ifeq ($(PRODUCT),needlefish_bf_r2)
+	$(MAKE) r2-checks
+endif
 	$(MAKE) abstract-negative notch-placement notch-placement-negative
 	$(MAKE) outline-check outline-check-negative
 	for grade in $(GRADES); do $(MAKE) view-check view-check-negative GRADE=$$grade || exit 1; done
@@ -359,23 +362,29 @@ signoff: route views
 	done; \
 	exit $$status
 
-# A release rebuilds both layouts and signs off the four-lane pair side
-# by side, then the derivative alone, so that no more than two runs share
-# the machine's memory: release 1.0's rebuild was killed for memory
-# beside two other sign-offs. Sign-off holds a release's figures to the
-# rows of runs/signoff.csv, which a recording run of the same layout
-# wrote, and refuses --record with --release. Every step runs even after
-# a failure.
+# A release rebuilds every layout and signs off five configurations: the
+# frozen four-lane pair, revision 2's pair, each pair side by side at
+# four threads a run, and then the derivative alone. One four-lane run
+# peaked at 24.0 GiB with seven threads, and two such runs took the
+# machine to all of its 47 GiB, so no more than two runs of four threads
+# share it, which keeps the machine under 40 GiB. Sign-off holds a
+# release's figures to the rows of runs/signoff.csv, which a recording
+# run of the same layout wrote, and refuses --record with --release.
+# Every step runs even after a failure.
 RELEASE_FLAGS = --release
+RELEASE_JOBS  = 4
 
 .PHONY: release
 
 release:
 	@status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
-	$(MAKE) signoff PRODUCT=needlefish_bf8 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
-	echo "== verdicts"; tail -qn 1 $(foreach grade,needlefish_bf_1250 needlefish_bf needlefish_bf8,build/signoff/$(grade).log); \
+	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
+	$(MAKE) signoff PRODUCT=needlefish_bf_r2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
+	$(MAKE) signoff PRODUCT=needlefish_bf8 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
+	echo "== verdicts"; tail -qn 1 $(foreach grade,$(RELEASE_CONFIGS),build/signoff/$(grade).log); \
 	exit $$status
+
+RELEASE_CONFIGS = needlefish_bf_1250 needlefish_bf needlefish_bf_1250_r2 needlefish_bf_r2 needlefish_bf8
 
 # ----------------------------------------------------------------------
 # Views

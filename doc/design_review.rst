@@ -168,6 +168,31 @@ runs are named as in the test plan (``verification.rst``).
      - The plan names the GDS's content digest with the dates zeroed, as the release-files check compares it.
      - ``release-files-check`` in the release run (``runs/22_release``).
 
+   * - E1
+     - Spare scan flip-flops with inputs tied and outputs open would fail the chain check, which takes every scan flop; stitched in with a tied clock they would stop the shift, and clocked they would add sinks where register skew at 800 ps has 2.1 ps of margin
+     - high
+     - Spares are named ``spare_*``, with clock and inputs tied and in no chain, and the chain check leaves that name out with the reason and fails on an unchained flop of any other name; a later change that takes a spare flop stitches it in.
+     - ``spare-chains`` and ``spare-chains-negative`` (``runs/24_spares``), and the chain check of the own checks on revision 2's final DEF (``runs/26_r2_eco``).
+   * - E2
+     - The shared sign-off include, read by every configuration, allowed ``pwdata[3]`` as an unread input, which revision 2 reads, and listing the new toggle crossing there would match nothing in the frozen block and the derivative
+     - high
+     - The ``pwdata[3]`` allowance moved to the layout includes of the frozen block and the derivative, and the transmit toggle's crossing stands in revision 2's layout include.
+     - ``structure`` and ``crossings`` in all five configurations (``runs/26_r2_eco`` and the release record).
+   * - E3
+     - The draft took the patch as the difference of two flat netlists, whose gate and net names differ from run to run, so the difference spans the block
+     - high
+     - The fan-in cones of the six new registers and of ``irq``, ``prdata[3]``, ``prdata[8]`` and ``prdata[9]`` are copied by register name from the patched RTL's netlist, and the gates left without a load are removed and listed under ``frozen.except`` with the reason (``eco/r2/patch_cones.py``).
+     - ``frozen`` and ``equiv`` in both revision 2 configurations (``runs/26_r2_eco``).
+   * - E4
+     - The router also moves neighbouring wires and clock trunks, and spares under existing wiring would put new pins everywhere, where register skew at 800 ps has 2.1 ps of margin
+     - high
+     - Untouched nets, the clock included, are held as special wiring while only the patch's nets and the spares' tie nets route, a wire end that breaks a rule against held wiring becomes a keep-out of the next round, new cells and spares go into sites under no signal wiring on M1, V1 and M2, and the new flip-flops take the leaf nets of the registers they follow.
+     - The layout comparison (no frozen cell moved, no untouched net rerouted, ``nets_rerouted``), the clock report at 800 ps and the ``frozen`` figures (``runs/26_r2_eco``).
+   * - E5
+     - No row of ``runs/signoff.csv`` held revision 2's figures, and ``--release`` refuses ``--record``, so ``record`` would fail the release run
+     - medium
+     - A recording run of each revision 2 configuration precedes the release run.
+     - ``record`` in the release run of both revision 2 configurations.
 
 2 Decisions taken with the findings
 ===================================

@@ -12,6 +12,9 @@ source eco/r2/open_def.tcl
 # Fill
 # ----------------------------------------------------------------------
 
+# A DEF carries no connection rules, so the grid's are given again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

@@ -139,3 +139,33 @@ endef
 $(eval $(call r2_handoff_sdc,func))
 $(eval $(call r2_handoff_sdc,shift))
 endif
+
+# ----------------------------------------------------------------------
+# Own checks of revision 2
+# ----------------------------------------------------------------------
+
+.PHONY: r2-checks
+
+# No frozen cell may move, and only the listed cells may go. The check
+# must fail on the final DEF with one frozen cell moved by a site, and
+# with one more cell removed than listed. The spares' count, area and
+# leakage are reported with a picture of their places.
+ifeq ($(PRODUCT),needlefish_bf_r2)
+r2-checks: $(R2_FLOW)/17_final.odb
+	python3 eco/r2/compare_layouts.py --base $(BASE_FINAL).def --final $(FINAL).def \
+	  --allowed-removed $(R2_FLOW)/removed.txt --report $(R2_FLOW)/compare.txt
+	perl -pe 'if (!$$done && /^\s+- (_\d+_) \S+ \+ PLACED \( (\d+) (\d+) \)/) { $$x = $$2 + 54; s/\( $$2 $$3 \)/( $$x $$3 )/; $$done = 1 }' \
+	  $(FINAL).def > $(R2_FLOW)/moved_cell.def
+	@if python3 eco/r2/compare_layouts.py --base $(BASE_FINAL).def --final $(R2_FLOW)/moved_cell.def \
+	    --allowed-removed $(R2_FLOW)/removed.txt --report $(R2_FLOW)/moved_cell.txt > /dev/null; then \
+	  echo "the layout comparison passed a moved cell"; exit 1; fi
+	@grep -m1 '^moved' $(R2_FLOW)/moved_cell.txt | sed 's/^/bad input, one cell moved a site: /'
+	head -n -1 $(R2_FLOW)/removed.txt > $(R2_FLOW)/removed_short.txt
+	@if python3 eco/r2/compare_layouts.py --base $(BASE_FINAL).def --final $(FINAL).def \
+	    --allowed-removed $(R2_FLOW)/removed_short.txt --report $(R2_FLOW)/removed_short_report.txt > /dev/null; then \
+	  echo "the layout comparison passed an unlisted removal"; exit 1; fi
+	@grep -m1 '^removed, not listed' $(R2_FLOW)/removed_short_report.txt | sed 's/^/bad input, removal not listed: /'
+	python3 eco/r2/spare_report.py $(FINAL).def | tee $(R2_FLOW)/spares.txt
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(R2_FLOW)/spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit eco/r2/spares_picture.tcl > $(R2_FLOW)/spares_picture.log 2>&1
+endif
