@@ -92,6 +92,42 @@ constraints differ from sign-off's port slacks by up to 2.41 ps at SS
 reason given above. The notes on the shift mode and the resets apply
 unchanged.
 
+1.2 Revision 2 of the four-lane block
+-------------------------------------
+
+Revision 2 adds the TRANSMIT interrupt (specification, section 11) to
+the four-lane block by an ECO on release 1.1's routed database, and is
+built by ``make route views PRODUCT=needlefish_bf_r2`` into
+``build/r2/flow`` and ``build/r2/views``. No cell of release 1.1 moved,
+and its outline, pins and pin order are unchanged, so a chip takes
+revision 2 in place of release 1.1 without a floorplan change. A chip
+takes the views below for revision 2. Their files and Liberty library
+names (``needlefish_bf_r2_slow``, ``_typical`` and ``_fast``) carry the
+revision, and the cell inside them stays ``needlefish_bf``, so one chip
+library holds either release 1.1 or revision 2.
+
+============================== ==================================================
+View                           File
+============================== ==================================================
+GDS                            build/r2/flow/needlefish_bf.final.gds
+Scan-inserted netlist          build/r2/views/needlefish_bf_r2.v
+Abstract                       views/needlefish_bf_r2.lef
+Timing views, SS, TT and FF    views/needlefish_bf_r2.{slow,typical,fast}.lib
+Parasitics                     build/r2/views/needlefish_bf_r2.spef
+Constraints, 1.25 GHz          views/needlefish_bf_1250_r2.{func,shift}.sdc
+Constraints, 1.0625 GHz        views/needlefish_bf_r2.{func,shift}.sdc
+Pin order                      views/needlefish_bf_r2.pins.txt
+============================== ==================================================
+
+The constraints of revision 2 are those of its frozen grade, and the
+notes on the shift mode and the resets apply unchanged. The pclk chain
+holds 101 flip-flops and the chain of the transmit toggle 907. The
+layout carries 45 clusters of spare cells named ``spare_*``, with
+inputs tied and outputs open, for a later metal-only change; their
+flip-flops are in no chain. The eight-lane derivative does not carry
+the interrupt: its ID reads revision 1, and IRQ_STATUS and IRQ_ENABLE
+stay three bits wide.
+
 2 Outline and pins
 ==================
 

@@ -262,3 +262,24 @@ that failure, since the ``-k`` that lets them go on came with the
 record (a4303f8). The recipe as written above, in a folder where the
 lock check has nothing to compare, has not been run and is not
 claimed to pass.
+
+6.3 Release 1.2
+---------------
+
+Release 1.2 is rebuilt from its own commit. The lock check compares
+the project with the lock folder only where the clone stands beside
+it, so elsewhere ``lock`` has nothing to compare::
+
+    git clone REPOSITORY /some/folder/needlefish-bf-1.2
+    cd /some/folder/needlefish-bf-1.2 && git checkout 69bc506
+    env -i PATH="$PATH" HOME=$(mktemp -d) make release
+
+The run of ``runs/22_release`` was this recipe in a fresh clone of
+69bc506 beside the lock folder, with an empty home folder. It took 90
+minutes, gave ``SIGNOFF PASS`` for ``needlefish_bf_1250``,
+``needlefish_bf`` and ``needlefish_bf8`` with the release bars, and
+exited 2 on the known hand-off miss of 1.14 ps, after every step had
+run. Its two four-lane runs side by side at seven threads each took
+the machine to 47.1 GiB, so a rebuild of release 1.2 should be given
+``SIGNOFF_JOBS=4`` on a machine of that size. The recipe in a folder
+away from the lock folder has not been run.
