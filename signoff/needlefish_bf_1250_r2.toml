@@ -20,8 +20,21 @@ figure = "setup_slack_ns"
 min    = 0.0276
 
 [[goal]]
-figure = "hold_slack_ns"
+figure = "hold_slack_func_SS_ns"
+min    = 0.0234
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min    = 0.0134
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
 min    = 0.0073
+
+# Register skew within 5% of the period at SS.
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.040
 
 [[goal]]
 figure = "cells_moved"

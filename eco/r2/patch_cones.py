@@ -285,24 +285,30 @@ def main():
     def tcl(name):
         return "{%s}" % name
 
+    # Instance names keep their brackets escaped, as the frozen database
+    # stores them, so that the DEF, netlist and parasitics agree. Net
+    # names are stored plain.
+    def instance(name):
+        return "{%s}" % re.sub(r"([\[\]])", r"\\\1", name)
+
     all_nets = set(new_nets.values()) | {buffer_net for _, _, buffer_net in added_buffers}
     for net in sorted(all_nets):
         lines.append("r2_net %s" % tcl(net))
     for name, port, buffer_net in added_buffers:
-        lines.append("r2_cell %s %s [list A %s Y %s]" % (tcl(name), options.port_buffer, tcl(port), tcl(buffer_net)))
+        lines.append("r2_cell %s %s [list A %s Y %s]" % (instance(name), options.port_buffer, tcl(port), tcl(buffer_net)))
     for driver in sorted(new_cells):
         master, pins = patched.instances[driver]
         connections = " ".join("%s %s" % (pin, tcl(base_net(net))) for pin, net in sorted(pins.items()))
-        lines.append("r2_cell %s %s [list %s]" % (tcl(new_cells[driver]), master, connections))
+        lines.append("r2_cell %s %s [list %s]" % (instance(new_cells[driver]), master, connections))
     for register in new_names:
         pins = patched.instances[register][1]
-        lines.append("r2_register %s %s %s %s" % (tcl(register), options.scan_master,
+        lines.append("r2_register %s %s %s %s" % (instance(register), options.scan_master,
                                                  tcl(base_net(pins["D"])), tcl(base_net(pins["QN"]))))
     for register in changed_names:
         d_net = patched.instances[register][1]["D"]
-        lines.append("r2_redrive %s %s" % (tcl(register), tcl(base_net(d_net))))
+        lines.append("r2_redrive %s %s" % (instance(register), tcl(base_net(d_net))))
     for cell in dead_cells:
-        lines.append("r2_remove %s" % tcl(cell))
+        lines.append("r2_remove %s" % instance(cell))
     open(options.tcl, "w").write("\n".join(lines) + "\n")
 
     with open(options.report, "w") as report:

@@ -87,7 +87,7 @@ def main():
     rows = [{"y": y} for y in levels]
     margin = int(options.margin * unit)
 
-    wanted = [line.strip() for line in open(options.cells) if line.strip()]
+    wanted = [line.strip().replace("\\", "") for line in open(options.cells) if line.strip()]
     wanted_set = set(wanted)
 
     # Placed components and the rows that they fill
@@ -254,7 +254,8 @@ def main():
         taken[index].append((x, x + width))
         placed[name] = (x + width // 2, row["y"] + row_height // 2)
         orient = "R0" if row["orient"] == "N" else "MX"
-        lines.append("place_new_cell {%s} %d %d %s" % (name, x, row["y"], orient))
+        escaped = re.sub(r"([\[\]])", r"\\\1", name)
+        lines.append("place_new_cell {%s} %d %d %s" % (escaped, x, row["y"], orient))
         distances.append((distance, name))
 
     open(options.tcl, "w").write("\n".join(lines) + "\n")
