@@ -273,9 +273,6 @@ derivative are at its 941 ps.
    * - ``23_r2_function``
      - 00cea1a (revision 2 patches)
      - function groups of revision 2 on the patched sources, each check passes
-   * - ``25_mutants``
-     - 19b0480
-     - RTL sign-off group mutants, both layouts
      - -
      - -
      - -
@@ -291,3 +288,21 @@ derivative are at its 941 ps.
      - -
      - 0
      - 59.0 of spares
+   * - ``25_mutants``
+     - 19b0480
+     - RTL sign-off group mutants, both layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``26_r2_eco``
+     - ef54c3c (revision 2)
+     - ECO on release 1.1's routed database, signed off in both grades
+     - +30.2, +171.2
+     - 0
+     - +9.3, +9.3
+     - 0
+     - 0
+     - 10,231

@@ -53,3 +53,39 @@ needlefish_bf_1250,synth_cells,53792
 needlefish_bf_1250,timed_endpoints,59260
 needlefish_bf_1250,transmit_bound_ratio,0.933807
 needlefish_bf_1250,wire_length_um,566144
+needlefish_bf_1250_r2,bench_conflict_stalls,0
+needlefish_bf_1250_r2,bench_lanes,4
+needlefish_bf_1250_r2,bench_transmit_cycles,280142
+needlefish_bf_1250_r2,bench_transmit_elements,256
+needlefish_bf_1250_r2,cell_area_um2,10231.2
+needlefish_bf_1250_r2,core_area_um2,62794
+needlefish_bf_1250_r2,die_area_um2,67021.9
+needlefish_bf_1250_r2,excepted_endpoints,180
+needlefish_bf_1250_r2,exceptions,7
+needlefish_bf_1250_r2,hold_slack_ns,0.009254
+needlefish_bf_1250_r2,max_delays_ns,0.8
+needlefish_bf_1250_r2,period_ns,0.8
+needlefish_bf_1250_r2,power_mw,200.07
+needlefish_bf_1250_r2,setup_slack_ns,0.030218
+needlefish_bf_1250_r2,synth_cells,53179
+needlefish_bf_1250_r2,timed_endpoints,59284
+needlefish_bf_1250_r2,transmit_bound_ratio,0.933807
+needlefish_bf_1250_r2,wire_length_um,567537
+needlefish_bf_r2,bench_conflict_stalls,0
+needlefish_bf_r2,bench_lanes,4
+needlefish_bf_r2,bench_transmit_cycles,280142
+needlefish_bf_r2,bench_transmit_elements,256
+needlefish_bf_r2,cell_area_um2,10231.2
+needlefish_bf_r2,core_area_um2,62794
+needlefish_bf_r2,die_area_um2,67021.9
+needlefish_bf_r2,excepted_endpoints,180
+needlefish_bf_r2,exceptions,7
+needlefish_bf_r2,hold_slack_ns,0.009254
+needlefish_bf_r2,max_delays_ns,0.941
+needlefish_bf_r2,period_ns,0.941
+needlefish_bf_r2,power_mw,170.456
+needlefish_bf_r2,setup_slack_ns,0.171218
+needlefish_bf_r2,synth_cells,53179
+needlefish_bf_r2,timed_endpoints,59284
+needlefish_bf_r2,transmit_bound_ratio,0.933807
+needlefish_bf_r2,wire_length_um,567537
