@@ -455,6 +455,10 @@ Target                   Rule                               Bad input that must 
 ``spare-chains``         the chain check on the routed DEF  one spare flop renamed             ``24_spares``
                          and on the DEF with spares, whose  (``spare-chains-negative``)
                          ``spare_*`` flops it leaves out
+``r2-checks``            revision 2 against release 1.1's   one frozen cell moved by a site,   ``26_r2_eco``
+                         DEF: no frozen cell moved, only    and one removal left off the
+                         the listed cells removed; spare    list
+                         count, area and leakage
 ======================== ================================== ================================== ============================
 
 The four-lane hand-off constraints miss their own bound in both grades
