@@ -1035,3 +1035,41 @@ Flip-flop              Clock  Function
 ``irq_status[3]``      pclk   TRANSMIT
 ``irq_enable[3]``      pclk   its enable
 ====================== ====== ===========================================
+
+11.4 Layout
+-----------
+
+Revision 2 is a placement-preserving ECO on release 1.1's routed
+database, which ``make`` rebuilds and holds to its digests first. The
+patched RTL is synthesized as the frozen RTL was, and the fan-in cones
+of the six new flip-flops and of ``irq``, ``prdata[3]``, ``prdata[8]``
+and ``prdata[9]`` are copied from that netlist into the database by
+register name: 77 gates and an input buffer for ``pwdata[3]``. The five
+gates that only the replaced next-state logic read are removed. No
+frozen cell moves.
+
+The pclk flip-flops follow ``irq_status[2]`` in the pclk chain, and
+``transmit_toggle`` follows ``frame_toggle`` in chain 0, each on the
+leaf net and scan enable of the register it follows, so no clock tree
+is rebuilt and 16 chains still hold every scan flop. The new cells
+stand in free sites under no signal wiring on M1, V1 and M2, at most
+2 um from the mean of the cells they connect. Every net that the
+change does not touch, the clock included, keeps its wiring, and only
+the patch's nets and the spares' tie nets are routed.
+
+Spare cells for a later metal-only change stand in 42 clusters on a
+grid of 22.68 by 30.24 um over the standard-cell area, wherever 15
+free sites under no signal wiring lie near a grid point. Each cluster
+holds a scan flip-flop, XOR2, AO22 (a 2:1 mux with the cluster's
+inverter, since the kit has no MUX2), AOI21, OAI21, BUFx2, a delay
+cell, two NAND2, two NOR2, two inverters and its own TIEHI and TIELO
+cells. Inputs are tied to the level of lower leakage and outputs are
+open. The spare flip-flops have clock and inputs tied and are in no
+chain, and the chain check leaves ``spare_*`` out by name. The 630
+spare cells take 55.1 um2.
+
+The targets of revision 2 are those of release 1.1 less 2 ps of setup
+and hold in each grade (+27.6 and +168.6 ps setup at SS, +23.4, +13.4
+and +7.3 ps hold at SS, TT and FF), register skew within 5% of the
+period at SS, the block drop within 2.05% at 1.25 GHz and 3% at
+1.0625 GHz, and no frozen cell moved.
