@@ -1066,7 +1066,7 @@ cell, two NAND2, two NOR2, two inverters and its own TIEHI and TIELO
 cells. Inputs are tied to the level of lower leakage and outputs are
 open. The spare flip-flops have clock and inputs tied and are in no
 chain, and the chain check leaves ``spare_*`` out by name. The 630
-spare cells take 55.1 um2.
+spare cells take 55.1 um2 and leak 35.7 nW at TT in their tied state.
 
 The targets of revision 2 are those of release 1.1 less 2 ps of setup
 and hold in each grade (+27.6 and +168.6 ps setup at SS, +23.4, +13.4

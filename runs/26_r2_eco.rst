@@ -30,7 +30,8 @@ cones        6 new registers and 4 changed ones; 77 cone cells and one input
              registers' leaf nets and scan enables; 135 nets touched
 2_place      84 new cells in free sites under no M1, V1 or M2 signal wiring,
              0.55 um from their targets on average, 2.02 um at most; 42
-             spare clusters of 15 cells (630 cells, 55.1 um2)
+             spare clusters of 15 cells (630 cells, 55.1 um2, 35.7 nW of
+             leakage at TT)
 3_route      69,828 untouched nets held as special wiring; the 135 touched
              nets and 84 spare tie nets routed; round 1 left 2 violations
              against held wiring, round 2 with two keep-outs left none

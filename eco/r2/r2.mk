@@ -165,7 +165,7 @@ r2-checks: $(R2_FLOW)/17_final.odb
 	    --allowed-removed $(R2_FLOW)/removed_short.txt --report $(R2_FLOW)/removed_short_report.txt > /dev/null; then \
 	  echo "the layout comparison passed an unlisted removal"; exit 1; fi
 	@grep -m1 '^removed, not listed' $(R2_FLOW)/removed_short_report.txt | sed 's/^/bad input, removal not listed: /'
-	python3 eco/r2/spare_report.py $(FINAL).def | tee $(R2_FLOW)/spares.txt
+	python3 eco/r2/spare_report.py $(FINAL).def | tee $(R2_FLOW)/spare_report.txt
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(R2_FLOW)/spares.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit eco/r2/spares_picture.tcl > $(R2_FLOW)/spares_picture.log 2>&1
 endif
