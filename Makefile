@@ -522,14 +522,14 @@ HANDOFF_DIR  = build/handoff/$(GRADE)
 
 handoff-check: $(VIEW_SDCS) $(VIEW_STEM).v
 	python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(VIEW_DIR)/sdc --name $(GRADE) \
-	  --corners SS TT FF --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/compare --layout '$(LAYOUT)'
+	  --constraints $(GRADE_SDC) --corners SS TT FF --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/compare --layout '$(LAYOUT)'
 
 # A plain copy of the mode's constraints must fail to read alone.
 handoff-check-negative: $(VIEW_STEM).v
 	@mkdir -p $(HANDOFF_DIR)/copied
 	cp constraints/$(GRADE_SDC).func.sdc $(HANDOFF_DIR)/copied/$(GRADE).func.sdc
 	@if python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(HANDOFF_DIR)/copied --name $(GRADE) \
-	    --modes func --corners SS --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/copied/compare \
+	    --constraints $(GRADE_SDC) --modes func --corners SS --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/copied/compare \
 	    > $(HANDOFF_DIR)/copied/compare.log 2>&1; then \
 	  echo "the hand-off comparison passed a copy that sources other files"; exit 1; fi
 	@grep -iE 'fail|error' $(HANDOFF_DIR)/copied/compare.log | head -3 | sed 's/^/bad input, copied constraints: /'

@@ -84,7 +84,7 @@ def session(task):
                PORT_SPEF=os.path.join(args.signoff, "parasitics", f"{corner}.spef"),
                PORT_LIBERTY="" if args.kit_liberty else os.path.join(args.signoff, "liberty"))
     if kind == "reference":
-        env.update(PORT_STYLE="signoff", PORT_SDC=f"constraints/{args.name}.{mode}.sdc",
+        env.update(PORT_STYLE="signoff", PORT_SDC=f"constraints/{args.constraints or args.name}.{mode}.sdc",
                    PORT_DB=os.path.join(args.signoff, "layout", "final.odb"))
         run(command, env, place, log)
     else:
@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off output folder")
     parser.add_argument("--sdc-dir", required=True)
     parser.add_argument("--name", default="needlefish_bf", help="configuration, which names the SDC files")
+    parser.add_argument("--constraints", help="name of the sign-off SDC files, if not the configuration's")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timer", default="openroad -no_splash -threads 4 -exit")

@@ -169,3 +169,9 @@ r2-checks: $(R2_FLOW)/17_final.odb
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(R2_FLOW)/spares.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit eco/r2/spares_picture.tcl > $(R2_FLOW)/spares_picture.log 2>&1
 endif
+
+# Revision 2's files as released in 1.3, for later changes to be held to.
+.PHONY: r2-release-files-check
+
+r2-release-files-check:
+	python3 scripts/check_release_files.py --reference tests/release/release_1.3_r2.txt
