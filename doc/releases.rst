@@ -11,7 +11,10 @@ Two products are built from one RTL. The four-lane block
 ``needlefish_bf`` was released as 1.0 at 1.0625 GHz and as 1.1, one
 layout signed off in two speed grades. The eight-lane derivative
 ``needlefish_bf8`` is the same RTL with ``LANES`` = 8 at 1.0625 GHz on
-an outline of its own, released with both four-lane grades in 1.2. A release is a commit from which ``make signoff
+an outline of its own, released with both four-lane grades in 1.2.
+Revision 2 of the four-lane block, ``needlefish_bf_r2``, adds the
+TRANSMIT interrupt by an ECO on release 1.1's routed database, and was
+released in both grades in 1.3. A release is a commit from which ``make signoff
 SIGNOFF_FLAGS=--release`` (``make release`` from 1.2 on) rebuilds synthesis, layout, GDS and views
 and signs them off, and each release and sign-off run has a record
 under ``runs/``.
@@ -31,6 +34,9 @@ Derivative, first full pass  ad58f00 ``runs/17_derivative_first_pass``  ``needle
 Release 1.2                  69bc506 ``runs/22_release``                ``needlefish_bf_1250``,
                                                                         ``needlefish_bf`` and
                                                                         ``needlefish_bf8``
+Revision 2, recording runs   ef54c3c ``runs/26_r2_eco``                 ``needlefish_bf_1250_r2``
+                                                                        and ``needlefish_bf_r2``
+Release 1.3                  8fa1f99 ``runs/27_release``                the five configurations
 ============================ ======= ================================== ======================
 
 1 Release 1.0
@@ -214,7 +220,18 @@ Release 1.2 is rebuilt as 1.1 is, in a clone of 69bc506 beside the
 lock folder, with ``env -i PATH="$PATH" HOME=$(mktemp -d) make
 release``; that is the run of ``runs/22_release``.
 
-6 Rebuilding a release
+6 Release 1.3
+=============
+
+Release 1.3 is commit 8fa1f99. It holds five configurations: the
+frozen four-lane block in both grades, revision 2 in both grades and
+the derivative. The recording runs of revision 2 (``runs/26_r2_eco``)
+wrote its rows of ``runs/signoff.csv`` first, since ``--release``
+refuses ``--record``. ``make release`` ran in a fresh clone beside the
+lock folder with an empty home folder, as ``runs/27_release``
+records, with each pair side by side at four threads a run.
+
+7 Rebuilding a release
 ======================
 
 A release is rebuilt in a clone of its own, with an empty home folder
@@ -222,7 +239,7 @@ and a bare environment. Only the runs named below were made. A recipe
 that the records of this repository do not show run is not claimed to
 pass.
 
-6.1 Release 1.0
+7.1 Release 1.0
 ---------------
 
 Release 1.0's checkout predates the 1.25 GHz grade's locked limits, so
@@ -244,7 +261,7 @@ gave::
 
 Every own check passed, and the figures equal release 1.0's record.
 
-6.2 Release 1.1
+7.2 Release 1.1
 ---------------
 
 Release 1.1 is rebuilt in the same way from its own commit::
@@ -263,7 +280,7 @@ record (a4303f8). The recipe as written above, in a folder where the
 lock check has nothing to compare, has not been run and is not
 claimed to pass.
 
-6.3 Release 1.2
+7.3 Release 1.2
 ---------------
 
 Release 1.2 is rebuilt from its own commit. The lock check compares
@@ -283,3 +300,16 @@ run. Its two four-lane runs side by side at seven threads each took
 the machine to 47.1 GiB, so a rebuild of release 1.2 should be given
 ``SIGNOFF_JOBS=4`` on a machine of that size. The recipe in a folder
 away from the lock folder has not been run.
+
+7.4 Release 1.3
+---------------
+
+Release 1.3 is rebuilt from its own commit beside the lock folder::
+
+    git clone REPOSITORY /some/folder/needlefish-bf-1.3
+    cd /some/folder/needlefish-bf-1.3 && git checkout 8fa1f99
+    env -i PATH="$PATH" HOME=$(mktemp -d) make release
+
+``runs/27_release`` records that run. Revision 2's files are held to
+``tests/release/release_1.3_r2.txt`` by ``make r2-release-files-check
+PRODUCT=needlefish_bf_r2``, which came after the release commit.
