@@ -120,7 +120,10 @@ Pin order                      views/needlefish_bf_r2.pins.txt
 ============================== ==================================================
 
 The constraints of revision 2 are those of its frozen grade, and the
-notes on the shift mode and the resets apply unchanged. The pclk chain
+notes on the shift mode and the resets apply unchanged. Revision 2's
+timing views agreed with its flat routed block within 0.86 ps at SS
+and FF, and its hand-off constraints with sign-off's port slacks within
+0.48 ps at SS, TT and FF in both grades (``runs/27_release``). The pclk chain
 holds 101 flip-flops and the chain of the transmit toggle 907. The
 layout carries 45 clusters of spare cells named ``spare_*``, with
 inputs tied and outputs open, for a later metal-only change; their

@@ -309,9 +309,9 @@ derivative are at its 941 ps.
    * - ``27_release``
      - 8fa1f99 (release 1.3)
      - SIGNOFF PASS with release bars, all five configurations
-     - +29.6, +170.6, +30.2, +171.2, BF8_SETUP_ROW
+     - +29.6, +170.6, +30.2, +171.2, +62.5
      - 0
-     - +9.3 (four-lane, both revisions), BF8_HOLD_ROW
+     - +9.3 (four-lane, both revisions), +13.8 (derivative)
      - 0
      - 0
      - 10,168; 10,231; 15,226
