@@ -50,15 +50,29 @@ SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.fun
               constraints/needlefish_bf.shift.sdc constraints/needlefish_bf_1250.func.sdc \
               constraints/needlefish_bf_1250.shift.sdc
 RTL_FILES   = $(patsubst rtl/%,build/r2/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
+else ifeq ($(PRODUCT),needlefish_bf_r3)
+LANES       = 4
+BUILD       = build/r3
+GRADES      = needlefish_bf_1250_r3 needlefish_bf_r3
+GRADE      ?= needlefish_bf_1250_r3
+CONFIG      = signoff/needlefish_bf_1250_r3.toml
+SDC_FUNC    = constraints/needlefish_bf_1250.func.sdc
+SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.func.sdc \
+              constraints/needlefish_bf.shift.sdc constraints/needlefish_bf_1250.func.sdc \
+              constraints/needlefish_bf_1250.shift.sdc
+RTL_FILES   = $(patsubst rtl/%,build/r3/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
 else
-$(error PRODUCT is needlefish_bf, needlefish_bf8 or needlefish_bf_r2, not $(PRODUCT))
+$(error PRODUCT is needlefish_bf, needlefish_bf8, needlefish_bf_r2 or needlefish_bf_r3, not $(PRODUCT))
 endif
 
-# A grade's constraints: revision 2 takes those of its frozen grade.
-GRADE_SDC   = $(patsubst %_r2,%,$(GRADE))
+# A revision's name without its suffix: its frozen block's.
+base_name   = $(patsubst %_r3,%,$(patsubst %_r2,%,$(1)))
 
-# Revision 2 keeps the frozen block's settings, which its own file reads.
-PRODUCT_SETTINGS = flow/$(patsubst %_r2,%,$(PRODUCT)).settings.tcl
+# A grade's constraints: revisions 2 and 3 take those of their frozen grade.
+GRADE_SDC   = $(call base_name,$(GRADE))
+
+# Revisions keep the frozen block's settings, which their own files read.
+PRODUCT_SETTINGS = flow/$(call base_name,$(PRODUCT)).settings.tcl
 SETTINGS    = flow/settings.tcl flow/$(PRODUCT).settings.tcl $(filter-out flow/$(PRODUCT).settings.tcl,$(PRODUCT_SETTINGS))
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR  ?= $(BUILD)/synth
@@ -73,6 +87,8 @@ export FLOW_NETLIST  = $(NETLIST)
 include tests/tests.mk
 include eco/r2/sources.mk
 include eco/r2/r2.mk
+include eco/r3/sources.mk
+include eco/r3/r3.mk
 
 .PHONY: pin-order-check pin-order-check-negative synth floorplan place route views clock-report clock-negative own-checks signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
@@ -131,9 +147,10 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	echo "$(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-# Revision 2 has no stages of its own: eco/r2/r2.mk makes its final
-# database from the frozen one.
-ifneq ($(PRODUCT),needlefish_bf_r2)
+# Revisions 2 and 3 have no stages of their own: eco/r2/r2.mk makes
+# revision 2's final database from the frozen one, and eco/r3/r3.mk
+# revision 3's from revision 2's.
+ifeq ($(filter needlefish_bf_r2 needlefish_bf_r3,$(PRODUCT)),)
 $(eval $(call layout_stage,1_floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,2_pins,$(FLOW_DIR)/1_floorplan.odb,pins))
 $(eval $(call layout_stage,3_macros,$(FLOW_DIR)/2_pins.odb,macros))
@@ -181,7 +198,7 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 DERIVATIVE = PRODUCT=needlefish_bf8
 CI_STEPS   = ci-function ci-tests ci-flow equiv,equiv-negative ci-early release-placed,release-placed-negative \
              $(DERIVATIVE),ci-function $(DERIVATIVE),ci-flow $(DERIVATIVE),equiv,equiv-negative $(DERIVATIVE),ci-early \
-             ci-r2-function
+             ci-r2-function ci-r3-function
 
 ci:
 	@passed=0; failed=0; \

@@ -78,9 +78,10 @@ fails = "crossings:synchroniser/u_apb_regs.request"
 # Structure
 # ----------------------------------------------------------------------
 
-# IRQ_STATUS and IRQ_ENABLE are three bits wide here, so the fourth
-# write-data bit is read by revision 2 alone.
+# IRQ_STATUS and IRQ_ENABLE are three bits wide here. The fourth and
+# fifth write-data bits are read by revision 2 (bit 3) and revision 3
+# (bits 3 and 4) alone.
 [[allow]]
 what   = "unread_input"
-names  = ["pwdata[3]"]
-reason = "no register of this layout is wider than three bits"
+names  = ["pwdata[3]", "pwdata[4]"]
+reason = "no register of this layout takes write data above bit 2"

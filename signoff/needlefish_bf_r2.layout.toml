@@ -49,3 +49,14 @@ built     = "build/r2/views/needlefish_bf_r2.pins.txt"
 scheme = "synchroniser"
 from   = ["u_apb_regs.transmit_toggle"]
 reason = "the transmit event toggle, through two flip-flops as the frame and error toggles"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# IRQ_STATUS and IRQ_ENABLE are four bits wide in revision 2, so the
+# fifth write-data bit is read by revision 3 alone.
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[4]"]
+reason = "no register of revision 2 takes write data above bit 3"

@@ -1,0 +1,4 @@
+# ----------------------------------------------------------------------
+# sources.mk
+# Patched sources and function sign-off of revision 3
+# ----------------------------------------------------------------------

@@ -1,0 +1,4 @@
+# ----------------------------------------------------------------------
+# needlefish_bf_r3.faults.toml
+# Planted faults of revision 3
+# ----------------------------------------------------------------------
