@@ -268,11 +268,15 @@ route: $(FINAL).gds $(FLOW_DIR)/needlefish_bf.routed.png
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef: $(FLOW_DIR)/17_final.odb
 
 # The kit ships no layout of the fakeram macros, so they stay black boxes.
+# Revision 3's GDS is written without dates, so that it rebuilds to the
+# same checksum; the earlier products keep their writer's dates.
+GDS_FLAGS = $(if $(filter needlefish_bf_r3,$(PRODUCT)),--no-timestamps)
+
 $(FINAL).gds: $(FLOW_DIR)/17_final.odb scripts/merge_gds.py
 	@echo "GDS merge"
 	@$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL).def --top needlefish_bf \
 	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(CELL_LEFS) --gds $(CELL_GDS) \
-	  --allow-empty 'fakeram7_.*' --out $(FLOW_DIR)/merging.gds > $(FLOW_DIR)/merge_gds.log 2>&1 \
+	  --allow-empty 'fakeram7_.*' $(GDS_FLAGS) --out $(FLOW_DIR)/merging.gds > $(FLOW_DIR)/merge_gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
 	@mv $(FLOW_DIR)/merging.gds $@
 	@grep -E '^(black box|cells|wrote)' $(FLOW_DIR)/merge_gds.log
@@ -340,6 +344,9 @@ ifeq ($(PRODUCT),needlefish_bf)
 endif
 ifeq ($(PRODUCT),needlefish_bf_r2)
 	$(MAKE) r2-checks
+endif
+ifeq ($(PRODUCT),needlefish_bf_r3)
+	$(MAKE) r3-checks
 endif
 	$(MAKE) abstract-negative notch-placement notch-placement-negative
 	$(MAKE) outline-check outline-check-negative

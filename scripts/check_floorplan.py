@@ -353,7 +353,7 @@ def check_layers(design, settings, failures):
     failures.check(not high, "nothing on M8 or M9")
 
 
-def trace_chains(design, masters, failures, settings):
+def trace_chains(design, masters, failures, settings, spare_map=None, pclk_chain=None):
     components = design["components"]
     pin_net = {}
     for net, pins in design["nets"].items():
@@ -402,11 +402,20 @@ def trace_chains(design, masters, failures, settings):
     flops = {name for name, item in components.items() if item[0].startswith("SDFH")}
 
     # Spare flops are tied off and stay out of every chain until a change
-    # takes one and stitches it in, so they are excused by name.
-    spares = {name for name in flops if name.startswith("spare_")}
-    if spares:
-        print("skip  %d spare flops (spare_*) need no chain: their inputs are tied and a change that takes one"
-              " stitches it in" % len(spares))
+    # takes one and stitches it in. With a spare-to-function map only the
+    # flops that it lists as unused are excused; without one, every flop
+    # named spare_*.
+    if spare_map:
+        unused = {line.split("\t")[0] for line in open(spare_map)
+                  if not line.startswith("#") and line.count("\t") >= 2 and line.split("\t")[2] == "unused"}
+        spares = flops & unused
+        print("skip  %d spare flops that the map lists as unused need no chain: their inputs are tied"
+              % len(spares))
+    else:
+        spares = {name for name in flops if name.startswith("spare_")}
+        if spares:
+            print("skip  %d spare flops (spare_*) need no chain: their inputs are tied and a change that takes one"
+                  " stitches it in" % len(spares))
 
     chains = []
     seen = set()
@@ -436,6 +445,9 @@ def trace_chains(design, masters, failures, settings):
                    "chains 0 to 14 balanced, %d to %d flops" % (min(lengths), max(lengths)))
     failures.check(all(clocks == {"clk"} for _, _, clocks in chains[:15]), "chains 0 to 14 on clk alone")
     failures.check(chains[15][2] == {"pclk"}, "chain 15 on pclk alone")
+    if pclk_chain is not None:
+        failures.check(len(chains[15][0]) == pclk_chain, "chain 15 of %d flops, %d expected"
+                       % (len(chains[15][0]), pclk_chain))
     bad_ends = [index for index, (members, _, _) in enumerate(chains) if members and "stage1" in members[-1]]
     failures.check(not bad_ends, "no chain ends on a first synchronizer stage")
 
@@ -468,6 +480,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="shared settings, then the product's")
     parser.add_argument("--legal", action="store_true", help="placement is legal: judge the cells too")
     parser.add_argument("--chains", action="store_true", help="the chains are stitched: trace them")
+    parser.add_argument("--spare-map", help="spare-to-function map: excuse only the spares it lists as unused")
+    parser.add_argument("--pclk-chain", type=int, help="flops expected in the pclk chain")
     options = parser.parse_args()
 
     settings = {}
@@ -484,7 +498,7 @@ def main():
     check_pins(design, settings, failures)
     check_layers(design, settings, failures)
     if options.chains:
-        trace_chains(design, masters, failures, settings)
+        trace_chains(design, masters, failures, settings, options.spare_map, options.pclk_chain)
 
     if failures.items:
         print("%d check(s) failed" % len(failures.items))

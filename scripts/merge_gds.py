@@ -19,6 +19,8 @@ def parse_arguments():
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--no-timestamps", action="store_true",
+                        help="write zero dates, so that the file's checksum rebuilds")
     return parser.parse_args()
 
 
@@ -72,7 +74,13 @@ def main():
     print(f"cells {merged.cells()}, instances in {args.top} {instances}")
     if faults:
         sys.exit(f"{faults} faults, no GDS written")
-    merged.write(args.out)
+    if args.no_timestamps:
+        options = db.SaveLayoutOptions()
+        options.format = "GDS2"
+        options.gds2_write_timestamps = False
+        merged.write(args.out, options)
+    else:
+        merged.write(args.out)
     print(f"wrote {args.out}")
 
 

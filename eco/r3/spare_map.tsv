@@ -17,7 +17,8 @@ spare_x1y0_sdff_0	SDFHx1_ASAP7_75t_R	used	OVERRUN register, IRQ_STATUS bit 4	D=o
 spare_x1y0_xor2_0	XOR2xp5_ASAP7_75t_R	used	transmit toggle changed: toggles_seen[2] ^ toggles_last[2]	A=toggles_seen[2]_n B=toggles_last[2]_n Y=toggle_changed
 spare_x1y0_nand2_0	NAND2xp5_ASAP7_75t_R	used	transmit event, complement: !(toggle_changed & !clk_in_reset)	A=toggle_changed B=clk_in_reset_n Y=event_n
 spare_x1y0_nor2_0	NOR2xp33_ASAP7_75t_R	used	OVERRUN set: event & irq_status[3] & !status_clear[3]	A=event_n B=keep3_n (irq_status[3]_n | status_clear[3]) Y=overrun_set
-spare_x1y0_nand2_1	NAND2xp5_ASAP7_75t_R	used	OVERRUN clear, complement: !(IRQ_STATUS write & pwdata[4])	A=status_write B=pwdata[4] Y=overrun_clear_n
+spare_x1y0_delay_0	HB1xp67_ASAP7_75t_R	used	hold delay of pwdata[4] into the OVERRUN clear	A=pwdata[4] Y=pwdata4_delayed
+spare_x1y0_nand2_1	NAND2xp5_ASAP7_75t_R	used	OVERRUN clear, complement: !(IRQ_STATUS write & pwdata[4])	A=status_write B=pwdata4_delayed Y=overrun_clear_n
 spare_x1y0_inv_0	INVx1_ASAP7_75t_R	used	OVERRUN from the register's QN	A=overrun_n Y=overrun
 spare_x1y0_aoi21_0	AOI21xp5_ASAP7_75t_R	used	OVERRUN kept or set, complement: !(overrun & overrun_clear_n | overrun_set)	A1=overrun A2=overrun_clear_n B=overrun_set Y=overrun_hold_n
 spare_x1y0_nor2_1	NOR2xp33_ASAP7_75t_R	used	OVERRUN next state with the pclk reset: !(prst | overrun_hold_n)	A=prst B=overrun_hold_n Y=overrun_next
@@ -89,7 +90,6 @@ spare_x0y5_tielo_0	TIELOx1_ASAP7_75t_R	unused	-	-
 spare_x0y5_xor2_0	XOR2xp5_ASAP7_75t_R	unused	-	-
 spare_x1y0_ao22_0	AO22x1_ASAP7_75t_R	unused	-	-
 spare_x1y0_buf_0	BUFx2_ASAP7_75t_R	unused	-	-
-spare_x1y0_delay_0	HB1xp67_ASAP7_75t_R	unused	-	-
 spare_x1y0_inv_1	INVx1_ASAP7_75t_R	unused	-	-
 spare_x1y0_oai21_0	OAI21xp5_ASAP7_75t_R	unused	-	-
 spare_x1y0_tiehi_0	TIEHIx1_ASAP7_75t_R	unused	-	-
