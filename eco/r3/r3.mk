@@ -19,8 +19,10 @@ ifeq ($(PRODUCT),needlefish_bf_r3)
 
 SCAN_ORDER_DB = $(R3_FLOW)/1_edit.odb
 
-# The patched copies come before synthesis reads them.
+# The patched copies come before synthesis reads them. The ECO does not
+# read revision 3's netlist; sign-off proves the layout equal to it.
 $(SYNTH_DIR)/inputs.sum: build/r3/patched
+route: $(NETLIST)
 
 # ----------------------------------------------------------------------
 # Revision 2's database
