@@ -315,3 +315,12 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,168; 10,231; 15,226
+   * - ``28_r3_function``
+     - 62bf23c (revision 3 patches)
+     - function groups of revision 3 on the patched sources, each check passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
