@@ -387,9 +387,9 @@ signoff: route views
 	done; \
 	exit $$status
 
-# A release rebuilds every layout and signs off five configurations: the
-# frozen four-lane pair, revision 2's pair, each pair side by side at
-# four threads a run, and then the derivative alone. One four-lane run
+# A release rebuilds every layout and signs off seven configurations: the
+# frozen four-lane pair, revision 2's pair and revision 3's pair, each
+# pair side by side at four threads a run, and then the derivative alone. One four-lane run
 # peaked at 24.0 GiB with seven threads, and two such runs took the
 # machine to all of its 47 GiB, so no more than two runs of four threads
 # share it, which keeps the machine under 40 GiB. Sign-off holds a
@@ -405,11 +405,13 @@ release:
 	@status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
 	$(MAKE) signoff PRODUCT=needlefish_bf_r2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
+	$(MAKE) signoff PRODUCT=needlefish_bf_r3 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
 	$(MAKE) signoff PRODUCT=needlefish_bf8 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
 	echo "== verdicts"; tail -qn 1 $(foreach grade,$(RELEASE_CONFIGS),build/signoff/$(grade).log); \
 	exit $$status
 
-RELEASE_CONFIGS = needlefish_bf_1250 needlefish_bf needlefish_bf_1250_r2 needlefish_bf_r2 needlefish_bf8
+RELEASE_CONFIGS = needlefish_bf_1250 needlefish_bf needlefish_bf_1250_r2 needlefish_bf_r2 \
+                  needlefish_bf_1250_r3 needlefish_bf_r3 needlefish_bf8
 
 # ----------------------------------------------------------------------
 # Views

@@ -36,7 +36,21 @@ def top_shapes(layout, top):
 
 
 def placements(layout, top):
-    return sorted("%s %s" % (layout.cell(inst.cell_index).name, inst.trans) for inst in layout.cell(top).each_inst())
+    """Cell placements of the top cell: the base's cells, and vias by cell."""
+    cells, vias = [], collections.defaultdict(set)
+    for inst in layout.cell(top).each_inst():
+        name = layout.cell(inst.cell_index).name
+        if name.startswith("VIA_"):
+            vias[name].add(str(inst.trans))
+        else:
+            cells.append("%s %s" % (name, inst.trans))
+    return sorted(cells), vias
+
+
+def via_layers(layout, name):
+    cell = layout.cell(name)
+    return [(layout.get_info(i).layer, layout.get_info(i).datatype) for i in layout.layer_indexes()
+            if not cell.shapes(i).is_empty()]
 
 
 def library(layout, top):
@@ -44,10 +58,13 @@ def library(layout, top):
     for cell in layout.each_cell():
         if cell.name == top:
             continue
-        digest = []
+        digest = {}
         for index in layout.layer_indexes():
-            digest.append(sorted(str(s) for s in cell.shapes(index).each()))
-        cells[cell.name] = hash(str(digest))
+            info = layout.get_info(index)
+            shapes = sorted(str(s) for s in cell.shapes(index).each())
+            if shapes:
+                digest[(info.layer, info.datatype)] = shapes
+        cells[cell.name] = sorted(digest.items())
     return cells
 
 
@@ -69,17 +86,24 @@ def main():
 
     base, final = load(options.base), load(options.final)
     lines, faults = [], []
-    if placements(base, options.top) != placements(final, options.top):
+    base_cells, base_vias = placements(base, options.top)
+    final_cells, final_vias = placements(final, options.top)
+    if base_cells != final_cells:
         faults.append("cell placements differ")
-    lines.append("placements   %d, %s" % (len(placements(final, options.top)),
-                                          "equal" if not faults else "differ"))
-    base_cells, final_cells = library(base, options.top), library(final, options.top)
-    changed_cells = sorted(n for n in set(base_cells) | set(final_cells) if base_cells.get(n) != final_cells.get(n))
+    lines.append("placements   %d cells, %s" % (len(final_cells), "equal" if base_cells == final_cells else "differ"))
+    base_library, final_library = library(base, options.top), library(final, options.top)
+    changed_cells = sorted(n for n in set(base_library) | set(final_library)
+                           if base_library.get(n) != final_library.get(n))
     if changed_cells:
         faults.append("library cells differ: %s" % " ".join(changed_cells[:5]))
-    lines.append("cells        %d, %s" % (len(final_cells), "equal" if not changed_cells else "differ"))
+    lines.append("cells        %d, %s" % (len(final_library), "equal" if not changed_cells else "differ"))
 
+    # Vias count on every layer that their cell draws.
     old, new = top_shapes(base, options.top), top_shapes(final, options.top)
+    for vias, layout, shapes in ((base_vias, base, old), (final_vias, final, new)):
+        for name, places in vias.items():
+            for key in via_layers(layout, name):
+                shapes[key] |= {"%s %s" % (name, place) for place in places}
     changed = []
     for key in sorted(set(old) | set(new)):
         gone, came = len(old[key] - new[key]), len(new[key] - old[key])

@@ -5,6 +5,7 @@
 
 R2_FINAL    = build/r2/flow/needlefish_bf.final
 R3_FLOW     = build/r3/flow
+R3_FINAL    = $(R3_FLOW)/needlefish_bf.final
 TECH_LEF    = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 R3_LEFS     = $(TECH_LEF) $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
 R3_ROUNDS   = 3
@@ -102,7 +103,7 @@ $(R3_FLOW)/17_final.odb: $(R3_FLOW)/3_route.def eco/r3/final.tcl eco/r3/compare_
 	@FLOW_BUILD=$(R3_FLOW) ECO_DIR=$(R3_FLOW) $(LAYOUT) eco/r3/final.tcl > $(R3_FLOW)/17_final.log 2>&1 \
 	  || { grep -v '^read ' $(R3_FLOW)/17_final.log | tail -20; exit 1; }
 	@grep -E '^(final|timing)' $(R3_FLOW)/17_final.log
-	python3 eco/r3/compare_wiring.py --base $(R2_FINAL).def --final $(FINAL).def \
+	python3 eco/r3/compare_wiring.py --base $(R2_FINAL).def --final $(R3_FINAL).def \
 	  --pruned $(R3_FLOW)/pruned.txt --report $(R3_FLOW)/wiring.txt
 
 endif
@@ -147,15 +148,15 @@ r3-checks: r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-neg
 # taken off, and on a piece added on M6.
 r3-wiring-negative: $(R3_FLOW)/17_final.odb eco/r3/compare_wiring.py
 	@mkdir -p $(R3_CHECK_DIR)
-	perl -0pe 's/(\n    - clknet_leaf_2_pclk .*?\n)      NEW [^\n]*\n/$$1/s' $(FINAL).def > $(R3_CHECK_DIR)/lost_piece.def
-	@! cmp -s $(FINAL).def $(R3_CHECK_DIR)/lost_piece.def
+	perl -0pe 's/(\n    - clknet_leaf_2_pclk .*?\n)      NEW [^\n]*\n/$$1/s' $(R3_FINAL).def > $(R3_CHECK_DIR)/lost_piece.def
+	@! cmp -s $(R3_FINAL).def $(R3_CHECK_DIR)/lost_piece.def
 	@if python3 eco/r3/compare_wiring.py --base $(R2_FINAL).def --final $(R3_CHECK_DIR)/lost_piece.def \
 	    --pruned $(R3_FLOW)/pruned.txt --report $(R3_CHECK_DIR)/lost_piece.txt > /dev/null; then \
 	  echo "the wiring comparison passed a lost piece"; exit 1; fi
 	@grep -m1 FAIL $(R3_CHECK_DIR)/lost_piece.txt | sed 's/^/bad input, untouched net changed: /'
-	perl -0pe 's/(\n    - r3_overrun_set .*?\+ ROUTED [^\n]*)/$$1\n      NEW M6 ( 40000 10000 ) ( 40200 * )/s' $(FINAL).def \
+	perl -0pe 's/(\n    - r3_overrun_set .*?\+ ROUTED [^\n]*)/$$1\n      NEW M6 ( 40000 10000 ) ( 40200 * )/s' $(R3_FINAL).def \
 	  > $(R3_CHECK_DIR)/m6_piece.def
-	@! cmp -s $(FINAL).def $(R3_CHECK_DIR)/m6_piece.def
+	@! cmp -s $(R3_FINAL).def $(R3_CHECK_DIR)/m6_piece.def
 	@if python3 eco/r3/compare_wiring.py --base $(R2_FINAL).def --final $(R3_CHECK_DIR)/m6_piece.def \
 	    --pruned $(R3_FLOW)/pruned.txt --report $(R3_CHECK_DIR)/m6_piece.txt > /dev/null; then \
 	  echo "the wiring comparison passed a piece on M6"; exit 1; fi
@@ -163,13 +164,13 @@ r3-wiring-negative: $(R3_FLOW)/17_final.odb eco/r3/compare_wiring.py
 
 # Masks that revision 3 changes, for the hand-off; they must lie on the
 # planned layers. A copy of the GDS with one shape added on M6 must fail.
-r3-masks: $(FINAL).gds eco/r3/mask_list.py
+r3-masks: $(R3_FINAL).gds eco/r3/mask_list.py
 	@mkdir -p $(R3_CHECK_DIR)
-	$(MASK_LIST) --final $(FINAL).gds --report $(R3_CHECK_DIR)/masks.txt
+	$(MASK_LIST) --final $(R3_FINAL).gds --report $(R3_CHECK_DIR)/masks.txt
 
-r3-masks-negative: $(FINAL).gds eco/r3/mask_list.py
+r3-masks-negative: $(R3_FINAL).gds eco/r3/mask_list.py
 	@mkdir -p $(R3_CHECK_DIR)
-	$(PYTHON_EXE) -c "import klayout.db as db; l = db.Layout(); l.read('$(FINAL).gds'); \
+	$(PYTHON_EXE) -c "import klayout.db as db; l = db.Layout(); l.read('$(R3_FINAL).gds'); \
 	  l.top_cell().shapes(l.layer(60, 0)).insert(db.Box(40000, 10000, 40200, 10032)); l.write('$(R3_CHECK_DIR)/m6_shape.gds')"
 	@if $(MASK_LIST) --final $(R3_CHECK_DIR)/m6_shape.gds --report $(R3_CHECK_DIR)/m6_shape.txt > /dev/null; then \
 	  echo "the mask list passed a shape added on M6"; exit 1; fi
@@ -180,27 +181,27 @@ r3-masks-negative: $(FINAL).gds eco/r3/mask_list.py
 # back on a tie and irq_status[3] driving irq_enable[3] again.
 r3-chains: $(R3_FLOW)/17_final.odb scripts/check_floorplan.py
 	@mkdir -p $(R3_CHECK_DIR)
-	$(R3_CHAINS) --def $(FINAL).def | grep -E '^(skip|pass  (every scan|chain 15)|FAIL)|check'
+	$(R3_CHAINS) --def $(R3_FINAL).def | grep -E '^(skip|pass  (every scan|chain 15)|FAIL)|check'
 
 r3-chains-negative: $(R3_FLOW)/17_final.odb scripts/check_floorplan.py
 	@mkdir -p $(R3_CHECK_DIR)
 	perl -pe 's/\( spare_x1y0_sdff_0 SI \)//; s/\( u_apb_regs\.irq_enable\\\[3\\\]\$$_DFFE_PP_ SI \)//; \
 	  s/^(\s+- r2__000072_ )/$$1( u_apb_regs.irq_enable\\[3\\]\$$_DFFE_PP_ SI ) /; \
-	  s/^(\s+- spare_tie_x1y0_hi )/$$1( spare_x1y0_sdff_0 SI ) /' $(FINAL).def > $(R3_CHECK_DIR)/unstitched.def
-	@! cmp -s $(FINAL).def $(R3_CHECK_DIR)/unstitched.def
+	  s/^(\s+- spare_tie_x1y0_hi )/$$1( spare_x1y0_sdff_0 SI ) /' $(R3_FINAL).def > $(R3_CHECK_DIR)/unstitched.def
+	@! cmp -s $(R3_FINAL).def $(R3_CHECK_DIR)/unstitched.def
 	@if $(R3_CHAINS) --def $(R3_CHECK_DIR)/unstitched.def > $(R3_CHECK_DIR)/unstitched.txt; then \
 	  echo "the chain check passed the OVERRUN register out of its chain"; exit 1; fi
 	@grep FAIL $(R3_CHECK_DIR)/unstitched.txt | sed 's/^/bad input, used spare unstitched: /'
 
 r3-spares: $(R3_FLOW)/17_final.odb eco/r3/spare_report.py eco/r3/spare_map.tsv
 	@mkdir -p $(R3_CHECK_DIR)
-	python3 eco/r3/spare_report.py --def $(FINAL).def --map eco/r3/spare_map.tsv | tee $(R3_CHECK_DIR)/spares.txt
+	python3 eco/r3/spare_report.py --def $(R3_FINAL).def --map eco/r3/spare_map.tsv | tee $(R3_CHECK_DIR)/spares.txt
 
 r3-picture: $(R3_CHECK_DIR)/edited_region.png
 
 $(R3_CHECK_DIR)/edited_region.png: $(R3_FLOW)/17_final.odb eco/r3/picture.tcl
 	@mkdir -p $(R3_CHECK_DIR)
-	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(R3_FINAL).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit eco/r3/picture.tcl > $(R3_CHECK_DIR)/picture.log 2>&1
 endif
 
