@@ -1073,3 +1073,195 @@ and hold in each grade (+27.6 and +168.6 ps setup at SS, +23.4, +13.4
 and +7.3 ps hold at SS, TT and FF), register skew within 5% of the
 period at SS, the block drop within 2.05% at 1.25 GHz and 3% at
 1.0625 GHz, and no frozen cell moved.
+
+12 Revision 3
+=============
+
+With TRANSMIT the host reads TX_CYCLES and STALLS once for each
+transmit. IRQ_STATUS bit 3 holds one event, so when the host serves it
+later than the end of the next transmit, about 264 us at 1.0625 GHz
+and 224 us at 1.25 GHz on the workload (section 11), the two ends
+merge in the bit. The host then collects one set of counts for two
+transmits, and nothing shows that the other set was lost. Revision 3
+adds IRQ_STATUS bit 4 OVERRUN, which records that a transmit ended
+while TRANSMIT was still pending.
+
+Function, ports, pins, the outline, addresses, block formats and every
+other register are those of revision 2. The eight-lane derivative
+carries neither TRANSMIT nor OVERRUN, and its ID stays 0x4E460108. An
+interrupt from OVERRUN would need an enable bit and more flip-flops,
+and is left to a base revision.
+
+12.1 Registers
+--------------
+
+The rows below replace those of section 11.1. The interface
+specification, section 4.3, sets them beside revision 2's and gives
+the outcome of each order of event and write.
+
+======= ============ ======= ====== ============================================
+Offset  Name         Access  Clock  Contents
+======= ============ ======= ====== ============================================
+0x000   ID           RO      pclk   0x4E46 in bits 31:16, 3 in bits 15:8, LANES
+                                    in bits 7:0 (0x4E460304)
+0x01C   IRQ_STATUS   RW1C    pclk   bits 3:0 as in revision 2, bit 4 OVERRUN
+                                    (a transmit ended while TRANSMIT was set)
+0x020   IRQ_ENABLE   RW      pclk   bits 3:0 as in revision 2; resets to 0
+======= ============ ======= ====== ============================================
+
+OVERRUN is set in the pclk cycle in which a transmit event arrives
+while bit 3 is set and that cycle's write does not clear bit 3. The
+event arrives when TRANSMIT would be set, at the third pclk rising
+edge after the clk edge that loads the counts (section 11.2). The bit
+is cleared by writing 1 to bit 4. A write that clears bit 3 leaves
+bit 4 as it is, so an event that arrives between the host's read of
+IRQ_STATUS and its clearing write still shows at the next read. In one
+cycle:
+
+- an event and a write that clears bit 4 leave bit 4 set;
+- an event and a write that clears bit 3 leave bit 3 set, as in
+  revision 2, and do not set bit 4, since that write acknowledged the
+  earlier event.
+
+OVERRUN has no enable bit and does not drive ``irq``, which stays the
+OR of bits 3:0 with their enables. ``presetn`` clears the bit. No
+transmit event arrives while the pclk side sees the clk domain in
+reset, so a clk reset does not set it.
+
+The host serves the interrupt by reading IRQ_STATUS, reading
+TX_CYCLES and STALLS, and writing back the bits that it read.
+
+12.2 Logic
+----------
+
+Revision 3 is the patch ``eco/r3/rtl.patch`` to
+``rtl/nf_apb_regs.sv``, applied after revision 2's to a copy of
+``rtl/`` and ``tb/`` in ``build/r3/src``. It adds the OVERRUN
+flip-flop and its next state on pclk, and changes the read data of
+bits 4 and 8: bit 4 of an IRQ_STATUS read takes OVERRUN, and bit 8 of
+an ID read becomes 1. Every other register keeps its name and its
+logic.
+
+The next state takes the transmit event from the synchronized toggle
+and its previous value, as TRANSMIT does:
+
+    event     = (toggles_seen[2] ^ toggles_last[2]) & !clk_in_reset
+
+    set       = event & irq_status[3] & !status_clear[3]
+
+    OVERRUN'  = !prst & (OVERRUN & !status_clear[4] | set)
+
+where ``status_clear[n]`` is a write of IRQ_STATUS with ``pwdata[n]``
+set.
+
+12.3 Spare-to-function map
+--------------------------
+
+The logic is built from revision 2's spare cells (section 11.4).
+``eco/r3/spare_map.tsv`` lists all 630 of them in their 42 clusters,
+each with its use and, for a used cell, its function and the signals
+on its pins. The ECO stage wires the used cells from that table. 14
+cells are used, 8 of cluster x1y0 (the OVERRUN flip-flop and its next
+state) and 6 of x2y0 (the read data of ``prdata[4]`` and
+``prdata[8]``); 616 are left, 7 in x1y0, 9 in x2y0 and 15 in each of
+the other 40 clusters. The used cells are listed below; a trailing
+``_n`` marks a complement, and the SDFH flip-flop drives QN alone.
+
+====================== ====================== =============================================
+Spare                  Cell                   Function
+====================== ====================== =============================================
+spare_x1y0_sdff_0      SDFHx1_ASAP7_75t_R     OVERRUN flip-flop, QN = ``overrun_n``
+spare_x1y0_xor2_0      XOR2xp5_ASAP7_75t_R    transmit toggle changed, from
+                                              ``toggles_seen[2]`` and ``toggles_last[2]``
+spare_x1y0_nand2_0     NAND2xp5_ASAP7_75t_R   ``event_n``: toggle changed, clk domain out
+                                              of reset
+spare_x1y0_nor2_0      NOR2xp33_ASAP7_75t_R   ``set``: event, TRANSMIT set, bit 3 not
+                                              cleared
+spare_x1y0_nand2_1     NAND2xp5_ASAP7_75t_R   bit 4 cleared, complement: IRQ_STATUS
+                                              write with ``pwdata[4]``
+spare_x1y0_inv_0       INVx1_ASAP7_75t_R      OVERRUN from the flip-flop's QN
+spare_x1y0_aoi21_0     AOI21xp5_ASAP7_75t_R   OVERRUN kept or set, complement
+spare_x1y0_nor2_1      NOR2xp33_ASAP7_75t_R   OVERRUN next state with the pclk reset
+spare_x2y0_nor2_0      NOR2xp33_ASAP7_75t_R   OVERRUN on an IRQ_STATUS read
+spare_x2y0_aoi21_0     AOI21xp5_ASAP7_75t_R   ``prdata[4]`` next state with revision 2's
+                                              term, complement
+spare_x2y0_inv_0       INVx1_ASAP7_75t_R      ``prdata[4]`` next state into its register
+spare_x2y0_nand2_0     NAND2xp5_ASAP7_75t_R   ID read of bit 8, complement
+spare_x2y0_inv_1       INVx1_ASAP7_75t_R      revision 2's ``prdata[8]`` next state,
+                                              complement
+spare_x2y0_nand2_1     NAND2xp5_ASAP7_75t_R   ``prdata[8]`` next state: ID read or
+                                              revision 2's term
+====================== ====================== =============================================
+
+12.4 Layout
+-----------
+
+Revision 3 is a metal-only change. Revision 2's base layers, its cells
+and fill as placed, are kept, and only wiring and via masks change, so
+base wafers made for revision 2 can take revision 3.
+
+Revision 2 stays frozen: ``eco/r2/``, its configurations and its layout
+are unchanged, and ``make`` rebuilds its routed database and holds it
+to release 1.3's digests (GDS content 08760ce1, DEF 9e12e039, netlist
+dcd3e9ba) before anything is read from it. The ECO stage of
+``eco/r3/`` then writes revision 3's database from revision 2's as a
+netlist edit onto the named spare cells of section 12.3. The final
+netlist is proved equivalent to the patched RTL's synthesized netlist,
+and that proof is what shows the map to be right. No cell is added,
+removed, resized or moved, fill included. Revision 3's sign-off
+settings hold the base layers, pins, pin order, outline and the layers
+M6, M7, V5 and V6 to revision 2's DEF (``[frozen]`` in
+``signoff/needlefish_bf_r3.layout.toml``).
+
+The flip-flop's clock pin is cut from its tie and joined to the pclk
+leaf net of ``irq_status[3]``, and its scan input and scan enable join
+the pclk chain right after ``irq_status[3]``, on that register's scan
+enable net. The pclk chain grows from 101 to 102 flip-flops, 16 chains
+still hold every scan flip-flop that is in use, and no clock tree is
+rebuilt. The other used cells' inputs are cut from their tie nets.
+
+Wiring follows these rules:
+
+- Every net keeps its wiring, touched nets included. Only the shapes
+  over a pin that the change cuts off are removed.
+- Each new connection is routed on its own, to an existing shape of
+  its net or to a pin.
+- The pclk leaf net is routed on M5 to M7. The spare flip-flop's clock
+  joins the via stack of ``irq_status[3]``'s clock pin below M5, and
+  the tree's layer rule is lifted for that short branch alone.
+- ``pwdata[4]``, read for the first time, has its pin on M5 on the
+  south edge, and its new connection starts there.
+
+The planned wiring layers are therefore M1 to M5 with V1 to V4, and
+M6, M7, V5 and V6 keep revision 2's shapes. The masks that revision 3
+changes are listed for the hand-off from a layer-by-layer comparison
+of the two revisions' GDS: FIGURE(masks changed by revision 3, from
+the GDS layer comparison). Revision 3's GDS is written without time
+stamps, so its raw checksum rebuilds, where the frozen block's and
+revision 2's are held by the digest of their content.
+
+12.5 Targets
+------------
+
+The targets of revision 3 are release 1.3's figures of revision 2 less
+2 ps of setup and hold in each grade, and the bounds of the grade
+otherwise.
+
+================================ ======================== ========================
+Target                           1.25 GHz (800 ps)        1.0625 GHz (941 ps)
+================================ ======================== ========================
+Setup at SS, func                +28.2 ps                 +169.2 ps
+Hold at SS, TT and FF            +23.4, +13.4, +7.3 ps    +23.4, +13.4, +7.3 ps
+Register skew at SS (5%)         40 ps                    47.1 ps
+Static drop of the block         2.05%                    3%
+Cells added, removed, resized    0                        0
+and moved
+Wiring changed                   M1 to M5, V1 to V4       M1 to M5, V1 to V4
+Hand-off SDC against sign-off    within 1 ps              within 1 ps
+================================ ======================== ========================
+
+The configurations are ``needlefish_bf_1250_r3`` and
+``needlefish_bf_r3``, built in ``build/r3``. Their hand-off views are
+the seven kinds of the frozen block, named ``needlefish_bf_r3`` and
+``needlefish_bf_1250_r3`` for the 800 ps constraints (integration
+notes, section 1.3).
