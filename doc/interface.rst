@@ -285,6 +285,81 @@ other bits it is cleared by writing 1, and an event in the cycle of a
 clearing write wins. The eight-lane derivative does not carry the
 interrupt: its ID stays 0x4E460108 and its IRQ_STATUS has bits 2:0.
 
+4.3 Revision 3
+--------------
+
+Revision 3 of the four-lane block adds IRQ_STATUS bit 4 OVERRUN, set
+when a transmit ends while TRANSMIT is still set, so that the host
+learns that it did not collect one transmit's counts (specification,
+section 12). The registers that differ are listed below beside those
+of the frozen block and revision 2. Every other register, field,
+address and access rule is revision 2's.
+
+============ ==================== ======================== ===========================
+Register     Frozen block         Revision 2               Revision 3
+============ ==================== ======================== ===========================
+ID           0x4E460104           0x4E460204               0x4E460304, 3 in bits 15:8
+IRQ_STATUS   bits 2:0             bits 3:0, bit 3          bits 4:0, bit 4 OVERRUN,
+                                  TRANSMIT                 RW1C
+IRQ_ENABLE   bits 2:0, ones read  bits 3:0, ones read 0xF  bits 3:0, ones read 0xF
+             0x7
+``irq``      any of bits 2:0      any of bits 3:0 enabled  any of bits 3:0 enabled;
+             enabled                                       never OVERRUN
+============ ==================== ======================== ===========================
+
+OVERRUN has no enable bit. It is cleared by ``presetn`` and by writing
+1 to bit 4, and by nothing else: a clk reset brings no transmit event,
+and a write that clears bit 3 leaves bit 4 as it is.
+
+The host serves TRANSMIT as follows:
+
+1. Read IRQ_STATUS.
+2. Read TX_CYCLES and STALLS.
+3. Write the value read back to IRQ_STATUS, which clears the bits read
+   and no other.
+
+With back-to-back transfers the status read and the clearing write
+are taken at least 16 pclk cycles (160 ns) apart: 2 for the status
+read and 7 for each count, whose reads take 5 wait states (section
+4.1). A transmit event can arrive anywhere in that window. OVERRUN
+read as set means that at least one transmit's counts were not
+collected, and that the counts read in the same pass may belong to a
+later transmit than the TRANSMIT that was read, or to two transmits
+when an end fell between the two count reads.
+
+The outcome of each order of a transmit event and a write of
+IRQ_STATUS is listed below. An event arrives at the third pclk rising
+edge after the clk edge that loads the counts, and "in the cycle of a
+write" means at the edge that takes the write.
+
+======================================= ===================================================
+Case                                    IRQ_STATUS bits 4:3 afterwards
+======================================= ===================================================
+event, TRANSMIT clear                   bit 3 set; bit 4 unchanged
+event, TRANSMIT set, no write           bit 3 stays set; bit 4 set
+event between the status read and the   bit 4 set at the event; the write of the bits
+clearing write                          read clears bit 3 and leaves bit 4, so the next
+                                        read shows OVERRUN with TRANSMIT clear
+event in the cycle of a write that      bit 3 stays set by the event, as in revision 2;
+clears bit 3                            bit 4 not set, since the write acknowledged the
+                                        earlier event
+event in the cycle of a write that      bit 4 set: the event wins; bit 3 stays set
+clears bit 4, TRANSMIT set
+event in the cycle of a write that      bit 3 stays set by the event; bit 4 cleared
+clears bits 3 and 4
+event in the cycle of a write that      bit 3 set; bit 4 cleared
+clears bit 4, TRANSMIT clear
+write that clears bit 3, no event       bit 3 cleared; bit 4 unchanged
+write that clears bit 4, no event       bit 4 cleared; bit 3 unchanged
+``presetn``                             both cleared
+clk reset                               both unchanged; bit 2 CLK_RESET set
+======================================= ===================================================
+
+A write-back of 0x18 after OVERRUN was read therefore acknowledges
+both bits, and an event in its cycle stays pending as TRANSMIT. The
+eight-lane derivative carries neither bit: its ID stays 0x4E460108 and
+its IRQ_STATUS has bits 2:0.
+
 5 Resets and ordering
 =====================
 
