@@ -580,3 +580,150 @@ transmit_in_reset    TRANSMIT events taken while the    ``workload``: IRQ_STATUS
 - Gate-level simulation and equivalence of revision 2 were not run.
 - The eight-lane derivative does not carry the interrupt, and its
   bench is the locked one.
+
+9 Revision 3
+============
+
+Revision 3 (specification, section 12) is tested by a patched copy of
+the testbench, ``eco/r3/tb.patch``, applied after revision 2's in
+``build/r3/src`` beside the patched RTL. The runs, plusargs and case
+files are those of section 3, and every check of revision 2 (section
+8.1) stays. The monitor serves TRANSMIT in the host's order of the
+interface specification, section 4.3: it reads IRQ_STATUS, reads
+TX_CYCLES and STALLS, and writes back the value read. The patch
+expects ID 0x4E460304.
+
+None of the checks below has run yet. Their results go to the record
+``runs/28_r3_function`` (function groups) and ``runs/29_r3_eco``
+(layout and sign-off).
+
+9.1 Checks of OVERRUN
+---------------------
+
+============== ===================== ============================================ ===============================
+Check          Where                 Rule                                         Bug it catches
+============== ===================== ============================================ ===============================
+id             ``registers``         ID reads 0x4E460304; IRQ_ENABLE reads 0xF    ID bit 8 left at 0; an enable
+                                     after a write of ones                        bit added for OVERRUN
+quiet          every run             OVERRUN is never read where every            OVERRUN set by a single event,
+                                     transmit's TRANSMIT was taken before the     by the status read or by the
+                                     next one ended, as revision 2's count check  clearing write
+                                     found in every run
+                                     (``runs/23_r2_function``)
+window         ``registers``, new    with TRANSMIT pending, a transmit end        OVERRUN cleared with bit 3;
+               check point           timed between the status read and the        the event lost in the window
+                                     clearing write of 0x8: IRQ_STATUS reads
+                                     0x10 after the write, and a write of 0x10
+                                     clears it
+overrun        ``registers``, new    TRANSMIT left pending across a second        OVERRUN not set, or driving
+               check point           transmit end: IRQ_STATUS 0x18; with          ``irq``
+                                     IRQ_ENABLE 0xF and IRQ_STATUS 0x10 alone,
+                                     ``irq`` stays low
+clear 3        ``registers``, new    with TRANSMIT pending, a write of 0x8 taken  OVERRUN set by an event that
+               check point           at the edge of the next event: IRQ_STATUS    meets an acknowledge; the
+                                     0x8 afterwards                               clear winning on bit 3
+clear 4        ``registers``, new    with 0x18 pending, a write of 0x10 taken at  the clear winning over the
+               check point           the edge of the next event: IRQ_STATUS 0x18  event on bit 4
+clear 3 and 4  ``registers``, new    with 0x18 pending, a write of 0x18 taken at  bit 4 held or set through an
+               check point           the edge of the next event: IRQ_STATUS 0x8   acknowledge of both bits
+presetn        ``registers``         with OVERRUN set, ``presetn`` leaves         OVERRUN out of the pclk reset
+                                     IRQ_STATUS at 0
+clk reset      the end of every run  after IRQ_STATUS is cleared, a clk reset of  OVERRUN set by the toggle's
+                                     20 cycles leaves it at exactly 0x4           reset
+============== ===================== ============================================ ===============================
+
+Each same-cycle check times its write from the frame's first image
+beat, as revision 2's does (section 8.1), and fails on any other
+pattern, so it cannot pass without the event and the write meeting in
+one cycle. Revision 2's same-cycle check stays, and now also reads
+bit 4 clear.
+
+9.2 Planted faults
+------------------
+
+The hazards of revision 3 are kept in ``eco/r3/faults/`` and listed in
+``signoff/needlefish_bf_r3.faults.toml``. Each patch applies to the
+patched copy of ``nf_apb_regs.sv``. The first two are required by
+the plan, and the first is the cover of finding F1 of the design
+review; the other two hold the remaining same-cycle rules.
+
+=============================== ========================================= ===============================
+Fault                           Change                                    Must fail
+=============================== ========================================= ===============================
+OVERRUN cleared with bit 3      a write of bit 3 also clears bit 4        bench, ``registers``, window
+OVERRUN driving ``irq``         bit 4 joins the OR in front of ``irq``    bench, ``registers``, overrun
+clear wins on bit 4             a write of bit 4 wins over the event      bench, ``registers``, clear 4
+OVERRUN set on an acknowledge   the set term leaves out the clear of      bench, ``registers``, clear 3
+                                bit 3
+=============================== ========================================= ===============================
+
+9.3 Function groups and equivalence
+-----------------------------------
+
+The function groups run on the patched sources as revision 2's did:
+lock, design, bench, coverage, mutants and faults in the 800 ps
+configuration, and lock, design and bench in the 941 ps one, with
+every run of section 3 in both grades. Coverage and mutants are those
+of the patched RTL, against the bars of the sign-off settings.
+
+The sign-off's equivalence check compares the final netlist, with the
+spares wired, against the netlist that synthesis makes from the
+patched RTL. The spare flip-flop keeps its name, so the check pairs
+it with the OVERRUN register as the spare map does. This proof is what
+shows the map to be right. Its bad input is the final netlist with
+``spare_x1y0_inv_0`` bypassed, so that OVERRUN is read from QN with
+the wrong polarity.
+
+9.4 Checks of the layout
+------------------------
+
+The layout checks of revision 3 read revision 2's final DEF and GDS,
+rebuilt and held to release 1.3's digests, beside revision 3's.
+
+======================== ========================================= =====================================
+Check                    Rule                                      Bad input that must fail
+======================== ========================================= =====================================
+``frozen`` (sign-off)    against revision 2's DEF: base layers,    one spare resized, and one shape of
+                         pins, pin order and outline unchanged,    an untouched net moved on M6
+                         and no shape changed on M6, M7, V5 or V6;
+                         cells added, removed, resized and moved
+                         all 0
+layer comparison         wiring changed on M1 to M5 and V1 to V4   one wire of an untouched net moved
+                         alone; every net keeps its shapes but     on M3
+                         those over a cut pin
+GDS mask list            layer-by-layer comparison of the two      revision 3's GDS with one spare
+                         revisions' GDS; only wiring and via       placed a site away, which changes
+                         masks of the planned layers differ, and   base masks
+                         the list is written for the hand-off
+GDS rebuilt              revision 3's GDS, written twice, gives    two writes with the write time
+                         the same raw checksum                     stamped, a second apart
+chain check              every scan flip-flop is in a chain but    ``spare_x1y0_sdff_0`` left
+                         the spares that the map lists as unused   unstitched, its scan input back on
+                                                                   its tie
+spare report             spares used and left, by cluster, equal   the map with ``spare_x2y0_inv_1``
+                         to the map: 14 used in x1y0 and x2y0,     marked unused
+                         616 left
+``scan-sim``             a pattern shifts through each of the 16   two chains crossed, and one chain's
+                         chains, the pclk chain at 102             inversion flipped
+                         flip-flops
+``clock-report``         register skew within 40 ps and 47.1 ps    every second leaf buffer cut to the
+                         at SS, insertion within budget            smallest drive
+pin, outline, abstract   the four-lane checks of section 7 on      the bad inputs of section 7
+and view checks          revision 3's views: pin order, outline,
+                         abstract and notch, timing views within
+                         5 ps, hand-off SDCs within 1 ps of
+                         sign-off, committed views rebuilt
+======================== ========================================= =====================================
+
+The pclk chain of 102 flip-flops is even, where revision 2's 101 is
+odd, so it no longer inverts the shifted data. The scan check must
+take each chain's inversion from revision 3's chain table.
+
+9.5 Not covered
+---------------
+
+- Nothing of revision 3 has run. The patches, the ECO stage, the
+  faults and the checks above are still to be written; ``eco/r3/``
+  holds the spare map alone.
+- The eight-lane derivative carries neither TRANSMIT nor OVERRUN, and
+  its bench is the locked one.
