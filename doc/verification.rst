@@ -574,10 +574,12 @@ transmit_in_reset    TRANSMIT events taken while the    ``workload``: IRQ_STATUS
 8.4 Not covered
 ---------------
 
-- Crossings and structure read a layout and were not run. The shared
-  settings still list ``pwdata[3]`` as unread and do not name
-  ``u_apb_regs.transmit_toggle`` among the synchronizer sources.
-- Gate-level simulation and equivalence of revision 2 were not run.
+- The function groups above read no layout, so crossings, structure,
+  gate-level simulation and equivalence were not part of them. With
+  the ``pwdata[3]`` allowance and the transmit toggle's crossing moved
+  to the layout includes, they passed in both recording runs of
+  revision 2 (``runs/26_r2_eco``) and in the release run
+  (``runs/27_release``).
 - The eight-lane derivative does not carry the interrupt, and its
   bench is the locked one.
 
