@@ -16,7 +16,8 @@ budgets), giving R1 to R8. A second reading of the plan gave cases C1
 to C4, which the specification settled before the RTL was written. The
 plan of the 1.25 GHz grade was reviewed in the same way, giving G1 to
 G6, the plan of the eight-lane derivative, giving D1 to D5, and its
-plan for closure, hand-off and release, giving DR1 to DR4. Each
+plan for closure, hand-off and release, giving DR1 to DR4. The plan of
+revision 2 gave E1 to E5 and that of revision 3 F1 to F4. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Bench
 runs are named as in the test plan (``verification.rst``).
@@ -193,6 +194,27 @@ runs are named as in the test plan (``verification.rst``).
      - medium
      - A recording run of each revision 2 configuration precedes the release run.
      - ``record`` in the release run of both revision 2 configurations.
+
+   * - F1
+     - OVERRUN cleared with bit 3 would lose the event that it exists to report: a transmit that ends in the ~16 pclk cycles between the host's status read and its clearing write
+     - high
+     - Bit 4 is cleared by writing bit 4 alone, and the interface states the host's sequence and the outcome of each order of event and write (spec 12.1, interface 4.3).
+     - Bench checks of an event between the status read and the clearing write and of each same-cycle meeting (``runs/28_r3_function``), and the planted fault "OVERRUN cleared with bit 3".
+   * - F2
+     - The pclk leaf net and ``pwdata[4]``'s pin lie on M5, outside a plan of M1 to M4
+     - high
+     - Touched nets keep their wiring as fixed, only the shapes over a cut pin are removed, and each new connection is routed on its own; the spare's clock joins the via stack of ``irq_status[3]``'s clock pin below M5. The planned layers are M1 to M5 with V1 to V4, and M6, M7, V5 and V6 are kept (spec 12.4).
+     - Sign-off's ``frozen`` check of the layers and the GDS mask list (``runs/29_r3_eco``).
+   * - F3
+     - Carrying five verdicts of release 1.3 into release 1.4 would miss changes to shared scripts
+     - high
+     - Release 1.4 signs off all seven configurations with ``--release`` from one clean checkout and runs every product's own checks.
+     - The release 1.4 record (``runs/30_release``), when it is run.
+   * - F4
+     - A used spare that keeps its ``spare_*`` name would escape the chain check
+     - high
+     - The committed map names the used spares, the chain check and the spare report exempt only the unused ones, and the pclk chain's 102 flip-flops are a figure of the scan check (spec 12.3, 12.4).
+     - The chain check failing on a used spare left unstitched (``runs/29_r3_eco``).
 
 2 Decisions taken with the findings
 ===================================
