@@ -125,7 +125,7 @@ timing views agreed with its flat routed block within 0.86 ps at SS
 and FF, and its hand-off constraints with sign-off's port slacks within
 0.48 ps at SS, TT and FF in both grades (``runs/27_release``). The pclk chain
 holds 101 flip-flops and the chain of the transmit toggle 907. The
-layout carries 45 clusters of spare cells named ``spare_*``, with
+layout carries 42 clusters of spare cells named ``spare_*``, with
 inputs tied and outputs open, for a later metal-only change; their
 flip-flops are in no chain. The eight-lane derivative does not carry
 the interrupt: its ID reads revision 1, and IRQ_STATUS and IRQ_ENABLE
