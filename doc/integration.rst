@@ -131,6 +131,55 @@ flip-flops are in no chain. The eight-lane derivative does not carry
 the interrupt: its ID reads revision 1, and IRQ_STATUS and IRQ_ENABLE
 stay three bits wide.
 
+1.3 Revision 3 of the four-lane block
+-------------------------------------
+
+Revision 3 adds IRQ_STATUS bit 4 OVERRUN (specification, section 12)
+to revision 2 by a metal-only change: the cells and fill of revision 2
+stay as placed, and only wiring and via masks change. Its outline,
+pins and pin order are revision 2's, so a chip takes revision 3 in
+place of revision 2, or of release 1.1, without a floorplan change. It
+is built by ``make route views PRODUCT=needlefish_bf_r3`` into
+``build/r3/flow`` and ``build/r3/views``, and a chip takes the views
+below. The cell inside them stays ``needlefish_bf``, so one chip
+library holds one of release 1.1, revision 2 and revision 3.
+
+============================== ==================================================
+View                           File
+============================== ==================================================
+GDS                            build/r3/flow/needlefish_bf.final.gds
+Scan-inserted netlist          build/r3/views/needlefish_bf_r3.v
+Abstract                       views/needlefish_bf_r3.lef
+Timing views, SS, TT and FF    views/needlefish_bf_r3.{slow,typical,fast}.lib
+Parasitics                     build/r3/views/needlefish_bf_r3.spef
+Constraints, 1.25 GHz          views/needlefish_bf_1250_r3.{func,shift}.sdc
+Constraints, 1.0625 GHz        views/needlefish_bf_r3.{func,shift}.sdc
+Pin order                      views/needlefish_bf_r3.pins.txt
+============================== ==================================================
+
+None of these views is built or committed yet. The constraints of
+revision 3 are those of its frozen grade, and the notes on the shift
+mode and the resets apply unchanged. The masks that revision 3 changes
+are listed with the hand-off from a layer-by-layer comparison of its
+GDS with revision 2's; the plan keeps them to M1 to M5 and V1 to V4.
+
+The OVERRUN register is the spare flip-flop ``spare_x1y0_sdff_0``,
+which keeps its name. It is clocked from the pclk leaf net of
+``irq_status[3]`` and stitched into the pclk chain right after that
+register, so the chain runs ``irq_status[3]``, ``spare_x1y0_sdff_0``
+and then the flip-flop that followed ``irq_status[3]`` in revision 2.
+The pclk chain holds 102 flip-flops, an even count, where revision 2's
+101 inverted the shifted data, so scan patterns of revision 2 do not
+carry over to that chain; ``build/r3/flow/scan_chains.txt`` gives each
+chain's length. The other 15 chains are revision 2's. Of the 630 spare
+cells, 14 are used and 616 left, as ``eco/r3/spare_map.tsv`` lists;
+the unused spare flip-flops are still in no chain.
+
+OVERRUN has no enable bit and does not drive ``irq``, so the chip's
+interrupt wiring is that of revision 2. The eight-lane derivative
+carries neither TRANSMIT nor OVERRUN: its ID reads 0x4E460108, and
+IRQ_STATUS and IRQ_ENABLE stay three bits wide.
+
 2 Outline and pins
 ==================
 
