@@ -14,10 +14,12 @@ layout signed off in two speed grades. The eight-lane derivative
 an outline of its own, released with both four-lane grades in 1.2.
 Revision 2 of the four-lane block, ``needlefish_bf_r2``, adds the
 TRANSMIT interrupt by an ECO on release 1.1's routed database, and was
-released in both grades in 1.3. A release is a commit from which ``make signoff
-SIGNOFF_FLAGS=--release`` (``make release`` from 1.2 on) rebuilds synthesis, layout, GDS and views
-and signs them off, and each release and sign-off run has a record
-under ``runs/``.
+released in both grades in 1.3. Revision 3, ``needlefish_bf_r3``, adds
+the OVERRUN bit by a metal-only change on revision 2 and is being built
+for release 1.4, which is not yet made. A release is a commit from
+which ``make signoff SIGNOFF_FLAGS=--release`` (``make release`` from
+1.2 on) rebuilds synthesis, layout, GDS and views and signs them off,
+and each release and sign-off run has a record under ``runs/``.
 
 The releases and the sign-off runs between them are listed below.
 
@@ -216,20 +218,71 @@ and the derivative's seven committed views equalled the rebuilt ones.
 The target ended with status 2 on the four-lane hand-off constraints'
 known 1.14 ps miss; the derivative's agree within 0.93 ps.
 
+Release 1.2 closed the following for the derivative
+(``runs/20_derivative_closure``, ``runs/21_derivative_views``):
+
+- its locked limits: die area, current and the block drop bound;
+- closure of its hold buffers, with the SRAMs clocked ahead of their
+  feeders, of its setup and routed hold, and of all but 10 of its
+  crowded global-route edges (``bf8_crowding`` in ``tb/pending``);
+- its seven kinds of hand-off view, committed and checked like the
+  four-lane ones.
+
 Release 1.2 is rebuilt as 1.1 is, in a clone of 69bc506 beside the
 lock folder, with ``env -i PATH="$PATH" HOME=$(mktemp -d) make
-release``; that is the run of ``runs/22_release``.
+release``; that is the run of ``runs/22_release`` (section 7.3).
 
 6 Release 1.3
 =============
 
-Release 1.3 is commit 8fa1f99. It holds five configurations: the
-frozen four-lane block in both grades, revision 2 in both grades and
-the derivative. The recording runs of revision 2 (``runs/26_r2_eco``)
-wrote its rows of ``runs/signoff.csv`` first, since ``--release``
-refuses ``--record``. ``make release`` ran in a fresh clone beside the
-lock folder with an empty home folder, as ``runs/27_release``
-records, with each pair side by side at four threads a run.
+Release 1.3 is commit 8fa1f99. It adds revision 2 of the four-lane
+block, ``needlefish_bf_r2``, with the TRANSMIT interrupt that tells the
+host that a transmit ended (ID 0x4E460204). Revision 2 is an ECO on
+release 1.1's routed database: no cell of that database moved, and
+its outline, pins and pin order are kept, so a chip takes it in place
+of release 1.1. The eight-lane derivative does not carry the
+interrupt. The release holds five configurations: the frozen
+four-lane block in both grades, revision 2 in both grades and the
+derivative.
+
+The recording runs of revision 2 (``runs/26_r2_eco``) wrote its rows of
+``runs/signoff.csv`` first, since ``--release`` refuses ``--record``.
+``make release`` then ran in a fresh clone beside the lock folder with
+an empty home folder, with each pair side by side at four threads a
+run (``runs/27_release``)::
+
+    SIGNOFF PASS needlefish_bf_1250: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS needlefish_bf: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS needlefish_bf_1250_r2: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf_r2: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf8: 31 passed; not applicable: frozen, antenna, levels
+
+The frozen block's files equalled release 1.1's, the derivative
+rebuilt its DEF of release 1.2, and every committed view of the four
+layouts equalled the rebuilt one. The machine peaked at 29.0 GiB with
+the frozen pair, 33.7 GiB with revision 2's pair and 23.1 GiB with the
+derivative. The target took 202 minutes and exited 2, on the frozen
+block's known hand-off miss of 1.14 ps and on revision 2's hand-off
+comparison, which looked for sign-off constraints under revision 2's
+own name. From b429cd9 on, the comparison takes the constraints of the
+frozen grade; run then in the same clone against the release runs, it
+passed within 0.48 ps in both grades. The same commit recorded
+revision 2's files in ``tests/release/release_1.3_r2.txt``.
+
+Release 1.3 closed the following for revision 2
+(``runs/23_r2_function``, ``runs/24_spares``, ``runs/26_r2_eco``):
+
+- the RTL and testbench patches in ``eco/r2`` with the TRANSMIT checks
+  in every bench run, and three planted faults;
+- the ECO on release 1.1's database with no frozen cell moved, five
+  listed gates removed, every untouched net's wiring held, and 630
+  spare cells in 42 clusters;
+- its own configurations of both grades with ``[frozen]`` and its
+  targets;
+- its seven kinds of view, committed and checked, with its hand-off
+  constraints within 0.48 ps of sign-off;
+- the split of the shared sign-off include, so that it holds for all
+  five configurations.
 
 7 Rebuilding a release
 ======================
@@ -310,6 +363,45 @@ Release 1.3 is rebuilt from its own commit beside the lock folder::
     cd /some/folder/needlefish-bf-1.3 && git checkout 8fa1f99
     env -i PATH="$PATH" HOME=$(mktemp -d) make release
 
-``runs/27_release`` records that run. Revision 2's files are held to
-``tests/release/release_1.3_r2.txt`` by ``make r2-release-files-check
-PRODUCT=needlefish_bf_r2``, which came after the release commit.
+``make release`` rebuilds every layout and runs, in order, ``make
+signoff`` for the frozen pair, for ``PRODUCT=needlefish_bf_r2`` and for
+``PRODUCT=needlefish_bf8``, each with ``SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4``. Each of these builds the layout and views of its
+product, runs its own checks and signs off its configurations, a
+pair side by side. The rebuild must reproduce the digests below, the GDS by
+content with its dates zeroed.
+
+=============== ==================== ================
+Product         File                 Digest
+=============== ==================== ================
+needlefish_bf   GDS content          1038767d0654e48b
+needlefish_bf   DEF                  3a8d5e4560f38e6f
+needlefish_bf   synthesized netlist  dd060199d148fd0e
+revision 2      GDS content          08760ce14c1a7ba0
+revision 2      DEF                  9e12e0399c03755d
+revision 2      final netlist        dcd3e9bae5b19cb5
+revision 2      synthesized netlist  1043de6ce6eb6080
+needlefish_bf8  DEF                  8ec2f6ec
+=============== ==================== ================
+
+The frozen block's three are checked inside its own checks
+(``release-files-check``). Revision 2's table and its target came
+after the release commit, so at 8fa1f99 they are checked with the
+table of b429cd9, read by the release's own script, which has not
+changed since::
+
+    ref=$(mktemp) && git show b429cd9:tests/release/release_1.3_r2.txt > $ref
+    python3 scripts/check_release_files.py --reference $ref
+
+At 8fa1f99 the target exits 2 on the frozen block's hand-off miss and
+on revision 2's hand-off comparison (section 6); the comparison of
+revision 2 passes from b429cd9 on.
+
+The run of ``runs/27_release`` was made in two steps in one fresh
+clone beside the lock folder: ``make route views`` for the three
+layouts at ef54c3c, then ``make release`` at 8fa1f99, which adds only
+run records and rows of ``runs/signoff.csv`` to ef54c3c, so that it
+rebuilt nothing. Revision 2's files were checked equal with ``make
+r2-release-files-check PRODUCT=needlefish_bf_r2``, which came with
+b429cd9 (``runs/27_release``, section 1). The recipe in one step, and the check with b429cd9's
+table at 8fa1f99, have not been run.
