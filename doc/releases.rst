@@ -284,6 +284,34 @@ Release 1.3 closed the following for revision 2
 - the split of the shared sign-off include, so that it holds for all
   five configurations.
 
+Left open at release 1.3, beside the named items of ``tb/pending``
+(``handoff_sdc``, ``release_gds``, ``bf8_crowding``):
+
+- the two surviving mutants, ``rtl/nf_unpacker.sv`` line 412 and
+  ``rtl/nf_sample_mem.sv`` line 67, caught by the unit benches
+  (``tests/unpacker``, ``tests/sample_mem``) but not by the mutants
+  check, which builds other benches against the unchanged RTL; the
+  equivalence tool found each different only at an SRAM pin that no
+  port reads, and a proof through the SRAM model ran out of its budget
+  (``runs/25_mutants``);
+- the path sessions, which hold setup to sign-off's at SS alone, since
+  the layout tool's timer takes an output budget's reference register
+  at its early arrival (``runs/19_path_sessions``);
+- the ``in_data`` hold buffers (1,078 four-lane, 1,712 derivative),
+  from a minimum input delay of 0 at the mean clock arrival, which only
+  the chip can change;
+- the OVERLAP layer, which the chip must define to see the L, and the
+  layout tool's own legalizer, which keeps cells out of the whole box
+  (integration notes, section 2.2);
+- ``abstract-negative``, which rebuilds an old abstract from the git
+  history;
+- revision 2's clock tree and chains, those of release 1.1, so that
+  the pclk chain holds 101 flip-flops against 906 or 907 in the
+  others, and sign-off's ``nets_rerouted`` (224), which also counts the
+  new nets;
+- the derivative's lanes, not fenced, which form two loose rows
+  (specification, section 10.3).
+
 7 Rebuilding a release
 ======================
 
