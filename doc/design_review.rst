@@ -196,7 +196,7 @@ runs are named as in the test plan (``verification.rst``).
      - ``record`` in the release run of both revision 2 configurations.
 
    * - F1
-     - OVERRUN cleared with bit 3 would lose the event that it exists to report: a transmit that ends in the ~16 pclk cycles between the host's status read and its clearing write
+     - OVERRUN cleared with bit 3 would lose the event that it exists to report: a transmit that ends in the window of about 16 pclk cycles between the host's status read and its clearing write
      - high
      - Bit 4 is cleared by writing bit 4 alone, and the interface states the host's sequence and the outcome of each order of event and write (spec 12.1, interface 4.3).
      - Bench checks of an event between the status read and the clearing write and of each same-cycle meeting (``runs/28_r3_function``), and the planted fault "OVERRUN cleared with bit 3".
