@@ -198,7 +198,7 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 DERIVATIVE = PRODUCT=needlefish_bf8
 CI_STEPS   = ci-function ci-tests ci-flow equiv,equiv-negative ci-early release-placed,release-placed-negative \
              $(DERIVATIVE),ci-function $(DERIVATIVE),ci-flow $(DERIVATIVE),equiv,equiv-negative $(DERIVATIVE),ci-early \
-             ci-r2-function ci-r3-function
+             ci-r2-bench ci-r3-function
 
 ci:
 	@passed=0; failed=0; \
@@ -207,6 +207,14 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Revision 2's bench in both grades. Its coverage and mutants left CI
+# when revision 3's function groups joined it, which keeps CI near 25
+# minutes; they run in each full sign-off of revision 2, and so in every
+# release.
+ci-r2-bench: r2-sources
+	signoff run signoff/needlefish_bf_1250_r2.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-r2-1250
+	signoff run signoff/needlefish_bf_r2.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-r2
 
 # CI runs synthesis through global placement, with the stage checks (clean
 # constraints and timing setup, connected supplies) and the floorplan
@@ -326,6 +334,10 @@ define sram_clock_fault
 	@grep -F 'FAIL SRAM clock pin $(3)' $(FLOW_DIR)/$(1).txt | sed 's/^/bad input, $(1): /'
 endef
 
+# Revision 3 excuses from its chains only the spares that its map lists
+# as unused, and holds the pclk chain to 102 flops.
+CHAIN_FLAGS = $(if $(filter needlefish_bf_r3,$(PRODUCT)),--spare-map eco/r3/spare_map.tsv --pclk-chain 102)
+
 # The project's own checks on the routed design: shift through every
 # chain, four-state reset, clock skew and insertion delay, floorplan and
 # chains, SLVT share and gather latency, each beside its failing case.
@@ -333,7 +345,7 @@ own-checks: route
 	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(FINAL).v
 	$(MAKE) clock-report clock-negative
 	python3 scripts/check_floorplan.py --def $(FINAL).def --outline $(FLOW_DIR)/outline.txt \
-	  --settings $(SETTINGS) --legal --chains | tail -1
+	  --settings $(SETTINGS) --legal --chains $(CHAIN_FLAGS) | tail -1
 	$(PIN_ORDER_CHECK) --def $(FINAL).def | tail -1
 	python3 scripts/vt_share.py $(FINAL).def
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(FINAL).def > $(FLOW_DIR)/all_slvt.def

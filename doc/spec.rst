@@ -1160,11 +1160,11 @@ set.
 The logic is built from revision 2's spare cells (section 11.4).
 ``eco/r3/spare_map.tsv`` lists all 630 of them in their 42 clusters,
 each with its use and, for a used cell, its function and the signals
-on its pins. The ECO stage wires the used cells from that table. 14
-cells are used, 8 of cluster x1y0 (the OVERRUN flip-flop and its next
-state) and 6 of x2y0 (the read data of ``prdata[4]`` and
-``prdata[8]``); 616 are left, 7 in x1y0, 9 in x2y0 and 15 in each of
-the other 40 clusters. The used cells are listed below; a trailing
+on its pins. The ECO stage wires the used cells from that table. 15
+cells are used, 9 of cluster x1y0 (the OVERRUN flip-flop, its next
+state and a hold delay on ``pwdata[4]``) and 6 of x2y0 (the read data
+of ``prdata[4]`` and ``prdata[8]``); 615 are left, 6 in x1y0, 9 in
+x2y0 and 15 in each of the other 40 clusters. The used cells are listed below; a trailing
 ``_n`` marks a complement, and the SDFH flip-flop drives QN alone.
 
 ====================== ====================== =============================================
@@ -1177,6 +1177,7 @@ spare_x1y0_nand2_0     NAND2xp5_ASAP7_75t_R   ``event_n``: toggle changed, clk d
                                               of reset
 spare_x1y0_nor2_0      NOR2xp33_ASAP7_75t_R   ``set``: event, TRANSMIT set, bit 3 not
                                               cleared
+spare_x1y0_delay_0     HB1xp67_ASAP7_75t_R    ``pwdata[4]`` delayed for hold at FF
 spare_x1y0_nand2_1     NAND2xp5_ASAP7_75t_R   bit 4 cleared, complement: IRQ_STATUS
                                               write with ``pwdata[4]``
 spare_x1y0_inv_0       INVx1_ASAP7_75t_R      OVERRUN from the flip-flop's QN
@@ -1228,15 +1229,19 @@ Wiring follows these rules:
   its net or to a pin.
 - The pclk leaf net is routed on M5 to M7. The spare flip-flop's clock
   joins the via stack of ``irq_status[3]``'s clock pin below M5, and
-  the tree's layer rule is lifted for that short branch alone.
+  the tree's layer rule is lifted for that short branch alone: it runs
+  11 um up on M3 and 13 um along M2 and ends on the stack's M2 landing
+  over the pin (``runs/29_r3_eco``). Its scan enable joins the same
+  register's scan enable pin in the same way.
 - ``pwdata[4]``, read for the first time, has its pin on M5 on the
   south edge, and its new connection starts there.
 
 The planned wiring layers are therefore M1 to M5 with V1 to V4, and
 M6, M7, V5 and V6 keep revision 2's shapes. The masks that revision 3
 changes are listed for the hand-off from a layer-by-layer comparison
-of the two revisions' GDS: FIGURE(masks changed by revision 3, from
-the GDS layer comparison). Revision 3's GDS is written without time
+of the two revisions' GDS (``make r3-masks PRODUCT=needlefish_bf_r3``,
+``runs/29_r3_eco``): M1, V1, M2, V2, M3, V3, M4, V4 and M5, nine masks;
+no cell placement and no library cell differs. Revision 3's GDS is written without time
 stamps, so its raw checksum rebuilds, where the frozen block's and
 revision 2's are held by the digest of their content.
 
