@@ -139,10 +139,26 @@ R3_CHAINS    = python3 scripts/check_floorplan.py --outline $(R3_FLOW)/outline.t
 MASK_LIST    = $(PYTHON_EXE) eco/r3/mask_list.py --base $(R2_FINAL).gds --top needlefish_bf \
                --tech $(PLATFORM)/KLayout/asap7.lyt --planned $(PLANNED)
 
-.PHONY: r3-checks r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-picture
+.PHONY: r3-checks r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-picture
 
 ifeq ($(PRODUCT),needlefish_bf_r3)
-r3-checks: r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-picture
+r3-checks: r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-picture
+
+# The GDS written again from the same DEF must have the same raw
+# checksum; one written with the writer's dates must not.
+GDS_AGAIN = $(PYTHON_EXE) scripts/merge_gds.py --def $(R3_FINAL).def --top needlefish_bf \
+            --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram7_.*'
+
+r3-gds-again: $(R3_FINAL).gds scripts/merge_gds.py
+	@mkdir -p $(R3_CHECK_DIR)
+	@$(GDS_AGAIN) --no-timestamps --out $(R3_CHECK_DIR)/again.gds > $(R3_CHECK_DIR)/again.log 2>&1 \
+	  || { tail -5 $(R3_CHECK_DIR)/again.log; exit 1; }
+	cmp $(R3_FINAL).gds $(R3_CHECK_DIR)/again.gds
+	@sha256sum $(R3_FINAL).gds | cut -c1-16 | sed 's/^/GDS rebuilt, raw sha256 /'
+	@$(GDS_AGAIN) --out $(R3_CHECK_DIR)/dated.gds > $(R3_CHECK_DIR)/dated.log 2>&1 \
+	  || { tail -5 $(R3_CHECK_DIR)/dated.log; exit 1; }
+	@if cmp -s $(R3_FINAL).gds $(R3_CHECK_DIR)/dated.gds; then echo "a dated GDS matched the undated one"; exit 1; fi
+	@echo "bad input, GDS written with dates: raw checksum differs"
 
 # The wiring comparison must fail on an untouched net with one piece
 # taken off, and on a piece added on M6.
