@@ -587,58 +587,88 @@ transmit_in_reset    TRANSMIT events taken while the    ``workload``: IRQ_STATUS
 ============
 
 Revision 3 (specification, section 12) is tested by a patched copy of
-the testbench, ``eco/r3/tb.patch``, applied after revision 2's in
-``build/r3/src`` beside the patched RTL. The runs, plusargs and case
-files are those of section 3, and every check of revision 2 (section
-8.1) stays. The monitor serves TRANSMIT in the host's order of the
-interface specification, section 4.3: it reads IRQ_STATUS, reads
-TX_CYCLES and STALLS, and writes back the value read. The patch
-expects ID 0x4E460304.
+the testbench, ``eco/r3/tb.patch``, which ``make r3-sources`` applies
+after revision 2's patches in ``build/r3/src``, beside the patched RTL.
+The runs, plusargs and case files are those of section 3, and every
+check of revision 2 (section 8.1) stays. The patch expects ID
+0x4E460304, compares OVERRUN at every poll of IRQ_STATUS, and adds the
+checks below to the ``frames``, ``conflict`` and ``fullscale`` runs.
 
-None of the checks below has run yet. Their results go to the record
-``runs/28_r3_function`` (function groups) and ``runs/29_r3_eco``
-(layout and sign-off).
+The monitor serves TRANSMIT as in revision 2: it reads IRQ_STATUS,
+writes 8 and then reads TX_CYCLES and STALLS. The host's order of the
+interface specification (section 4.3), which reads the counts before
+it writes back the bits that it read, is taken in the ``conflict`` run,
+where a transmit event falls between its read and its write.
+
+The function groups ran on these sources (``runs/28_r3_function``), and
+the layout and sign-off checks on the final database of the ECO stage
+(``runs/29_r3_eco``).
 
 9.1 Checks of OVERRUN
 ---------------------
 
-============== ===================== ============================================ ===============================
-Check          Where                 Rule                                         Bug it catches
-============== ===================== ============================================ ===============================
-id             ``registers``         ID reads 0x4E460304; IRQ_ENABLE reads 0xF    ID bit 8 left at 0; an enable
-                                     after a write of ones                        bit added for OVERRUN
-quiet          every run             OVERRUN is never read where every            OVERRUN set by a single event,
-                                     transmit's TRANSMIT was taken before the     by the status read or by the
-                                     next one ended, as revision 2's count check  clearing write
-                                     found in every run
-                                     (``runs/23_r2_function``)
-window         ``registers``, new    with TRANSMIT pending, a transmit end        OVERRUN cleared with bit 3;
-               check point           timed between the status read and the        the event lost in the window
-                                     clearing write of 0x8: IRQ_STATUS reads
-                                     0x10 after the write, and a write of 0x10
-                                     clears it
-overrun        ``registers``, new    TRANSMIT left pending across a second        OVERRUN not set, or driving
-               check point           transmit end: IRQ_STATUS 0x18; with          ``irq``
-                                     IRQ_ENABLE 0xF and IRQ_STATUS 0x10 alone,
-                                     ``irq`` stays low
-clear 3        ``registers``, new    with TRANSMIT pending, a write of 0x8 taken  OVERRUN set by an event that
-               check point           at the edge of the next event: IRQ_STATUS    meets an acknowledge; the
-                                     0x8 afterwards                               clear winning on bit 3
-clear 4        ``registers``, new    with 0x18 pending, a write of 0x10 taken at  the clear winning over the
-               check point           the edge of the next event: IRQ_STATUS 0x18  event on bit 4
-clear 3 and 4  ``registers``, new    with 0x18 pending, a write of 0x18 taken at  bit 4 held or set through an
-               check point           the edge of the next event: IRQ_STATUS 0x8   acknowledge of both bits
-presetn        ``registers``         with OVERRUN set, ``presetn`` leaves         OVERRUN out of the pclk reset
-                                     IRQ_STATUS at 0
-clk reset      the end of every run  after IRQ_STATUS is cleared, a clk reset of  OVERRUN set by the toggle's
-                                     20 cycles leaves it at exactly 0x4           reset
-============== ===================== ============================================ ===============================
+Every poll of IRQ_STATUS compares OVERRUN with the value that the
+bench expects, which is 0 in every run but between check point 2 of
+``frames`` and that check point's ``presetn``. At the check points
+below, the bench holds TRANSMIT: it counts the next TRANSMIT once,
+reads its counts and leaves the bit set, so that the following
+transmit meets it. Where two transmits end under one TRANSMIT, both
+count as served, and only the last one's counts are compared. A write
+that must meet a transmit event is placed at the third pclk edge after
+the transmit's end, which the frame's first image beat gives, as for
+revision 2's same-cycle check (section 8.1).
 
-Each same-cycle check times its write from the frame's first image
-beat, as revision 2's does (section 8.1), and fails on any other
-pattern, so it cannot pass without the event and the write meeting in
-one cycle. Revision 2's same-cycle check stays, and now also reads
-bit 4 clear.
+The checks are listed below.
+
+========== ====================== ============================================ ==============================
+Check      Where                  Rule                                         Bug it catches
+========== ====================== ============================================ ==============================
+id         ``registers``;         ID reads 0x4E460304 (in ``preset`` where the the ID's revision field left
+           ``preset``, first read read is answered)                            at 2
+           after ``presetn``
+quiet      every poll of          OVERRUN reads as the bench expects: 0, and 1 OVERRUN set by every transmit,
+           IRQ_STATUS, TRANSMIT   only from check point 2 of ``frames`` to its by a status read or by a
+           not held               ``presetn``                                  clearing write
+set        ``frames``, check      TRANSMIT held since check point 0; the       OVERRUN not set by a transmit
+           point 1                frame's second transmit ends with no write   that meets TRANSMIT; a write
+                                  in between: IRQ_STATUS reads 0x18 after the  of bit 4 that also clears bit
+                                  event's edge, and a write of 0x10 then       3
+                                  leaves 0x8
+clear 4    ``frames``, check      TRANSMIT held; a write of 0x10 taken at the  a clear of bit 4 winning over
+           point 2                edge of the next transmit event leaves bits  the event; OVERRUN cleared
+                                  4:3 at 11, and a write of 0x8 then leaves    with TRANSMIT
+                                  0x10
+no irq     ``frames``, check      IRQ_ENABLE reads 0xF after a write of ones;  OVERRUN driving ``irq``; an
+           point 2                with OVERRUN alone pending (0x10), ``irq``   enable bit added for OVERRUN
+                                  stays low
+presetn    ``frames``, check      ``presetn`` with OVERRUN set leaves          OVERRUN out of the pclk reset
+           point 2                IRQ_STATUS and IRQ_ENABLE at 0 and ``irq``
+                                  low
+write-back ``conflict``, check    TRANSMIT held since the run began; the host  OVERRUN cleared by a write of
+           point 1                reads IRQ_STATUS (0x8) before the edge of    bit 3, so that the event in
+                                  the next transmit event, reads TX_CYCLES and the window between the status
+                                  STALLS, and writes back the bit that it      read and the clearing write is
+                                  read: IRQ_STATUS then reads 0x10, and a      lost
+                                  write of 0x10 clears it
+clear 3    ``fullscale``, check   TRANSMIT held since check point 0 and        OVERRUN set by an event that
+           point 1                enabled; a write of 0x8 taken at the edge of meets an acknowledge of
+                                  the next transmit event leaves bits 4:3 at   TRANSMIT; the write winning
+                                  01, and ``irq`` stays high at that edge and  over the event on bit 3
+                                  in the cycle after
+held reset ``fullscale``, end of  TRANSMIT held after three transmits; a clk   OVERRUN set by the transmit
+           the run                reset of 20 cycles leaves IRQ_STATUS at 0xC  toggle's change while the clk
+                                                                               domain is in reset
+========== ====================== ============================================ ==============================
+
+Revision 2's same-cycle check and its closing check of every run
+compare all bits of IRQ_STATUS, so both also find OVERRUN set where it
+must be clear. The ``conflict`` check fails when its status read falls
+after the event's edge, and the writes of ``frames`` and ``fullscale``
+fail when their setup phase does not end at that edge. In ``fullscale`` any other pattern of ``irq`` and
+IRQ_STATUS fails as a missed edge. That the writes land at the edge is
+also shown by the faults ``overrun_clear_wins`` and
+``overrun_on_transmit_clear`` (section 9.2), each of which fails only
+where write and event meet in one cycle.
 
 9.2 Planted faults
 ------------------
