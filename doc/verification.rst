@@ -673,21 +673,36 @@ where write and event meet in one cycle.
 9.2 Planted faults
 ------------------
 
-The hazards of revision 3 are kept in ``eco/r3/faults/`` and listed in
-``signoff/needlefish_bf_r3.faults.toml``. Each patch applies to the
-patched copy of ``nf_apb_regs.sv``. The first two are required by
-the plan, and the first is the cover of finding F1 of the design
-review; the other two hold the remaining same-cycle rules.
+Seven hazards of revision 3 are kept in ``eco/r3/faults/`` and listed
+in ``signoff/needlefish_bf_r3.faults.toml``, each with the bench run
+that must fail. Each patch applies to the patched copy,
+``build/r3/src/rtl/nf_apb_regs.sv``, so none has a build step. All
+seven failed their runs in the 800 ps function groups
+(``runs/28_r3_function``), with the lines below. The fault
+``overrun_cleared_with_transmit`` is the cover of finding F1 of the
+design review.
 
-=============================== ========================================= ===============================
-Fault                           Change                                    Must fail
-=============================== ========================================= ===============================
-OVERRUN cleared with bit 3      a write of bit 3 also clears bit 4        bench, ``registers``, window
-OVERRUN driving ``irq``         bit 4 joins the OR in front of ``irq``    bench, ``registers``, overrun
-clear wins on bit 4             a write of bit 4 wins over the event      bench, ``registers``, clear 4
-OVERRUN set on an acknowledge   the set term leaves out the clear of      bench, ``registers``, clear 3
-                                bit 3
-=============================== ========================================= ===============================
+============================= ================================== ==================================================
+Fault                         Change                             Run, check and failure
+============================= ================================== ==================================================
+overrun_on_every_transmit     every transmit event sets OVERRUN, ``workload``, quiet: IRQ_STATUS 00000019, OVERRUN
+                              also with TRANSMIT clear           expected 0
+overrun_cleared_with_transmit a write of bit 3 also clears bit 4 ``conflict``, write-back: OVERRUN lost to a write
+                                                                 that cleared TRANSMIT
+overrun_clear_wins            a write of bit 4 wins over the     ``frames``, clear 4: OVERRUN lost to a clearing
+                              event that sets OVERRUN in its     write in the cycle that sets it
+                              cycle
+overrun_on_transmit_clear     an event sets OVERRUN also in the  ``fullscale``, clear 3: OVERRUN set by a transmit
+                              cycle of a write that clears bit 3 that ended in the cycle of a write clearing
+                                                                 TRANSMIT
+overrun_drives_irq            OVERRUN joins the OR in front of   ``frames``, no irq: irq 1, expected 0, with
+                              ``irq``                            OVERRUN pending and every enable set
+overrun_without_reset         OVERRUN has no reset               ``frames``, presetn: IRQ_STATUS after presetn with
+                                                                 OVERRUN set read 00000010, expected 00000000
+overrun_in_reset              OVERRUN takes the transmit         ``fullscale``, held reset: IRQ_STATUS after a clk
+                              toggle's changes while the clk     reset with TRANSMIT held read 0000001c, expected
+                              domain is in reset                 0000000c
+============================= ================================== ==================================================
 
 9.3 Function groups and equivalence
 -----------------------------------
