@@ -707,19 +707,58 @@ overrun_in_reset              OVERRUN takes the transmit         ``fullscale``, 
 9.3 Function groups and equivalence
 -----------------------------------
 
-The function groups run on the patched sources as revision 2's did:
-lock, design, bench, coverage, mutants and faults in the 800 ps
-configuration, and lock, design and bench in the 941 ps one, with
-every run of section 3 in both grades. Coverage and mutants are those
-of the patched RTL, against the bars of the sign-off settings.
+Both grades' function groups ran on the patched sources made from
+commit 62bf23c (``runs/28_r3_function``): lock, design, bench,
+coverage, mutants and faults in the 800 ps configuration, and lock,
+design and bench in the 941 ps one. Every check that ran passed, and
+the 22 runs of both periods passed in the simulator as well. The
+results are listed below.
 
-The sign-off's equivalence check compares the final netlist, with the
-spares wired, against the netlist that synthesis makes from the
-patched RTL. The spare flip-flop keeps its name, so the check pairs
-it with the OVERRUN register as the spare map does. This proof is what
-shows the map to be right. Its bad input is the final netlist with
-``spare_x1y0_inv_0`` bypassed, so that OVERRUN is read from QN with
-the wrong polarity.
+========== ================================================================================
+Check      Result
+========== ================================================================================
+lock       2 of 2 items in each grade
+design     14 of 14 items in each grade
+bench      15 of 15 items in each grade: 11 runs at 800 ps and 11 at 941 ps, each
+           ``BENCH PASS``
+coverage   lines 99.5% (1,169 of 1,175), branches 98.2% (428 of 436); the OVERRUN flip-flop
+           and its next state fully covered, and the lines and branches left out are
+           revision 2's
+mutants    29 of 30 caught (bar 26) and, in control logic, 19 of 20 (bar 14); no mutant
+           fell in the new logic, and the two survivors are the frozen block's, carried
+           from revision 2 (section 8.2)
+faults     7 of 7, section 9.2
+========== ================================================================================
+
+The sign-off's layout checks of the 800 ps configuration ran at commit
+1809ebd on the final database of the ECO stage::
+
+    signoff run signoff/needlefish_bf_1250_r3.toml --only equiv,frozen,structure,crossings -j 4
+
+All four passed (``runs/29_r3_eco``), as listed below.
+
+=============== ==================================================== ====================================
+Check           Rule                                                 Result
+=============== ==================================================== ====================================
+``equiv``       the final netlist, spares wired, equal to the        PASS, 6 of 6 items
+                netlist that synthesis makes from the patched RTL,
+                compared with ``scan_en`` = 0
+``frozen``      against revision 2's final DEF: base layers, pins,   PASS, 8 of 8 items; cells_added 0,
+                pin order and outline unchanged, no shape changed on cells_removed 0, cells_resized 0,
+                M6, M7, V5 or V6, and cells added, removed, resized  cells_moved 0, nets_rerouted 35
+                and moved all 0
+``structure``   the structure rules of the settings, with no         PASS, 7 of 7 items
+                allowance for ``pwdata[4]``, which revision 3 reads
+``crossings``   every crossing through its listed scheme, the        PASS, 7 of 7 items
+                transmit event's toggle through its synchronizer as
+                in revision 2
+=============== ==================================================== ====================================
+
+The equivalence proof is what shows the spare-to-function map to be
+right (specification, section 12.4): a spare wired to the wrong signal
+or with the wrong polarity makes the final netlist differ from the
+patched RTL's. ``nets_rerouted`` counts 35 nets, as many as the wiring
+comparison finds touched (section 9.4).
 
 9.4 Checks of the layout
 ------------------------
