@@ -763,47 +763,89 @@ comparison finds touched (section 9.4).
 9.4 Checks of the layout
 ------------------------
 
-The layout checks of revision 3 read revision 2's final DEF and GDS,
-rebuilt and held to release 1.3's digests, beside revision 3's.
+Revision 3's layout is checked by the project's own checks and by the
+sign-off checks of section 9.3. ``make own-checks
+PRODUCT=needlefish_bf_r3`` runs section 7's checks on the final
+netlist and DEF, the chain check with revision 3's spare-to-function
+map and a pclk chain of 102 flip-flops, and ``make r3-checks``, whose
+targets make the first five rows below. They read
+revision 2's final DEF and GDS, which the ECO stage rebuilds and holds
+to release 1.3's digests before it reads them. The checks are listed
+below.
 
-======================== ========================================= =====================================
-Check                    Rule                                      Bad input that must fail
-======================== ========================================= =====================================
-``frozen`` (sign-off)    against revision 2's DEF: base layers,    one spare resized, and one shape of
-                         pins, pin order and outline unchanged,    an untouched net moved on M6
-                         and no shape changed on M6, M7, V5 or V6;
-                         cells added, removed, resized and moved
-                         all 0
-layer comparison         wiring changed on M1 to M5 and V1 to V4   one wire of an untouched net moved
-                         alone; every net keeps its shapes but     on M3
-                         those over a cut pin
-GDS mask list            layer-by-layer comparison of the two      revision 3's GDS with one spare
-                         revisions' GDS; only wiring and via       placed a site away, which changes
-                         masks of the planned layers differ, and   base masks
-                         the list is written for the hand-off
-GDS rebuilt              revision 3's GDS, written twice, gives    two writes with the write time
-                         the same raw checksum                     stamped, a second apart
-chain check              every scan flip-flop is in a chain but    ``spare_x1y0_sdff_0`` left
-                         the spares that the map lists as unused   unstitched, its scan input back on
-                                                                   its tie
-spare report             spares used and left, by cluster, equal   the map with ``spare_x2y0_inv_1``
-                         to the map: 14 used in x1y0 and x2y0,     marked unused
-                         616 left
-``scan-sim``             a pattern shifts through each of the 16   two chains crossed, and one chain's
-                         chains, the pclk chain at 102             inversion flipped
-                         flip-flops
-``clock-report``         register skew within 40 ps and 47.1 ps    every second leaf buffer cut to the
-                         at SS, insertion within budget            smallest drive
-pin, outline, abstract   the four-lane checks of section 7 on      the bad inputs of section 7
-and view checks          revision 3's views: pin order, outline,
-                         abstract and notch, timing views within
-                         5 ps, hand-off SDCs within 1 ps of
-                         sign-off, committed views rebuilt
-======================== ========================================= =====================================
+========== ========================== ========================================== ==================================
+Check      Where                      Rule                                       Bad input that must fail
+========== ========================== ========================================== ==================================
+wiring     end of the ECO stage, and  every cell, fill included, and every pin   ``clknet_leaf_2_pclk``, an
+           ``r3-wiring-negative``;    as placed; a net whose pins did not change untouched net, with one piece
+           both revisions' final DEFs keeps its wiring piece for piece; a        taken off; a piece added on M6 to
+           and the pruning report     touched net keeps every piece but those    ``r3_overrun_set``
+                                      over a cut pin that the pruning report
+                                      lists; every added piece lies on M1 to M5
+                                      or VIA12 to VIA45
+masks      ``r3-masks``,              the top cells compared layer by layer,     a copy of revision 3's GDS with
+           ``r3-masks-negative``;     their own shapes and their cell            one shape added on M6
+           both revisions' GDS        placements; every library cell equal; a
+                                      changed mask lies on M1 to M5 or V1 to V4;
+                                      the list of changed masks is written for
+                                      the hand-off
+chains     ``r3-chains``,             the floorplan checks of section 7; 16      the OVERRUN register left out of
+           ``r3-chains-negative``;    chains from ``scan_in`` to ``scan_out``;   its chain: the scan input of
+           the final DEF and the      every scan flip-flop in one chain but the  ``spare_x1y0_sdff_0`` back on its
+           spare-to-function map      41 spare flip-flops that the map lists as  tie, and ``irq_status[3]`` driving
+                                      unused; chain 15 on pclk alone, of 102     the scan input of
+                                      flip-flops                                 ``irq_enable[3]`` again
+spares     ``r3-spares``; the final   the map and the layout name the same       a used spare with an input still
+           DEF and the                spares and cells; a used spare has a       on its tie, as in the final DEF
+           spare-to-function map      signal pin and no input on a tie net; an   built before the hold delay on
+                                      unused spare keeps its inputs tied and     ``pwdata[4]`` was wired; no such
+                                      drives no signal; spares used and left, by input is kept in ``r3-checks``
+                                      cluster
+picture    ``r3-picture``; the final  a picture of the edited region, read by    none
+           DEF                        eye
+scan shift ``scan-sim``,              a pattern shifts through each of the 16    two chains crossed; one chain's
+           ``scan-sim-negative`` on   chains with the inversion that the chain   inversion flipped
+           the final netlist;         table gives
+           revision 3's chain table
+clock      ``clock-report``,          as in section 7, at SS and FF              every second leaf buffer cut to
+           ``clock-negative``; the                                               the smallest drive
+           final DEF and SPEF
+views      ``own-checks``; revision   as in section 7: the abstract and its      the bad inputs of section 7
+           3's abstract, pin order    notch placement, the outline and pin order
+           and timing views           held to release 1.0's, and each grade's
+                                      timing views against the routed block
+GDS dates  the GDS merge,             revision 3's GDS written with zero dates,  none built; no check writes the
+           ``scripts/merge_gds.py``   so that two writes give the same raw       GDS twice (section 9.5)
+           with ``--no-timestamps``   checksum
+========== ========================== ========================================== ==================================
 
 The pclk chain of 102 flip-flops is even, where revision 2's 101 is
-odd, so it no longer inverts the shifted data. The scan check must
-take each chain's inversion from revision 3's chain table.
+odd, so it no longer inverts the shifted data, and the scan bench
+takes each chain's inversion from revision 3's chain table.
+``own-checks`` also holds the pin order and SLVT share checks of
+section 7 and the reset and gather simulations for revision 3.
+
+The results available from the ECO record (``runs/29_r3_eco``) are
+listed below.
+
+========== ================================================================================
+Check      Result
+========== ================================================================================
+wiring     pass: cells added, removed, resized and moved 0; pins unchanged; 35 nets
+           touched; pieces added on M2 (69), M3 (53), M4 (20), M5 (7), VIA12 (47), VIA23
+           (72), VIA34 (25) and VIA45 (13) alone
+pruning    107 pieces removed over the cut pins of 7 nets: the data inputs of ``prdata[4]``
+           and ``prdata[8]``, the scan input of ``irq_enable[3]`` and the four tie nets of
+           clusters x1y0 and x2y0
+masks      pass: M1, V1, M2, V2, M3, V3, M4, V4 and M5 changed, nine masks; the 590,308
+           cell placements and the 261 library cells equal
+spares     pass: 15 used, 9 in x1y0 and 6 in x2y0; 615 of the 630 spares in 42 clusters
+           left
+chains     the bad input fails with 13,705 of 13,706 scan flip-flops in a chain and chain
+           15 of 101 flip-flops against 102
+scan shift ``make scan-sim`` with the final netlist: 16 chains pass, chain 15 of 102
+           flip-flops not inverting
+========== ================================================================================
 
 9.5 Not covered
 ---------------
