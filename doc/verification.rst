@@ -850,8 +850,27 @@ scan shift ``make scan-sim`` with the final netlist: 16 chains pass, chain 15 of
 9.5 Not covered
 ---------------
 
-- Nothing of revision 3 has run. The patches, the ECO stage, the
-  faults and the checks above are still to be written; ``eco/r3/``
-  holds the spare map alone.
+- Revision 3's GDS is written with zero dates, but no check has yet
+  written it twice and compared the raw checksums, so a rebuild to the
+  same checksum is not shown.
+- Release 1.4 is not made. Neither configuration of revision 3 has had
+  a release run, ``runs/signoff.csv`` holds no row of revision 3, and
+  the reference that ``r3-release-files-check`` reads is not written.
+- Of revision 3's sign-off, the function groups (section 9.3) and
+  ``equiv``, ``frozen``, ``structure`` and ``crossings`` of the 800 ps
+  configuration have run. Timing, power and drop, DRC, LVS, gate-level
+  simulation, the committed views' rebuild, the goals, the 941 ps
+  configuration's layout checks, and the hand-off and path checks that
+  follow sign-off have not.
+- ``frozen`` and ``equiv`` have no bad input of revision 3, and the
+  spare report has none kept in ``r3-checks``.
+- The bench does not compare OVERRUN while it holds TRANSMIT, since
+  the next transmit can set it at any time then.
+- The two mutants that survive, ``nf_unpacker.sv`` line 412 and
+  ``nf_sample_mem.sv`` line 67, are the frozen block's, carried from
+  revision 2. No mutant fell in OVERRUN's logic, which the seven
+  planted faults cover instead.
+- No chip-level run exists: the host's sequence is the bench's, at the
+  block's ports.
 - The eight-lane derivative carries neither TRANSMIT nor OVERRUN, and
   its bench is the locked one.
