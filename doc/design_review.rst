@@ -199,22 +199,22 @@ runs are named as in the test plan (``verification.rst``).
      - OVERRUN cleared with bit 3 would lose the event that it exists to report: a transmit that ends in the window of about 16 pclk cycles between the host's status read and its clearing write
      - high
      - Bit 4 is cleared by writing bit 4 alone, and the interface states the host's sequence and the outcome of each order of event and write (spec 12.1, interface 4.3).
-     - Bench checks of an event between the status read and the clearing write and of each same-cycle meeting (``runs/28_r3_function``), and the planted fault "OVERRUN cleared with bit 3".
+     - The ``conflict`` run's check of an event between the status read and the write-back, the same-cycle checks of ``frames`` and ``fullscale`` (``runs/28_r3_function``), and the planted fault ``overrun_cleared_with_transmit``, which fails ``conflict`` (test plan, sections 9.1 and 9.2).
    * - F2
      - The pclk leaf net and ``pwdata[4]``'s pin lie on M5, outside a plan of M1 to M4
      - high
      - Touched nets keep their wiring as fixed, only the shapes over a cut pin are removed, and each new connection is routed on its own; the spare's clock joins the via stack of ``irq_status[3]``'s clock pin below M5. The planned layers are M1 to M5 with V1 to V4, and M6, M7, V5 and V6 are kept (spec 12.4).
-     - Sign-off's ``frozen`` check of the layers and the GDS mask list (``runs/29_r3_eco``).
+     - Sign-off's ``frozen`` check, which holds M6, M7, V5 and V6 (8 of 8 items at 1809ebd), and ``r3-masks`` with its bad input, ``r3-masks-negative`` (``runs/29_r3_eco``).
    * - F3
      - Carrying five verdicts of release 1.3 into release 1.4 would miss changes to shared scripts
      - high
      - Release 1.4 signs off all seven configurations with ``--release`` from one clean checkout and runs every product's own checks.
-     - The release 1.4 record (``runs/30_release``), when it is run.
+     - The release run of release 1.4 and its record; not run yet.
    * - F4
      - A used spare that keeps its ``spare_*`` name would escape the chain check
      - high
      - The committed map names the used spares, the chain check and the spare report exempt only the unused ones, and the pclk chain's 102 flip-flops are a figure of the scan check (spec 12.3, 12.4).
-     - The chain check failing on a used spare left unstitched (``runs/29_r3_eco``).
+     - ``r3-chains-negative``: the chain check fails on the OVERRUN register left out of its chain, with 13,705 of 13,706 scan flip-flops chained and the pclk chain at 101 against 102 (``runs/29_r3_eco``).
 
 2 Decisions taken with the findings
 ===================================
