@@ -587,145 +587,290 @@ transmit_in_reset    TRANSMIT events taken while the    ``workload``: IRQ_STATUS
 ============
 
 Revision 3 (specification, section 12) is tested by a patched copy of
-the testbench, ``eco/r3/tb.patch``, applied after revision 2's in
-``build/r3/src`` beside the patched RTL. The runs, plusargs and case
-files are those of section 3, and every check of revision 2 (section
-8.1) stays. The monitor serves TRANSMIT in the host's order of the
-interface specification, section 4.3: it reads IRQ_STATUS, reads
-TX_CYCLES and STALLS, and writes back the value read. The patch
-expects ID 0x4E460304.
+the testbench, ``eco/r3/tb.patch``, which ``make r3-sources`` applies
+after revision 2's patches in ``build/r3/src``, beside the patched RTL.
+The runs, plusargs and case files are those of section 3, and every
+check of revision 2 (section 8.1) stays. The patch expects ID
+0x4E460304, compares OVERRUN at every poll of IRQ_STATUS, and adds the
+checks below to the ``frames``, ``conflict`` and ``fullscale`` runs.
 
-None of the checks below has run yet. Their results go to the record
-``runs/28_r3_function`` (function groups) and ``runs/29_r3_eco``
-(layout and sign-off).
+The monitor serves TRANSMIT as in revision 2: it reads IRQ_STATUS,
+writes 8 and then reads TX_CYCLES and STALLS. The host's order of the
+interface specification (section 4.3), which reads the counts before
+it writes back the bits that it read, is taken in the ``conflict`` run,
+where a transmit event falls between its read and its write.
+
+The function groups ran on these sources (``runs/28_r3_function``), and
+the layout and sign-off checks on the final database of the ECO stage
+(``runs/29_r3_eco``).
 
 9.1 Checks of OVERRUN
 ---------------------
 
-============== ===================== ============================================ ===============================
-Check          Where                 Rule                                         Bug it catches
-============== ===================== ============================================ ===============================
-id             ``registers``         ID reads 0x4E460304; IRQ_ENABLE reads 0xF    ID bit 8 left at 0; an enable
-                                     after a write of ones                        bit added for OVERRUN
-quiet          every run             OVERRUN is never read where every            OVERRUN set by a single event,
-                                     transmit's TRANSMIT was taken before the     by the status read or by the
-                                     next one ended, as revision 2's count check  clearing write
-                                     found in every run
-                                     (``runs/23_r2_function``)
-window         ``registers``, new    with TRANSMIT pending, a transmit end        OVERRUN cleared with bit 3;
-               check point           timed between the status read and the        the event lost in the window
-                                     clearing write of 0x8: IRQ_STATUS reads
-                                     0x10 after the write, and a write of 0x10
-                                     clears it
-overrun        ``registers``, new    TRANSMIT left pending across a second        OVERRUN not set, or driving
-               check point           transmit end: IRQ_STATUS 0x18; with          ``irq``
-                                     IRQ_ENABLE 0xF and IRQ_STATUS 0x10 alone,
-                                     ``irq`` stays low
-clear 3        ``registers``, new    with TRANSMIT pending, a write of 0x8 taken  OVERRUN set by an event that
-               check point           at the edge of the next event: IRQ_STATUS    meets an acknowledge; the
-                                     0x8 afterwards                               clear winning on bit 3
-clear 4        ``registers``, new    with 0x18 pending, a write of 0x10 taken at  the clear winning over the
-               check point           the edge of the next event: IRQ_STATUS 0x18  event on bit 4
-clear 3 and 4  ``registers``, new    with 0x18 pending, a write of 0x18 taken at  bit 4 held or set through an
-               check point           the edge of the next event: IRQ_STATUS 0x8   acknowledge of both bits
-presetn        ``registers``         with OVERRUN set, ``presetn`` leaves         OVERRUN out of the pclk reset
-                                     IRQ_STATUS at 0
-clk reset      the end of every run  after IRQ_STATUS is cleared, a clk reset of  OVERRUN set by the toggle's
-                                     20 cycles leaves it at exactly 0x4           reset
-============== ===================== ============================================ ===============================
+Every poll of IRQ_STATUS compares OVERRUN with the value that the
+bench expects, which is 0 in every run but between check point 2 of
+``frames`` and that check point's ``presetn``. At the check points
+below, the bench holds TRANSMIT: it counts the next TRANSMIT once,
+reads its counts and leaves the bit set, so that the following
+transmit meets it. Where two transmits end under one TRANSMIT, both
+count as served, and only the last one's counts are compared. A write
+that must meet a transmit event is placed at the third pclk edge after
+the transmit's end, which the frame's first image beat gives, as for
+revision 2's same-cycle check (section 8.1).
 
-Each same-cycle check times its write from the frame's first image
-beat, as revision 2's does (section 8.1), and fails on any other
-pattern, so it cannot pass without the event and the write meeting in
-one cycle. Revision 2's same-cycle check stays, and now also reads
-bit 4 clear.
+The checks are listed below.
+
+========== ====================== ============================================ ==============================
+Check      Where                  Rule                                         Bug it catches
+========== ====================== ============================================ ==============================
+id         ``registers``;         ID reads 0x4E460304 (in ``preset`` where the the ID's revision field left
+           ``preset``, first read read is answered)                            at 2
+           after ``presetn``
+quiet      every poll of          OVERRUN reads as the bench expects: 0, and 1 OVERRUN set by every transmit,
+           IRQ_STATUS, TRANSMIT   only from check point 2 of ``frames`` to its by a status read or by a
+           not held               ``presetn``                                  clearing write
+set        ``frames``, check      TRANSMIT held since check point 0; the       OVERRUN not set by a transmit
+           point 1                frame's second transmit ends with no write   that meets TRANSMIT; a write
+                                  in between: IRQ_STATUS reads 0x18 after the  of bit 4 that also clears bit
+                                  event's edge, and a write of 0x10 then       3
+                                  leaves 0x8
+clear 4    ``frames``, check      TRANSMIT held; a write of 0x10 taken at the  a clear of bit 4 winning over
+           point 2                edge of the next transmit event leaves bits  the event; OVERRUN cleared
+                                  4:3 at 11, and a write of 0x8 then leaves    with TRANSMIT
+                                  0x10
+no irq     ``frames``, check      IRQ_ENABLE reads 0xF after a write of ones;  OVERRUN driving ``irq``; an
+           point 2                with OVERRUN alone pending (0x10), ``irq``   enable bit added for OVERRUN
+                                  stays low
+presetn    ``frames``, check      ``presetn`` with OVERRUN set leaves          OVERRUN out of the pclk reset
+           point 2                IRQ_STATUS and IRQ_ENABLE at 0 and ``irq``
+                                  low
+write-back ``conflict``, check    TRANSMIT held since the run began; the host  OVERRUN cleared by a write of
+           point 1                reads IRQ_STATUS (0x8) before the edge of    bit 3, so that the event in
+                                  the next transmit event, reads TX_CYCLES and the window between the status
+                                  STALLS, and writes back the bit that it      read and the clearing write is
+                                  read: IRQ_STATUS then reads 0x10, and a      lost
+                                  write of 0x10 clears it
+clear 3    ``fullscale``, check   TRANSMIT held since check point 0 and        OVERRUN set by an event that
+           point 1                enabled; a write of 0x8 taken at the edge of meets an acknowledge of
+                                  the next transmit event leaves bits 4:3 at   TRANSMIT; the write winning
+                                  01, and ``irq`` stays high at that edge and  over the event on bit 3
+                                  in the cycle after
+held reset ``fullscale``, end of  TRANSMIT held after three transmits; a clk   OVERRUN set by the transmit
+           the run                reset of 20 cycles leaves IRQ_STATUS at 0xC  toggle's change while the clk
+                                                                               domain is in reset
+========== ====================== ============================================ ==============================
+
+Revision 2's same-cycle check and its closing check of every run
+compare all bits of IRQ_STATUS, so both also find OVERRUN set where it
+must be clear. The ``conflict`` check fails when its status read falls
+after the event's edge, and the writes of ``frames`` and ``fullscale``
+fail when their setup phase does not end at that edge. In ``fullscale`` any other pattern of ``irq`` and
+IRQ_STATUS fails as a missed edge. That the writes land at the edge is
+also shown by the faults ``overrun_clear_wins`` and
+``overrun_on_transmit_clear`` (section 9.2), each of which fails only
+where write and event meet in one cycle.
 
 9.2 Planted faults
 ------------------
 
-The hazards of revision 3 are kept in ``eco/r3/faults/`` and listed in
-``signoff/needlefish_bf_r3.faults.toml``. Each patch applies to the
-patched copy of ``nf_apb_regs.sv``. The first two are required by
-the plan, and the first is the cover of finding F1 of the design
-review; the other two hold the remaining same-cycle rules.
+Seven hazards of revision 3 are kept in ``eco/r3/faults/`` and listed
+in ``signoff/needlefish_bf_r3.faults.toml``, each with the bench run
+that must fail. Each patch applies to the patched copy,
+``build/r3/src/rtl/nf_apb_regs.sv``, so none has a build step. All
+seven failed their runs in the 800 ps function groups
+(``runs/28_r3_function``), with the lines below. The fault
+``overrun_cleared_with_transmit`` is the cover of finding F1 of the
+design review.
 
-=============================== ========================================= ===============================
-Fault                           Change                                    Must fail
-=============================== ========================================= ===============================
-OVERRUN cleared with bit 3      a write of bit 3 also clears bit 4        bench, ``registers``, window
-OVERRUN driving ``irq``         bit 4 joins the OR in front of ``irq``    bench, ``registers``, overrun
-clear wins on bit 4             a write of bit 4 wins over the event      bench, ``registers``, clear 4
-OVERRUN set on an acknowledge   the set term leaves out the clear of      bench, ``registers``, clear 3
-                                bit 3
-=============================== ========================================= ===============================
+============================= ================================== ==================================================
+Fault                         Change                             Run, check and failure
+============================= ================================== ==================================================
+overrun_on_every_transmit     every transmit event sets OVERRUN, ``workload``, quiet: IRQ_STATUS 00000019, OVERRUN
+                              also with TRANSMIT clear           expected 0
+overrun_cleared_with_transmit a write of bit 3 also clears bit 4 ``conflict``, write-back: OVERRUN lost to a write
+                                                                 that cleared TRANSMIT
+overrun_clear_wins            a write of bit 4 wins over the     ``frames``, clear 4: OVERRUN lost to a clearing
+                              event that sets OVERRUN in its     write in the cycle that sets it
+                              cycle
+overrun_on_transmit_clear     an event sets OVERRUN also in the  ``fullscale``, clear 3: OVERRUN set by a transmit
+                              cycle of a write that clears bit 3 that ended in the cycle of a write clearing
+                                                                 TRANSMIT
+overrun_drives_irq            OVERRUN joins the OR in front of   ``frames``, no irq: irq 1, expected 0, with
+                              ``irq``                            OVERRUN pending and every enable set
+overrun_without_reset         OVERRUN has no reset               ``frames``, presetn: IRQ_STATUS after presetn with
+                                                                 OVERRUN set read 00000010, expected 00000000
+overrun_in_reset              OVERRUN takes the transmit         ``fullscale``, held reset: IRQ_STATUS after a clk
+                              toggle's changes while the clk     reset with TRANSMIT held read 0000001c, expected
+                              domain is in reset                 0000000c
+============================= ================================== ==================================================
 
 9.3 Function groups and equivalence
 -----------------------------------
 
-The function groups run on the patched sources as revision 2's did:
-lock, design, bench, coverage, mutants and faults in the 800 ps
-configuration, and lock, design and bench in the 941 ps one, with
-every run of section 3 in both grades. Coverage and mutants are those
-of the patched RTL, against the bars of the sign-off settings.
+Both grades' function groups ran on the patched sources made from
+commit 62bf23c (``runs/28_r3_function``): lock, design, bench,
+coverage, mutants and faults in the 800 ps configuration, and lock,
+design and bench in the 941 ps one. Every check that ran passed, and
+the 22 runs of both periods passed in the simulator as well. The
+results are listed below.
 
-The sign-off's equivalence check compares the final netlist, with the
-spares wired, against the netlist that synthesis makes from the
-patched RTL. The spare flip-flop keeps its name, so the check pairs
-it with the OVERRUN register as the spare map does. This proof is what
-shows the map to be right. Its bad input is the final netlist with
-``spare_x1y0_inv_0`` bypassed, so that OVERRUN is read from QN with
-the wrong polarity.
+========== ================================================================================
+Check      Result
+========== ================================================================================
+lock       2 of 2 items in each grade
+design     14 of 14 items in each grade
+bench      15 of 15 items in each grade: 11 runs at 800 ps and 11 at 941 ps, each
+           ``BENCH PASS``
+coverage   lines 99.5% (1,169 of 1,175), branches 98.2% (428 of 436); the OVERRUN flip-flop
+           and its next state fully covered, and the lines and branches left out are
+           revision 2's
+mutants    29 of 30 caught (bar 26) and, in control logic, 19 of 20 (bar 14); no mutant
+           fell in the new logic, and the two survivors are the frozen block's, carried
+           from revision 2 (section 8.2)
+faults     7 of 7, section 9.2
+========== ================================================================================
+
+The sign-off's layout checks of the 800 ps configuration ran at commit
+1809ebd on the final database of the ECO stage::
+
+    signoff run signoff/needlefish_bf_1250_r3.toml --only equiv,frozen,structure,crossings -j 4
+
+All four passed (``runs/29_r3_eco``), as listed below.
+
+=============== ==================================================== ====================================
+Check           Rule                                                 Result
+=============== ==================================================== ====================================
+``equiv``       the final netlist, spares wired, equal to the        PASS, 6 of 6 items
+                netlist that synthesis makes from the patched RTL,
+                compared with ``scan_en`` = 0
+``frozen``      against revision 2's final DEF: base layers, pins,   PASS, 8 of 8 items; cells_added 0,
+                pin order and outline unchanged, no shape changed on cells_removed 0, cells_resized 0,
+                M6, M7, V5 or V6, and cells added, removed, resized  cells_moved 0, nets_rerouted 35
+                and moved all 0
+``structure``   the structure rules of the settings, with no         PASS, 7 of 7 items
+                allowance for ``pwdata[4]``, which revision 3 reads
+``crossings``   every crossing through its listed scheme, the        PASS, 7 of 7 items
+                transmit event's toggle through its synchronizer as
+                in revision 2
+=============== ==================================================== ====================================
+
+The equivalence proof is what shows the spare-to-function map to be
+right (specification, section 12.4): a spare wired to the wrong signal
+or with the wrong polarity makes the final netlist differ from the
+patched RTL's. ``nets_rerouted`` counts 35 nets, as many as the wiring
+comparison finds touched (section 9.4).
 
 9.4 Checks of the layout
 ------------------------
 
-The layout checks of revision 3 read revision 2's final DEF and GDS,
-rebuilt and held to release 1.3's digests, beside revision 3's.
+Revision 3's layout is checked by the project's own checks and by the
+sign-off checks of section 9.3. ``make own-checks
+PRODUCT=needlefish_bf_r3`` runs section 7's checks on the final
+netlist and DEF, the chain check with revision 3's spare-to-function
+map and a pclk chain of 102 flip-flops, and ``make r3-checks``, whose
+targets make the first five rows below. They read
+revision 2's final DEF and GDS, which the ECO stage rebuilds and holds
+to release 1.3's digests before it reads them. The checks are listed
+below.
 
-======================== ========================================= =====================================
-Check                    Rule                                      Bad input that must fail
-======================== ========================================= =====================================
-``frozen`` (sign-off)    against revision 2's DEF: base layers,    one spare resized, and one shape of
-                         pins, pin order and outline unchanged,    an untouched net moved on M6
-                         and no shape changed on M6, M7, V5 or V6;
-                         cells added, removed, resized and moved
-                         all 0
-layer comparison         wiring changed on M1 to M5 and V1 to V4   one wire of an untouched net moved
-                         alone; every net keeps its shapes but     on M3
-                         those over a cut pin
-GDS mask list            layer-by-layer comparison of the two      revision 3's GDS with one spare
-                         revisions' GDS; only wiring and via       placed a site away, which changes
-                         masks of the planned layers differ, and   base masks
-                         the list is written for the hand-off
-GDS rebuilt              revision 3's GDS, written twice, gives    two writes with the write time
-                         the same raw checksum                     stamped, a second apart
-chain check              every scan flip-flop is in a chain but    ``spare_x1y0_sdff_0`` left
-                         the spares that the map lists as unused   unstitched, its scan input back on
-                                                                   its tie
-spare report             spares used and left, by cluster, equal   the map with ``spare_x2y0_inv_1``
-                         to the map: 14 used in x1y0 and x2y0,     marked unused
-                         616 left
-``scan-sim``             a pattern shifts through each of the 16   two chains crossed, and one chain's
-                         chains, the pclk chain at 102             inversion flipped
-                         flip-flops
-``clock-report``         register skew within 40 ps and 47.1 ps    every second leaf buffer cut to the
-                         at SS, insertion within budget            smallest drive
-pin, outline, abstract   the four-lane checks of section 7 on      the bad inputs of section 7
-and view checks          revision 3's views: pin order, outline,
-                         abstract and notch, timing views within
-                         5 ps, hand-off SDCs within 1 ps of
-                         sign-off, committed views rebuilt
-======================== ========================================= =====================================
+========== ========================== ========================================== ==================================
+Check      Where                      Rule                                       Bad input that must fail
+========== ========================== ========================================== ==================================
+wiring     end of the ECO stage, and  every cell, fill included, and every pin   ``clknet_leaf_2_pclk``, an
+           ``r3-wiring-negative``;    as placed; a net whose pins did not change untouched net, with one piece
+           both revisions' final DEFs keeps its wiring piece for piece; a        taken off; a piece added on M6 to
+           and the pruning report     touched net keeps every piece but those    ``r3_overrun_set``
+                                      over a cut pin that the pruning report
+                                      lists; every added piece lies on M1 to M5
+                                      or VIA12 to VIA45
+masks      ``r3-masks``,              the top cells compared layer by layer,     a copy of revision 3's GDS with
+           ``r3-masks-negative``;     their own shapes and their cell            one shape added on M6
+           both revisions' GDS        placements; every library cell equal; a
+                                      changed mask lies on M1 to M5 or V1 to V4;
+                                      the list of changed masks is written for
+                                      the hand-off
+chains     ``r3-chains``,             the floorplan checks of section 7; 16      the OVERRUN register left out of
+           ``r3-chains-negative``;    chains from ``scan_in`` to ``scan_out``;   its chain: the scan input of
+           the final DEF and the      every scan flip-flop in one chain but the  ``spare_x1y0_sdff_0`` back on its
+           spare-to-function map      41 spare flip-flops that the map lists as  tie, and ``irq_status[3]`` driving
+                                      unused; chain 15 on pclk alone, of 102     the scan input of
+                                      flip-flops                                 ``irq_enable[3]`` again
+spares     ``r3-spares``; the final   the map and the layout name the same       a used spare with an input still
+           DEF and the                spares and cells; a used spare has a       on its tie, as in the final DEF
+           spare-to-function map      signal pin and no input on a tie net; an   built before the hold delay on
+                                      unused spare keeps its inputs tied and     ``pwdata[4]`` was wired; no such
+                                      drives no signal; spares used and left, by input is kept in ``r3-checks``
+                                      cluster
+picture    ``r3-picture``; the final  a picture of the edited region, read by    none
+           DEF                        eye
+scan shift ``scan-sim``,              a pattern shifts through each of the 16    two chains crossed; one chain's
+           ``scan-sim-negative`` on   chains with the inversion that the chain   inversion flipped
+           the final netlist;         table gives
+           revision 3's chain table
+clock      ``clock-report``,          as in section 7, at SS and FF              every second leaf buffer cut to
+           ``clock-negative``; the                                               the smallest drive
+           final DEF and SPEF
+views      ``own-checks``; revision   as in section 7: the abstract and its      the bad inputs of section 7
+           3's abstract, pin order    notch placement, the outline and pin order
+           and timing views           held to release 1.0's, and each grade's
+                                      timing views against the routed block
+GDS dates  the GDS merge,             revision 3's GDS written with zero dates,  none built; no check writes the
+           ``scripts/merge_gds.py``   so that two writes give the same raw       GDS twice (section 9.5)
+           with ``--no-timestamps``   checksum
+========== ========================== ========================================== ==================================
 
 The pclk chain of 102 flip-flops is even, where revision 2's 101 is
-odd, so it no longer inverts the shifted data. The scan check must
-take each chain's inversion from revision 3's chain table.
+odd, so it no longer inverts the shifted data, and the scan bench
+takes each chain's inversion from revision 3's chain table.
+``own-checks`` also holds the pin order and SLVT share checks of
+section 7 and the reset and gather simulations for revision 3.
+
+The results available from the ECO record (``runs/29_r3_eco``) are
+listed below.
+
+========== ================================================================================
+Check      Result
+========== ================================================================================
+wiring     pass: cells added, removed, resized and moved 0; pins unchanged; 35 nets
+           touched; pieces added on M2 (69), M3 (53), M4 (20), M5 (7), VIA12 (47), VIA23
+           (72), VIA34 (25) and VIA45 (13) alone
+pruning    107 pieces removed over the cut pins of 7 nets: the data inputs of ``prdata[4]``
+           and ``prdata[8]``, the scan input of ``irq_enable[3]`` and the four tie nets of
+           clusters x1y0 and x2y0
+masks      pass: M1, V1, M2, V2, M3, V3, M4, V4 and M5 changed, nine masks; the 590,308
+           cell placements and the 261 library cells equal
+spares     pass: 15 used, 9 in x1y0 and 6 in x2y0; 615 of the 630 spares in 42 clusters
+           left
+chains     the bad input fails with 13,705 of 13,706 scan flip-flops in a chain and chain
+           15 of 101 flip-flops against 102
+scan shift ``make scan-sim`` with the final netlist: 16 chains pass, chain 15 of 102
+           flip-flops not inverting
+========== ================================================================================
 
 9.5 Not covered
 ---------------
 
-- Nothing of revision 3 has run. The patches, the ECO stage, the
-  faults and the checks above are still to be written; ``eco/r3/``
-  holds the spare map alone.
+- Revision 3's GDS is written with zero dates, but no check has yet
+  written it twice and compared the raw checksums, so a rebuild to the
+  same checksum is not shown.
+- Release 1.4 is not made. Neither configuration of revision 3 has had
+  a release run, ``runs/signoff.csv`` holds no row of revision 3, and
+  the reference that ``r3-release-files-check`` reads is not written.
+- Of revision 3's sign-off, the function groups (section 9.3) and
+  ``equiv``, ``frozen``, ``structure`` and ``crossings`` of the 800 ps
+  configuration have run. Timing, power and drop, DRC, LVS, gate-level
+  simulation, the committed views' rebuild, the goals, the 941 ps
+  configuration's layout checks, and the hand-off and path checks that
+  follow sign-off have not.
+- ``frozen`` and ``equiv`` have no bad input of revision 3, and the
+  spare report has none kept in ``r3-checks``.
+- The bench does not compare OVERRUN while it holds TRANSMIT, since
+  the next transmit can set it at any time then.
+- The two mutants that survive, ``nf_unpacker.sv`` line 412 and
+  ``nf_sample_mem.sv`` line 67, are the frozen block's, carried from
+  revision 2. No mutant fell in OVERRUN's logic, which the seven
+  planted faults cover instead.
+- No chip-level run exists: the host's sequence is the bench's, at the
+  block's ports.
 - The eight-lane derivative carries neither TRANSMIT nor OVERRUN, and
   its bench is the locked one.
