@@ -795,11 +795,11 @@ chains     ``r3-chains``,             the floorplan checks of section 7; 16     
            spare-to-function map      41 spare flip-flops that the map lists as  tie, and ``irq_status[3]`` driving
                                       unused; chain 15 on pclk alone, of 102     the scan input of
                                       flip-flops                                 ``irq_enable[3]`` again
-spares     ``r3-spares``; the final   the map and the layout name the same       a used spare with an input still
-           DEF and the                spares and cells; a used spare has a       on its tie, as in the final DEF
-           spare-to-function map      signal pin and no input on a tie net; an   built before the hold delay on
-                                      unused spare keeps its inputs tied and     ``pwdata[4]`` was wired; no such
-                                      drives no signal; spares used and left, by input is kept in ``r3-checks``
+spares     ``r3-spares``,             the map and the layout name the same       ``r3-spares-negative``: the delay
+           ``r3-spares-negative``;    spares and cells; a used spare has a       cell in front of ``pwdata[4]``
+           the final DEF and the      signal pin and no input on a tie net; an   with its input back on the
+           spare-to-function map      unused spare keeps its inputs tied and     cluster's tie
+                                      drives no signal; spares used and left, by
                                       cluster
 picture    ``r3-picture``; the final  a picture of the edited region, read by    none
            DEF                        eye
@@ -814,9 +814,9 @@ views      ``own-checks``; revision   as in section 7: the abstract and its     
            3's abstract, pin order    notch placement, the outline and pin order
            and timing views           held to release 1.0's, and each grade's
                                       timing views against the routed block
-GDS dates  the GDS merge,             revision 3's GDS written with zero dates,  none built; no check writes the
-           ``scripts/merge_gds.py``   so that two writes give the same raw       GDS twice (section 9.5)
-           with ``--no-timestamps``   checksum
+GDS dates  ``r3-gds-again``; the GDS   revision 3's GDS written again from its    a copy written with the writer's
+           merge with                 DEF has the same raw checksum              dates, whose checksum differs
+           ``--no-timestamps``        (5e86e7192d8ac512, ``runs/29_r3_eco``)
 ========== ========================== ========================================== ==================================
 
 The pclk chain of 102 flip-flops is even, where revision 2's 101 is
@@ -850,9 +850,6 @@ scan shift ``make scan-sim`` with the final netlist: 16 chains pass, chain 15 of
 9.5 Not covered
 ---------------
 
-- Revision 3's GDS is written with zero dates, but no check has yet
-  written it twice and compared the raw checksums, so a rebuild to the
-  same checksum is not shown.
 - Release 1.4 is not made. Neither configuration of revision 3 has had
   a release run, ``runs/signoff.csv`` holds no row of revision 3, and
   the reference that ``r3-release-files-check`` reads is not written.
@@ -862,8 +859,8 @@ scan shift ``make scan-sim`` with the final netlist: 16 chains pass, chain 15 of
   simulation, the committed views' rebuild, the goals, the 941 ps
   configuration's layout checks, and the hand-off and path checks that
   follow sign-off have not.
-- ``frozen`` and ``equiv`` have no bad input of revision 3, and the
-  spare report has none kept in ``r3-checks``.
+- ``frozen`` and ``equiv`` are the sign-off's own checks, which the
+  project does not test; they have no bad input of revision 3 here.
 - The bench does not compare OVERRUN while it holds TRANSMIT, since
   the next transmit can set it at any time then.
 - The two mutants that survive, ``nf_unpacker.sv`` line 412 and

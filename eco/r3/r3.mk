@@ -139,10 +139,10 @@ R3_CHAINS    = python3 scripts/check_floorplan.py --outline $(R3_FLOW)/outline.t
 MASK_LIST    = $(PYTHON_EXE) eco/r3/mask_list.py --base $(R2_FINAL).gds --top needlefish_bf \
                --tech $(PLATFORM)/KLayout/asap7.lyt --planned $(PLANNED)
 
-.PHONY: r3-checks r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-picture
+.PHONY: r3-checks r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-spares-negative r3-picture
 
 ifeq ($(PRODUCT),needlefish_bf_r3)
-r3-checks: r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-picture
+r3-checks: r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-spares-negative r3-picture
 
 # The GDS written again from the same DEF must have the same raw
 # checksum; one written with the writer's dates must not.
@@ -212,6 +212,17 @@ r3-chains-negative: $(R3_FLOW)/17_final.odb scripts/check_floorplan.py
 r3-spares: $(R3_FLOW)/17_final.odb eco/r3/spare_report.py eco/r3/spare_map.tsv
 	@mkdir -p $(R3_CHECK_DIR)
 	python3 eco/r3/spare_report.py --def $(R3_FINAL).def --map eco/r3/spare_map.tsv | tee $(R3_CHECK_DIR)/spares.txt
+
+# A used spare whose input is back on its cluster's tie must fail: the
+# delay cell in front of pwdata[4].
+r3-spares-negative: $(R3_FLOW)/17_final.odb eco/r3/spare_report.py eco/r3/spare_map.tsv
+	@mkdir -p $(R3_CHECK_DIR)
+	perl -pe 's/ \( spare_x1y0_delay_0 A \)//; s/^(\s+- spare_tie_x1y0_lo )/$$1( spare_x1y0_delay_0 A ) /' \
+	  $(R3_FINAL).def > $(R3_CHECK_DIR)/tied_spare.def
+	@! cmp -s $(R3_FINAL).def $(R3_CHECK_DIR)/tied_spare.def
+	@if python3 eco/r3/spare_report.py --def $(R3_CHECK_DIR)/tied_spare.def --map eco/r3/spare_map.tsv \
+	    > $(R3_CHECK_DIR)/tied_spare.txt; then echo "the spare report passed a used spare on a tie"; exit 1; fi
+	@grep -m1 FAIL $(R3_CHECK_DIR)/tied_spare.txt | sed 's/^/bad input, used spare on a tie: /'
 
 r3-picture: $(R3_CHECK_DIR)/edited_region.png
 
