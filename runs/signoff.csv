@@ -71,6 +71,24 @@ needlefish_bf_1250_r2,synth_cells,53179
 needlefish_bf_1250_r2,timed_endpoints,59284
 needlefish_bf_1250_r2,transmit_bound_ratio,0.933807
 needlefish_bf_1250_r2,wire_length_um,567537
+needlefish_bf_1250_r3,bench_conflict_stalls,0
+needlefish_bf_1250_r3,bench_lanes,4
+needlefish_bf_1250_r3,bench_transmit_cycles,280142
+needlefish_bf_1250_r3,bench_transmit_elements,256
+needlefish_bf_1250_r3,cell_area_um2,10231.2
+needlefish_bf_1250_r3,core_area_um2,62794
+needlefish_bf_1250_r3,die_area_um2,67021.9
+needlefish_bf_1250_r3,excepted_endpoints,180
+needlefish_bf_1250_r3,exceptions,7
+needlefish_bf_1250_r3,hold_slack_ns,0.009254
+needlefish_bf_1250_r3,max_delays_ns,0.8
+needlefish_bf_1250_r3,period_ns,0.8
+needlefish_bf_1250_r3,power_mw,200.071
+needlefish_bf_1250_r3,setup_slack_ns,0.030218
+needlefish_bf_1250_r3,synth_cells,53449
+needlefish_bf_1250_r3,timed_endpoints,59288
+needlefish_bf_1250_r3,transmit_bound_ratio,0.933807
+needlefish_bf_1250_r3,wire_length_um,567919
 needlefish_bf_r2,bench_conflict_stalls,0
 needlefish_bf_r2,bench_lanes,4
 needlefish_bf_r2,bench_transmit_cycles,280142
@@ -89,3 +107,21 @@ needlefish_bf_r2,synth_cells,53179
 needlefish_bf_r2,timed_endpoints,59284
 needlefish_bf_r2,transmit_bound_ratio,0.933807
 needlefish_bf_r2,wire_length_um,567537
+needlefish_bf_r3,bench_conflict_stalls,0
+needlefish_bf_r3,bench_lanes,4
+needlefish_bf_r3,bench_transmit_cycles,280142
+needlefish_bf_r3,bench_transmit_elements,256
+needlefish_bf_r3,cell_area_um2,10231.2
+needlefish_bf_r3,core_area_um2,62794
+needlefish_bf_r3,die_area_um2,67021.9
+needlefish_bf_r3,excepted_endpoints,180
+needlefish_bf_r3,exceptions,7
+needlefish_bf_r3,hold_slack_ns,0.009254
+needlefish_bf_r3,max_delays_ns,0.941
+needlefish_bf_r3,period_ns,0.941
+needlefish_bf_r3,power_mw,170.456
+needlefish_bf_r3,setup_slack_ns,0.171218
+needlefish_bf_r3,synth_cells,53449
+needlefish_bf_r3,timed_endpoints,59288
+needlefish_bf_r3,transmit_bound_ratio,0.933807
+needlefish_bf_r3,wire_length_um,567919
