@@ -157,22 +157,26 @@ Constraints, 1.0625 GHz        views/needlefish_bf_r3.{func,shift}.sdc
 Pin order                      views/needlefish_bf_r3.pins.txt
 ============================== ==================================================
 
-None of these views is built or committed yet. The constraints of
-revision 3 are those of its frozen grade, and the notes on the shift
-mode and the resets apply unchanged. The masks that revision 3 changes
-are listed with the hand-off from a layer-by-layer comparison of its
-GDS with revision 2's; the plan keeps them to M1 to M5 and V1 to V4.
+The committed views are those of the recording runs at 27ee669
+(``runs/29_r3_eco``), where ``rebuilt`` found all seven equal to the
+built ones in both grades; release 1.4 will build them again. The
+constraints of revision 3 are those of its frozen grade, and the notes
+on the shift mode and the resets apply unchanged. The masks that
+revision 3 changes, from a layer-by-layer comparison of its GDS with
+revision 2's (``make r3-masks PRODUCT=needlefish_bf_r3``), are M1, V1,
+M2, V2, M3, V3, M4, V4 and M5; no cell placement changes.
 
 The OVERRUN register is the spare flip-flop ``spare_x1y0_sdff_0``,
 which keeps its name. It is clocked from the pclk leaf net of
 ``irq_status[3]`` and stitched into the pclk chain right after that
 register, so the chain runs ``irq_status[3]``, ``spare_x1y0_sdff_0``
-and then the flip-flop that followed ``irq_status[3]`` in revision 2.
+and then ``irq_enable[3]``, which followed ``irq_status[3]`` in
+revision 2.
 The pclk chain holds 102 flip-flops, an even count, where revision 2's
 101 inverted the shifted data, so scan patterns of revision 2 do not
 carry over to that chain; ``build/r3/flow/scan_chains.txt`` gives each
 chain's length. The other 15 chains are revision 2's. Of the 630 spare
-cells, 14 are used and 616 left, as ``eco/r3/spare_map.tsv`` lists;
+cells, 15 are used and 615 left, as ``eco/r3/spare_map.tsv`` lists;
 the unused spare flip-flops are still in no chain.
 
 OVERRUN has no enable bit and does not drive ``irq``, so the chip's

@@ -814,7 +814,7 @@ views      ``own-checks``; revision   as in section 7: the abstract and its     
            3's abstract, pin order    notch placement, the outline and pin order
            and timing views           held to release 1.0's, and each grade's
                                       timing views against the routed block
-GDS dates  ``r3-gds-again``; the GDS   revision 3's GDS written again from its    a copy written with the writer's
+GDS dates  ``r3-gds-again``; the GDS  revision 3's GDS written again from its    a copy written with the writer's
            merge with                 DEF has the same raw checksum              dates, whose checksum differs
            ``--no-timestamps``        (5e86e7192d8ac512, ``runs/29_r3_eco``)
 ========== ========================== ========================================== ==================================

@@ -143,3 +143,57 @@ equiv,frozen,structure,crossings -j 4``::
 Its figures: ``cells_added 0, cells_removed 0, cells_resized 0,
 cells_moved 0, nets_rerouted 35``. Equivalence with the patched RTL's
 synthesized netlist is the proof that the map is right.
+
+5 Recording runs
+================
+
+``make signoff PRODUCT=needlefish_bf_r3 SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=4`` at 27ee669 ran the own checks, both grades' sign-off
+side by side at four threads each, and the hand-off and path checks
+after them; every step passed, and the runs wrote revision 3's rows of
+``runs/signoff.csv`` (committed at a46df9e)::
+
+    SIGNOFF PASS needlefish_bf_1250_r3: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS needlefish_bf_r3: 31 passed; not applicable: antenna, levels, record
+
+====================== ================== ================== ======================
+Figure                 800 ps             941 ps             Target
+====================== ================== ================== ======================
+Setup at SS, func      +30.2 ps           +171.2 ps          +28.2, +169.2 ps
+Hold at SS, TT, FF     +25.4, +15.4,      +25.4, +15.4,      +23.4, +13.4, +7.3 ps
+                       +9.3 ps            +9.3 ps
+Register skew at SS    35.7 ps            35.7 ps            40, 47.1 ps
+Static drop, worst     1.71%              1.46%              2.05%, 3%
+Power, workload, TT    200.1 mW           170.5 mW           -
+Cells added, removed,  0, 0, 0, 0         0, 0, 0, 0         0
+resized, moved
+Nets rerouted          35                 35                 -
+Synthesized cells      53,449             53,449             -
+Committed views        7 of 7 rebuilt     7 of 7 rebuilt     every view
+Hand-off SDC           within 0.48 ps     within 0.48 ps     1 ps
+Timing views           within 0.86 ps     within 0.86 ps     5 ps
+Run time, tree peak    51.1 min, 18.6 GiB 50.6 min, 18.1 GiB -
+====================== ================== ================== ======================
+
+The machine peaked at 32.5 GiB with both runs. Every figure equals
+revision 2's of release 1.3 but the ones that count cells and nets:
+the worst paths of both grades lie outside the edited logic, and the
+layout tool reads the OVERRUN register's D input at +14.3 ps of hold at
+FF and +47.4 ps at SS. The own clock report reads 37.9 ps of register
+skew at SS on clk, as for revision 2. Excerpts of the runs and of the
+own checks' bad inputs are in ``excerpts/29_r3_eco.txt``.
+
+6 Open
+======
+
+- Release 1.4 is not made: the seven configurations have not been
+  signed off with the release bars from one clean checkout, and
+  ``tests/release/release_1.4_r3.txt`` is not written.
+- The own checks ``r3-gds-again`` and ``r3-spares-negative`` were added
+  after the recording runs started and were run on their own on the
+  same layout (raw GDS checksum 5e86e7192d8ac512 written twice; the
+  tied delay cell fails the spare report); release 1.4 runs them in
+  ``own-checks``.
+- The wiring comparison counts 106 pieces removed where the pruning
+  report lists 107: one VIA12 that the pruning took off was put back,
+  identical, by a new connection to the same pin.

@@ -324,3 +324,12 @@ derivative are at its 941 ps.
      - -
      - -
      - -
+   * - ``29_r3_eco``
+     - 27ee669 (revision 3)
+     - metal-only ECO on revision 2; SIGNOFF PASS in recording runs, both grades
+     - +30.2, +171.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,231
