@@ -183,7 +183,29 @@ FF and +47.4 ps at SS. The own clock report reads 37.9 ps of register
 skew at SS on clk, as for revision 2. Excerpts of the runs and of the
 own checks' bad inputs are in ``excerpts/29_r3_eco.txt``.
 
-6 Open
+6 Rebuild from a clean clone
+============================
+
+In the clean clone of a46df9e in which CI ran (``ci: 12 passed, 0
+failed``, 26.1 minutes, empty home folder), ``make route
+PRODUCT=needlefish_bf_r3`` rebuilt the frozen block, revision 2 (both
+held to their release digests) and revision 3 in 4.7 minutes, and
+revision 3's files came out equal to those of this record:
+
+=========== ===================================== ==================
+File        Path                                  SHA-256, first 16
+=========== ===================================== ==================
+DEF         build/r3/flow/needlefish_bf.final.def 1d1f4c292a97ce00
+Netlist     build/r3/flow/needlefish_bf.final.v   5325ad84308782cf
+GDS, raw    build/r3/flow/needlefish_bf.final.gds 5e86e7192d8ac512
+Synthesis   build/r3/synth/needlefish_bf.synth.v  63d690bbda402740
+=========== ===================================== ==================
+
+``make r3-checks PRODUCT=needlefish_bf_r3`` then passed there in 2.7
+minutes, each bad input failing as listed in section 3, the GDS
+written again to the same raw checksum and the dated copy differing.
+
+7 Open
 ======
 
 - Release 1.4 is not made: the seven configurations have not been
@@ -191,9 +213,8 @@ own checks' bad inputs are in ``excerpts/29_r3_eco.txt``.
   ``tests/release/release_1.4_r3.txt`` is not written.
 - The own checks ``r3-gds-again`` and ``r3-spares-negative`` were added
   after the recording runs started and were run on their own on the
-  same layout (raw GDS checksum 5e86e7192d8ac512 written twice; the
-  tied delay cell fails the spare report); release 1.4 runs them in
-  ``own-checks``.
+  same layout, here and in the clean clone (section 6); release 1.4 runs
+  them in ``own-checks``.
 - The wiring comparison counts 106 pieces removed where the pruning
   report lists 107: one VIA12 that the pruning took off was put back,
   identical, by a new connection to the same pin.
