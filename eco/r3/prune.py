@@ -131,7 +131,6 @@ def prune(name, pieces, pins, new_pins, cut_pins, tech):
     spans = collections.defaultdict(list)
     for a, b, index in alive:
         spans[index].append((a, b))
-    lone = collections.defaultdict(list)
     for index, m in enumerate(parsed):
         piece = pieces[index]
         if m["x2"]:
@@ -146,11 +145,7 @@ def prune(name, pieces, pins, new_pins, cut_pins, tech):
                 second = "( %d * )" % last[1] if first[2] == last[2] else "( * %d )" % last[2]
                 kept.append("%s%s ( %d %d ) %s" % (m["layer"], taper, first[1], first[2], second))
                 added.append(kept[-1])
-                for end in (first, last):
-                    pass
             removed.append(piece)
-            for x, y in segment_ends(m):
-                lone[(m["layer"], x, y)].append((x2 - x if False else None, m, (x, y)))
         elif m["via"]:
             (kept if index in spans else removed).append(piece)
         else:
