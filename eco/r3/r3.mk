@@ -180,17 +180,27 @@ r3-wiring-negative: $(R3_FLOW)/17_final.odb eco/r3/compare_wiring.py
 
 # Masks that revision 3 changes, for the hand-off; they must lie on the
 # planned layers. A copy of the GDS with one shape added on M6 must fail.
-r3-masks: $(R3_FINAL).gds eco/r3/mask_list.py
+# The mask list is committed as eco/r3/masks.txt, the list of masks that
+# revision 3 re-cuts, and each rebuild's report must equal it. A
+# committed list without its M5 row must fail the comparison.
+MASK_COMPARE = grep -v '^\#' $(1) | diff - $(R3_CHECK_DIR)/masks.txt
+r3-masks: $(R3_FINAL).gds eco/r3/mask_list.py eco/r3/masks.txt
 	@mkdir -p $(R3_CHECK_DIR)
 	$(MASK_LIST) --final $(R3_FINAL).gds --report $(R3_CHECK_DIR)/masks.txt
+	$(call MASK_COMPARE,eco/r3/masks.txt)
+	@echo "mask list equal to eco/r3/masks.txt"
 
-r3-masks-negative: $(R3_FINAL).gds eco/r3/mask_list.py
+r3-masks-negative: r3-masks
 	@mkdir -p $(R3_CHECK_DIR)
 	$(PYTHON_EXE) -c "import klayout.db as db; l = db.Layout(); l.read('$(R3_FINAL).gds'); \
 	  l.top_cell().shapes(l.layer(60, 0)).insert(db.Box(40000, 10000, 40200, 10032)); l.write('$(R3_CHECK_DIR)/m6_shape.gds')"
 	@if $(MASK_LIST) --final $(R3_CHECK_DIR)/m6_shape.gds --report $(R3_CHECK_DIR)/m6_shape.txt > /dev/null; then \
 	  echo "the mask list passed a shape added on M6"; exit 1; fi
 	@grep -m1 FAIL $(R3_CHECK_DIR)/m6_shape.txt | sed 's/^/bad input, shape on M6: /'
+	@grep -v '^mask  *M5 ' eco/r3/masks.txt > $(R3_CHECK_DIR)/masks_no_m5.txt
+	@if $(call MASK_COMPARE,$(R3_CHECK_DIR)/masks_no_m5.txt) > /dev/null; then \
+	  echo "the mask list comparison passed a committed list without M5"; exit 1; fi
+	@echo "bad input, committed list without M5: differs from the report"
 
 # Chains with only the unused spares excused, and the pclk chain at 102.
 # The OVERRUN register left out of its chain must fail: its scan input
