@@ -164,7 +164,9 @@ constraints of revision 3 are those of its frozen grade, and the notes
 on the shift mode and the resets apply unchanged. The masks that
 revision 3 changes, from a layer-by-layer comparison of its GDS with
 revision 2's (``make r3-masks PRODUCT=needlefish_bf_r3``), are M1, V1,
-M2, V2, M3, V3, M4, V4 and M5; no cell placement changes.
+M2, V2, M3, V3, M4, V4 and M5; no cell placement changes. The list is
+committed as ``eco/r3/masks.txt``, and every rebuild's report must
+equal it.
 
 The OVERRUN register is the spare flip-flop ``spare_x1y0_sdff_0``,
 which keeps its name. It is clocked from the pclk leaf net of

@@ -1241,7 +1241,8 @@ M6, M7, V5 and V6 keep revision 2's shapes. The masks that revision 3
 changes are listed for the hand-off from a layer-by-layer comparison
 of the two revisions' GDS (``make r3-masks PRODUCT=needlefish_bf_r3``,
 ``runs/29_r3_eco``): M1, V1, M2, V2, M3, V3, M4, V4 and M5, nine masks;
-no cell placement and no library cell differs. Revision 3's GDS is written without time
+no cell placement and no library cell differs. The list is committed
+as ``eco/r3/masks.txt``. Revision 3's GDS is written without time
 stamps, so its raw checksum rebuilds, where the frozen block's and
 revision 2's are held by the digest of their content.
 

@@ -784,11 +784,11 @@ wiring     end of the ECO stage, and  every cell, fill included, and every pin  
                                       lists; every added piece lies on M1 to M5
                                       or VIA12 to VIA45
 masks      ``r3-masks``,              the top cells compared layer by layer,     a copy of revision 3's GDS with
-           ``r3-masks-negative``;     their own shapes and their cell            one shape added on M6
-           both revisions' GDS        placements; every library cell equal; a
-                                      changed mask lies on M1 to M5 or V1 to V4;
-                                      the list of changed masks is written for
-                                      the hand-off
+           ``r3-masks-negative``;     their own shapes and their cell            one shape added on M6; the
+           both revisions' GDS and    placements; every library cell equal; a    committed list without its M5
+           ``eco/r3/masks.txt``       changed mask lies on M1 to M5 or V1 to V4; row
+                                      the report equals the committed list of
+                                      changed masks, ``eco/r3/masks.txt``
 chains     ``r3-chains``,             the floorplan checks of section 7; 16      the OVERRUN register left out of
            ``r3-chains-negative``;    chains from ``scan_in`` to ``scan_out``;   its chain: the scan input of
            the final DEF and the      every scan flip-flop in one chain but the  ``spare_x1y0_sdff_0`` back on its
