@@ -142,7 +142,7 @@ MASK_LIST    = $(PYTHON_EXE) eco/r3/mask_list.py --base $(R2_FINAL).gds --top ne
 .PHONY: r3-checks r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-spares-negative r3-picture
 
 ifeq ($(PRODUCT),needlefish_bf_r3)
-r3-checks: r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-spares-negative r3-picture
+r3-checks: r3-gds-again r3-wiring-negative r3-masks r3-masks-negative r3-chains r3-chains-negative r3-spares r3-spares-negative r3-picture r3-release-files-check
 
 # The GDS written again from the same DEF must have the same raw
 # checksum; one written with the writer's dates must not.
