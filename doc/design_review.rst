@@ -209,7 +209,7 @@ runs are named as in the test plan (``verification.rst``).
      - Carrying five verdicts of release 1.3 into release 1.4 would miss changes to shared scripts
      - high
      - Release 1.4 signs off all seven configurations with ``--release`` from one clean checkout and runs every product's own checks.
-     - The release run of release 1.4 and its record; not run yet.
+     - The release run of release 1.4 at 1d0bfa2, one clean clone with an empty home folder: SIGNOFF PASS for all seven configurations with ``--release``, every product's own checks run, and the frozen block, revision 2 and the derivative held to their releases' digests (``runs/30_release``).
    * - F4
      - A used spare that keeps its ``spare_*`` name would escape the chain check
      - high

@@ -159,7 +159,9 @@ Pin order                      views/needlefish_bf_r3.pins.txt
 
 The committed views are those of the recording runs at 27ee669
 (``runs/29_r3_eco``), where ``rebuilt`` found all seven equal to the
-built ones in both grades; release 1.4 will build them again. The
+built ones in both grades; the release run of release 1.4 built them
+again from a clean clone and found all seven equal in every
+configuration (``runs/30_release``). The
 constraints of revision 3 are those of its frozen grade, and the notes
 on the shift mode and the resets apply unchanged. The masks that
 revision 3 changes, from a layer-by-layer comparison of its GDS with

@@ -15,8 +15,8 @@ an outline of its own, released with both four-lane grades in 1.2.
 Revision 2 of the four-lane block, ``needlefish_bf_r2``, adds the
 TRANSMIT interrupt by an ECO on release 1.1's routed database, and was
 released in both grades in 1.3. Revision 3, ``needlefish_bf_r3``, adds
-the OVERRUN bit by a metal-only change on revision 2 and is being built
-for release 1.4, which is not yet made. A release is a commit from
+the OVERRUN bit by a metal-only change on revision 2, and was released
+in both grades in 1.4 with the other five configurations. A release is a commit from
 which ``make signoff SIGNOFF_FLAGS=--release`` (``make release`` from
 1.2 on) rebuilds synthesis, layout, GDS and views and signs them off,
 and each release and sign-off run has a record under ``runs/``.
@@ -39,6 +39,9 @@ Release 1.2                  69bc506 ``runs/22_release``                ``needle
 Revision 2, recording runs   ef54c3c ``runs/26_r2_eco``                 ``needlefish_bf_1250_r2``
                                                                         and ``needlefish_bf_r2``
 Release 1.3                  8fa1f99 ``runs/27_release``                the five configurations
+Revision 3, recording runs   27ee669 ``runs/29_r3_eco``                 ``needlefish_bf_1250_r3``
+                                                                        and ``needlefish_bf_r3``
+Release 1.4                  1d0bfa2 ``runs/30_release``                the seven configurations
 ============================ ======= ================================== ======================
 
 1 Release 1.0
@@ -230,7 +233,7 @@ Release 1.2 closed the following for the derivative
 
 Release 1.2 is rebuilt as 1.1 is, in a clone of 69bc506 beside the
 lock folder, with ``env -i PATH="$PATH" HOME=$(mktemp -d) make
-release``; that is the run of ``runs/22_release`` (section 7.3).
+release``; that is the run of ``runs/22_release`` (section 8.3).
 
 6 Release 1.3
 =============
@@ -312,7 +315,72 @@ Left open at release 1.3, beside the named items of ``tb/pending``
 - the derivative's lanes, not fenced, which form two loose rows
   (specification, section 10.3).
 
-7 Rebuilding a release
+7 Release 1.4
+=============
+
+Release 1.4 is commit 1d0bfa2. It adds revision 3 of the four-lane
+block, ``needlefish_bf_r3``, with IRQ_STATUS bit 4 OVERRUN, which tells
+the host that a transmit's counts were lost because it served bit 3
+late (ID 0x4E460304). Revision 3 is a metal-only change on revision 2's
+routed database: the new logic is wired from 15 of revision 2's spare
+cells, no cell or fill was added, removed, resized or moved, and only
+the masks M1 to M5 and V1 to V4 change (``eco/r3/masks.txt``). Its
+outline, pins and pin order are kept, so a chip takes it in place of
+revision 2. The derivative carries neither TRANSMIT nor OVERRUN. The
+release holds seven configurations: the frozen four-lane block,
+revision 2 and revision 3, each in both grades, and the derivative.
+
+The recording runs of revision 3 (``runs/29_r3_eco``, at 27ee669) wrote
+its rows of ``runs/signoff.csv`` first. ``make release`` then ran in
+one step in a fresh clone of 1d0bfa2 beside the lock folder with an
+empty home folder, rebuilding every layout, with each pair side by side
+at four threads a run and the derivative alone (``runs/30_release``)::
+
+    SIGNOFF PASS needlefish_bf_1250: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS needlefish_bf: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS needlefish_bf_1250_r2: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf_r2: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf_1250_r3: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf_r3: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf8: 31 passed; not applicable: frozen, antenna, levels
+
+The frozen block's files equalled release 1.1's, revision 2's release
+1.3's, and the derivative rebuilt its DEF of release 1.2; every
+committed view of the four layouts equalled the rebuilt one. Revision
+3's files, its GDS by raw checksum since it is written without dates,
+were recorded after the release in
+``tests/release/release_1.4_r3.txt`` (9f7b1e8), which revision 3's own
+checks read from then on. The machine peaked at 28.5 GiB with the
+frozen pair, 36.7 GiB with revision 2's pair, 34.1 GiB with revision
+3's pair and 24.1 GiB with the derivative. The
+target took 283 minutes and exited 2, on the frozen block's known
+hand-off miss of 1.14 ps alone, after every step had run; the hand-off
+constraints of both revisions agreed with sign-off within 0.48 ps and
+the derivative's within 0.93 ps.
+
+Release 1.4 closed the following for revision 3
+(``runs/28_r3_function``, ``runs/29_r3_eco``, ``runs/30_release``):
+
+- the specification's section on revision 3, the interface's registers
+  and host sequence, the test plan's checks and the review rows F1 to
+  F4;
+- the RTL and testbench patches in ``eco/r3`` with the OVERRUN checks
+  in every bench run, in both grades, and seven planted faults;
+- the ECO stage onto named spare cells, with every net's wiring kept
+  and only the shapes over cut pins removed, the clock branch joined
+  below M5, and the GDS written without dates;
+- ``[frozen]`` with M6, M7, V5 and V6 kept, and cells added, removed,
+  resized and moved 0, in both grades;
+- the chain check and spare report, which exempt only the unused spares
+  of ``eco/r3/spare_map.tsv``, with the pclk chain at 102;
+- its seven kinds of view, committed and checked, with its hand-off
+  constraints within 0.48 ps of sign-off.
+
+Left open at release 1.4 are the items of release 1.3 (section 6), of
+which ``handoff_sdc``, ``release_gds`` and ``bf8_crowding`` stay named
+in ``tb/pending``.
+
+8 Rebuilding a release
 ======================
 
 A release is rebuilt in a clone of its own, with an empty home folder
@@ -320,7 +388,7 @@ and a bare environment. Only the runs named below were made. A recipe
 that the records of this repository do not show run is not claimed to
 pass.
 
-7.1 Release 1.0
+8.1 Release 1.0
 ---------------
 
 Release 1.0's checkout predates the 1.25 GHz grade's locked limits, so
@@ -342,7 +410,7 @@ gave::
 
 Every own check passed, and the figures equal release 1.0's record.
 
-7.2 Release 1.1
+8.2 Release 1.1
 ---------------
 
 Release 1.1 is rebuilt in the same way from its own commit::
@@ -361,7 +429,7 @@ record (a4303f8). The recipe as written above, in a folder where the
 lock check has nothing to compare, has not been run and is not
 claimed to pass.
 
-7.3 Release 1.2
+8.3 Release 1.2
 ---------------
 
 Release 1.2 is rebuilt from its own commit. The lock check compares
@@ -382,7 +450,7 @@ the machine to 47.1 GiB, so a rebuild of release 1.2 should be given
 ``SIGNOFF_JOBS=4`` on a machine of that size. The recipe in a folder
 away from the lock folder has not been run.
 
-7.4 Release 1.3
+8.4 Release 1.3
 ---------------
 
 Release 1.3 is rebuilt from its own commit beside the lock folder::
@@ -433,3 +501,40 @@ rebuilt nothing. Revision 2's files were checked equal with ``make
 r2-release-files-check PRODUCT=needlefish_bf_r2``, which came with
 b429cd9 (``runs/27_release``, section 1). The recipe in one step, and the check with b429cd9's
 table at 8fa1f99, have not been run.
+
+8.5 Release 1.4
+---------------
+
+Release 1.4 is rebuilt from its own commit beside the lock folder::
+
+    git clone REPOSITORY /some/folder/needlefish-bf-1.4
+    cd /some/folder/needlefish-bf-1.4 && git checkout 1d0bfa2
+    env -i PATH="$PATH" HOME=$(mktemp -d) PYTHON_EXE=/opt/eda/bin/python3 make release
+
+``make release`` rebuilds every layout and runs, in order, ``make
+signoff`` for the frozen pair, for ``PRODUCT=needlefish_bf_r2``, for
+``PRODUCT=needlefish_bf_r3`` and for ``PRODUCT=needlefish_bf8``, each
+with ``SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4``. The rebuild must
+reproduce the digests of section 8.4 and those below; revision 3's GDS
+is compared by its raw SHA-256.
+
+=============== ==================== ================
+Product         File                 Digest
+=============== ==================== ================
+revision 3      GDS (raw)            5e86e7192d8ac512
+revision 3      DEF                  1d1f4c292a97ce00
+revision 3      final netlist        5325ad84308782cf
+revision 3      synthesized netlist  63d690bbda402740
+=============== ==================== ================
+
+The frozen block's and revision 2's digests are checked inside the
+target. Revision 3's table came after the release commit, so at 1d0bfa2
+it is checked with the table of 9f7b1e8::
+
+    ref=$(mktemp) && git show 9f7b1e8:tests/release/release_1.4_r3.txt > $ref
+    python3 scripts/check_release_files.py --reference $ref
+
+At 1d0bfa2 the target exits 2 on the frozen block's hand-off miss
+(``handoff_sdc``) alone. The run of ``runs/30_release`` was this recipe
+in one step, and the table of 9f7b1e8 was then checked in the same
+clone.

@@ -850,15 +850,16 @@ scan shift ``make scan-sim`` with the final netlist: 16 chains pass, chain 15 of
 9.5 Not covered
 ---------------
 
-- Release 1.4 is not made. Neither configuration of revision 3 has had
-  a release run, ``runs/signoff.csv`` holds no row of revision 3, and
-  the reference that ``r3-release-files-check`` reads is not written.
-- Of revision 3's sign-off, the function groups (section 9.3) and
-  ``equiv``, ``frozen``, ``structure`` and ``crossings`` of the 800 ps
-  configuration have run. Timing, power and drop, DRC, LVS, gate-level
-  simulation, the committed views' rebuild, the goals, the 941 ps
-  configuration's layout checks, and the hand-off and path checks that
-  follow sign-off have not.
+- Revision 3's full sign-off ran in both grades, first as recording
+  runs (``runs/29_r3_eco``) and then with the release bars in release
+  1.4 (``runs/30_release``), each SIGNOFF PASS (31 checks recording,
+  32 with the release bars, which add ``record``); the
+  hand-off and path checks that follow sign-off ran in both. Its files
+  of release 1.4 are in ``tests/release/release_1.4_r3.txt``, which
+  ``r3-release-files-check`` reads within revision 3's own checks from
+  9f7b1e8 on; that target has not run inside ``make release``, since it
+  came after the release commit, and was run alone on the release
+  clone's files.
 - ``frozen`` and ``equiv`` are the sign-off's own checks, which the
   project does not test; they have no bad input of revision 3 here.
 - The bench does not compare OVERRUN while it holds TRANSMIT, since

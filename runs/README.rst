@@ -333,3 +333,12 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,231
+   * - ``30_release``
+     - 1d0bfa2 (release 1.4)
+     - SIGNOFF PASS with release bars, all seven configurations from one clean clone
+     - +29.6, +170.6, +30.2, +171.2, +30.2, +171.2, +62.5
+     - 0
+     - +9.3 (four-lane, all three), +13.8 (derivative)
+     - 0
+     - 0
+     - 10,168; 10,231; 10,231; 15,226
