@@ -342,3 +342,12 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,168; 10,231; 10,231; 15,226
+   * - ``31_power_r3``
+     - 27ee669 (layout of release 1.4)
+     - power by group of revision 3's sign-off at 941 ps (170.46 mW), and 116.8 mW expected with the SRAM clocks gated by their enables
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
