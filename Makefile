@@ -61,17 +61,30 @@ SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.fun
               constraints/needlefish_bf.shift.sdc constraints/needlefish_bf_1250.func.sdc \
               constraints/needlefish_bf_1250.shift.sdc
 RTL_FILES   = $(patsubst rtl/%,build/r3/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
+else ifeq ($(PRODUCT),needlefish_bf_lp)
+LANES       = 4
+BUILD       = build/lp
+GRADES      = needlefish_bf_lp
+GRADE      ?= needlefish_bf_lp
+CONFIG      = signoff/needlefish_bf_lp.toml
+SDC_FUNC    = constraints/needlefish_bf.func.sdc
+SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.func.sdc \
+              constraints/needlefish_bf.shift.sdc
+RTL_FILES   = $(patsubst rtl/%,build/lp/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
 else
-$(error PRODUCT is needlefish_bf, needlefish_bf8, needlefish_bf_r2 or needlefish_bf_r3, not $(PRODUCT))
+$(error PRODUCT is needlefish_bf, needlefish_bf8, needlefish_bf_r2, needlefish_bf_r3 or needlefish_bf_lp, not $(PRODUCT))
 endif
 
-# A revision's name without its suffix: its frozen block's.
-base_name   = $(patsubst %_r3,%,$(patsubst %_r2,%,$(1)))
+# A revision's or the power-recovered layout's name without its suffix:
+# its frozen block's.
+base_name   = $(patsubst %_lp,%,$(patsubst %_r3,%,$(patsubst %_r2,%,$(1))))
 
-# A grade's constraints: revisions 2 and 3 take those of their frozen grade.
+# A grade's constraints: revisions 2 and 3 take those of their frozen
+# grade, and the power-recovered layout those of the 1.0625 GHz grade.
 GRADE_SDC   = $(call base_name,$(GRADE))
 
-# Revisions keep the frozen block's settings, which their own files read.
+# Revisions keep the frozen block's settings, which their own files read,
+# and the power-recovered layout starts from them and sets its own.
 PRODUCT_SETTINGS = flow/$(call base_name,$(PRODUCT)).settings.tcl
 SETTINGS    = flow/settings.tcl flow/$(PRODUCT).settings.tcl $(filter-out flow/$(PRODUCT).settings.tcl,$(PRODUCT_SETTINGS))
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
@@ -89,6 +102,9 @@ include eco/r2/sources.mk
 include eco/r2/r2.mk
 include eco/r3/sources.mk
 include eco/r3/r3.mk
+include eco/lp/sources.mk
+include eco/lp/lp.mk
+include eco/lp/power.mk
 
 .PHONY: pin-order-check pin-order-check-negative synth floorplan place route views clock-report clock-negative own-checks signoff ci ci-flow check-negative early-def picture cell-counts clean-flow FORCE
 
@@ -132,7 +148,7 @@ cell-counts:
 
 STAGES = 1_floorplan 2_pins 3_macros 4_tapcells 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
          10_cts 10_scan_order 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_eco 16_fill 17_final
-FLOW_COMMON = flow/open.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk tools/layout_hooks.tcl
+FLOW_COMMON = flow/open.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk tools/layout_hooks.tcl $(FLOW_EXTRA)
 
 # Each stage reads the database of the one before it.
 define layout_stage
@@ -276,9 +292,10 @@ route: $(FINAL).gds $(FLOW_DIR)/needlefish_bf.routed.png
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef: $(FLOW_DIR)/17_final.odb
 
 # The kit ships no layout of the fakeram macros, so they stay black boxes.
-# Revision 3's GDS is written without dates, so that it rebuilds to the
-# same checksum; the earlier products keep their writer's dates.
-GDS_FLAGS = $(if $(filter needlefish_bf_r3,$(PRODUCT)),--no-timestamps)
+# Revision 3's GDS and the power-recovered layout's are written without
+# dates, so that they rebuild to the same checksum; the earlier products
+# keep their writer's dates.
+GDS_FLAGS = $(if $(filter needlefish_bf_r3 needlefish_bf_lp,$(PRODUCT)),--no-timestamps)
 
 $(FINAL).gds: $(FLOW_DIR)/17_final.odb scripts/merge_gds.py
 	@echo "GDS merge"
@@ -335,8 +352,10 @@ define sram_clock_fault
 endef
 
 # Revision 3 excuses from its chains only the spares that its map lists
-# as unused, and holds the pclk chain to 102 flops.
-CHAIN_FLAGS = $(if $(filter needlefish_bf_r3,$(PRODUCT)),--spare-map eco/r3/spare_map.tsv --pclk-chain 102)
+# as unused, and holds the pclk chain to 102 flops. The power-recovered
+# layout excuses the spares of its own map.
+CHAIN_FLAGS = $(if $(filter needlefish_bf_r3,$(PRODUCT)),--spare-map eco/r3/spare_map.tsv --pclk-chain 102) \
+              $(if $(filter needlefish_bf_lp,$(PRODUCT)),--spare-map eco/lp/spare_map.tsv)
 
 # The project's own checks on the routed design: shift through every
 # chain, four-state reset, clock skew and insertion delay, floorplan and
@@ -359,6 +378,9 @@ ifeq ($(PRODUCT),needlefish_bf_r2)
 endif
 ifeq ($(PRODUCT),needlefish_bf_r3)
 	$(MAKE) r3-checks
+endif
+ifeq ($(PRODUCT),needlefish_bf_lp)
+	$(MAKE) lp-checks
 endif
 	$(MAKE) abstract-negative notch-placement notch-placement-negative
 	$(MAKE) outline-check outline-check-negative

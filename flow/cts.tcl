@@ -14,13 +14,23 @@ estimate_parasitics -placement
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------
 
+if {[info exists sram_clock_gates]} { source flow/sram_gates.tcl }
+
 # The tree builder would give the SRAMs a macro tree of their own, far
 # earlier than the registers. Their clock pins come off now and join the
 # register tree once it stands.
+#
+# A product that gates each SRAM's clock (sram_clock_gates) takes the
+# gate's clock input off instead, and the gate keeps driving the pin.
+set gated_mode [info exists sram_clock_gates]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm $sram_clock_pin]
+  if {$gated_mode} {
+    lappend sram_pins [sram_gate_off $iterm]
+    continue
+  }
   lappend sram_pins [list $iterm [$iterm getNet]]
   $iterm disconnect
 }
@@ -34,8 +44,9 @@ foreach inst [$block getInsts] {
 # half of the levels ruled, on M4 to M7, routing added some 30 ps to the
 # tree's own 9 ps of skew, and the register skew at SS reached 38 to 41 ps
 # against the 40 ps budget.
+if {![info exists cts_options]} { set cts_options {} }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr full \
-  {*}[clock_tree_bounds $cts_max_skew $cts_max_slew]
+  {*}[clock_tree_bounds $cts_max_skew $cts_max_slew] {*}$cts_options
 
 # ----------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -110,6 +121,13 @@ proc net_driver {net} {
     }
   }
   return ""
+}
+
+# A gated product hangs each gate and its buffer on the tree in
+# flow/sram_gates.tcl, and leaves no pin to the steps below.
+if {$gated_mode} {
+  hang_sram_gates $sram_pins $leaves
+  set sram_pins {}
 }
 
 set lead_mode [info exists sram_clock_lead]

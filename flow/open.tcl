@@ -90,6 +90,10 @@ proc require_constrained {} {
   foreach line [split $report \n] {
     set name [string trim $line]
     if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints} $name]} continue
+    # Spare flops keep their clock tied until a change takes one. Their
+    # list's heading counts only where it names another pin too.
+    if {[string match spare_* $name]} continue
+    if {[regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $name]} continue
     set port [get_ports -quiet $name]
     if {$port ne "" && [get_property $port direction] eq "input"
         && [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] == 0} continue

@@ -77,8 +77,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   incr total [llength $members]
 }
 
+# Spare flops stay out of the chains until a change takes one.
 set flop_count 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
 }
 if {$total != $flop_count} {

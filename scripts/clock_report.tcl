@@ -108,6 +108,12 @@ puts [format "clock %s at %s: %d registers, %d SRAM clock pins, %d stream regist
 puts [format "     %-40s %8.1f ps  %s" "earliest register" $early $early_name]
 puts [format "     %-40s %8.1f ps  %s" "latest register" $late $late_name]
 verdict "mean insertion delay" $mean $latency_budget
+# A layout offered in place of another keeps that one's mean, to which
+# the chip balances its clock (insertion_reference, ps by corner).
+if {[info exists insertion_reference]} {
+  set reference [dict get $insertion_reference $corner]
+  verdict [format "mean off the reference %.1f ps" $reference] [expr {abs($mean - $reference)}] $insertion_tolerance
+}
 verdict "register skew, latest less earliest" [expr {$late - $early}] $skew_budget
 
 # Each group's worst offset from the mean, with its instance. A product
