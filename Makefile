@@ -209,12 +209,15 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 # check, then the flow through global placement with its checks, the
 # equivalence of its netlist and the early sign-off of its constraints,
 # first of the four-lane block, whose placed DEF must also keep release
-# 1.1's checksum, then of the eight-lane derivative. Every step runs even
-# after a failure, and the last line counts them.
-DERIVATIVE = PRODUCT=needlefish_bf8
+# 1.1's checksum, then of the eight-lane derivative, and last the
+# benches of revisions 2 and 3 and of the power-recovered layout, with
+# its gates' testbench and its flow through global placement. Every step
+# runs even after a failure, and the last line counts them.
+DERIVATIVE      = PRODUCT=needlefish_bf8
+POWER_RECOVERED = PRODUCT=needlefish_bf_lp
 CI_STEPS   = ci-function ci-tests ci-flow equiv,equiv-negative ci-early release-placed,release-placed-negative \
              $(DERIVATIVE),ci-function $(DERIVATIVE),ci-flow $(DERIVATIVE),equiv,equiv-negative $(DERIVATIVE),ci-early \
-             ci-r2-bench ci-r3-function
+             ci-r2-bench ci-r3-function ci-lp-function lp-gate-unit,lp-gate-unit-negative $(POWER_RECOVERED),ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -421,17 +424,18 @@ signoff: route views
 	done; \
 	exit $$status
 
-# A release rebuilds every layout and signs off seven configurations: the
-# frozen four-lane pair, revision 2's pair and revision 3's pair, each
-# pair side by side at four threads a run, and then the derivative alone. One four-lane run
-# peaked at 24.0 GiB with seven threads, and two such runs took the
-# machine to all of its 47 GiB, so no more than two runs of four threads
-# share it, which keeps the machine under 40 GiB. Sign-off holds a
-# release's figures to the rows of runs/signoff.csv, which a recording
-# run of the same layout wrote, and refuses --record with --release.
-# Every step runs even after a failure.
-RELEASE_FLAGS = --release
-RELEASE_JOBS  = 4
+# A release rebuilds every layout and signs off eight configurations:
+# the frozen four-lane pair, revision 2's pair and revision 3's pair, each
+# pair side by side at four threads a run, then the power-recovered
+# layout alone and the derivative alone. A four-lane run peaks at 17 to
+# 20 GiB with four threads and the derivative at 21 GiB, so no more than
+# two runs share the machine, which keeps it at or under 40 GiB.
+# Sign-off holds a release's figures to the rows of runs/signoff.csv,
+# which a recording run of the same layout wrote, and refuses --record
+# with --release. Every step runs even after a failure.
+RELEASE_FLAGS   = --release
+RELEASE_JOBS    = 4
+RELEASE_LP_JOBS = 7
 
 .PHONY: release
 
@@ -440,12 +444,13 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
 	$(MAKE) signoff PRODUCT=needlefish_bf_r2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
 	$(MAKE) signoff PRODUCT=needlefish_bf_r3 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
+	$(MAKE) signoff PRODUCT=needlefish_bf_lp SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_LP_JOBS) || status=1; \
 	$(MAKE) signoff PRODUCT=needlefish_bf8 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
 	echo "== verdicts"; tail -qn 1 $(foreach grade,$(RELEASE_CONFIGS),build/signoff/$(grade).log); \
 	exit $$status
 
 RELEASE_CONFIGS = needlefish_bf_1250 needlefish_bf needlefish_bf_1250_r2 needlefish_bf_r2 \
-                  needlefish_bf_1250_r3 needlefish_bf_r3 needlefish_bf8
+                  needlefish_bf_1250_r3 needlefish_bf_r3 needlefish_bf_lp needlefish_bf8
 
 # ----------------------------------------------------------------------
 # Views

@@ -28,6 +28,7 @@ $(LP_DIR)/patched: $(LP_DIR)/inputs.sum
 	done
 	@touch $@
 
-# The bench, coverage and mutants of the patched RTL at 941 ps.
+# The bench of the patched RTL at 941 ps. Coverage and mutants run in
+# every full sign-off of the layout, which keeps CI near 25 minutes.
 ci-lp-function: lp-sources
-	signoff run signoff/needlefish_bf_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function-lp
+	signoff run signoff/needlefish_bf_lp.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-lp
