@@ -351,3 +351,21 @@ derivative are at its 941 ps.
      - -
      - -
      - -
+   * - ``32_lp_layout``
+     - 35c50a0 (power-recovered layout)
+     - routed; SRAM clock gates beside the pins, clock held to revision 3's mean (270.7 ps at SS, 9.4 ps off)
+     - +39.7 (layout tool, 941 ps)
+     - 0
+     - +28.0 (SS), +10.9 (FF)
+     - 81 edges, all with free tracks
+     - 0
+     - 10,006
+   * - ``33_lp_record``
+     - a8b874a (power-recovered layout)
+     - SIGNOFF PASS in the recording run; 115.28 mW on the workload at TT
+     - +46.6
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,006

@@ -89,6 +89,24 @@ needlefish_bf_1250_r3,synth_cells,53449
 needlefish_bf_1250_r3,timed_endpoints,59288
 needlefish_bf_1250_r3,transmit_bound_ratio,0.933807
 needlefish_bf_1250_r3,wire_length_um,567919
+needlefish_bf_lp,bench_conflict_stalls,0
+needlefish_bf_lp,bench_lanes,4
+needlefish_bf_lp,bench_transmit_cycles,280142
+needlefish_bf_lp,bench_transmit_elements,256
+needlefish_bf_lp,cell_area_um2,10005.8
+needlefish_bf_lp,core_area_um2,62794
+needlefish_bf_lp,die_area_um2,67021.9
+needlefish_bf_lp,excepted_endpoints,180
+needlefish_bf_lp,exceptions,7
+needlefish_bf_lp,hold_slack_ns,0.008723
+needlefish_bf_lp,max_delays_ns,0.941
+needlefish_bf_lp,period_ns,0.941
+needlefish_bf_lp,power_mw,115.279
+needlefish_bf_lp,setup_slack_ns,0.046648
+needlefish_bf_lp,synth_cells,52384
+needlefish_bf_lp,timed_endpoints,59336
+needlefish_bf_lp,transmit_bound_ratio,0.933807
+needlefish_bf_lp,wire_length_um,576998
 needlefish_bf_r2,bench_conflict_stalls,0
 needlefish_bf_r2,bench_lanes,4
 needlefish_bf_r2,bench_transmit_cycles,280142
