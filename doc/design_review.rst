@@ -17,7 +17,8 @@ to C4, which the specification settled before the RTL was written. The
 plan of the 1.25 GHz grade was reviewed in the same way, giving G1 to
 G6, the plan of the eight-lane derivative, giving D1 to D5, and its
 plan for closure, hand-off and release, giving DR1 to DR4. The plan of
-revision 2 gave E1 to E5 and that of revision 3 F1 to F4. Each
+revision 2 gave E1 to E5, that of revision 3 F1 to F4, and that of the
+power-recovered layout P1 to P5. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Bench
 runs are named as in the test plan (``verification.rst``).
@@ -215,6 +216,31 @@ runs are named as in the test plan (``verification.rst``).
      - high
      - The committed map names the used spares, the chain check and the spare report exempt only the unused ones, and the pclk chain's 102 flip-flops are a figure of the scan check (spec 12.3, 12.4).
      - ``r3-chains-negative``: the chain check fails on the OVERRUN register left out of its chain, with 13,705 of 13,706 scan flip-flops chained and the pclk chain at 101 against 102 (``runs/29_r3_eco``).
+   * - P1
+     - A gate beside the macro driving its clock pin breaks the macro clock balance: an ICGx1 on the pin gives some 200 ps of slew at TT, the macro pins would arrive 65 to 150 ps late, and the flow's SRAM clock step finds no leaf buffer on a gated pin's net
+     - high
+     - Each gate drives the macro's pin buffer beside the pin, fed through a feed buffer from the tree level that puts the pin nearest the register mean at SS, so its delay is counted where the branch is balanced (spec 13.2).
+     - The clock report of the routed layout: SRAM clock pins within 41.6 ps of the mean at SS and 19.5 ps at FF, against 47.1 ps, and 2,422 hold buffers at SRAM inputs against revision 3's 2,872 (``make lp-hold-count``); clock slew at TT 37.2 ps in sign-off (``runs/32_lp_layout``, ``runs/33_lp_record``).
+   * - P2
+     - A gate left open changes no result, so its faults cannot fail
+     - high
+     - Each SRAM wrapper asserts that every edge of its gated clock comes with the chip enable or ``scan_en`` high, and the gates' own testbench drives ``scan_en`` (spec 13.1).
+     - Planted faults: ``gate_held_open`` and ``enable_a_cycle_late`` fail the ``workload`` run on the assertion, and ``gate_without_scan_override`` fails ``make lp-gate-unit`` (test plan, section 10.2; ``runs/33_lp_record``).
+   * - P3
+     - A new clock tree changes the insertion delay that the chip balances to
+     - high
+     - The mean insertion delay at SS and FF stays within 10 ps of revision 3's, and the stream registers within the budget off it (spec 13.2, 13.4).
+     - The clock report's check against revision 3's mean, with its bad input ``lp-clock-negative``: 270.7 ps at SS (9.4 ps off 261.3 ps) and 154.7 ps at FF (4.9 ps off 149.8 ps), stream registers within 13.4 ps (``runs/32_lp_layout``).
+   * - P4
+     - Holding seven configurations by digest is not one sign-off run
+     - medium
+     - Release 1.5 signs off all eight configurations with ``--release`` from one clean checkout, and the gating lives in the layout's own patch and settings.
+     - Not yet run. The frozen block and the derivative rebuilt to their digests after every change to the shared flow scripts (``make release-files-check``, derivative DEF 8ec2f6ec); release 1.5's run is to cover the rest.
+   * - P5
+     - The expected power counted a logic gain that the RTL does not allow
+     - low
+     - The expected figure counts the macros' duty alone, and the logic gain is reported as measured (spec 13).
+     - The per-instance power by group before (``runs/31_power_r3``: 116.8 mW expected) and after (``runs/33_lp_record``: 115.28 mW, macro clock pins 14.95 mW as expected, logic 1.5 mW lower).
 
 2 Decisions taken with the findings
 ===================================

@@ -188,6 +188,65 @@ interrupt wiring is that of revision 2. The eight-lane derivative
 carries neither TRANSMIT nor OVERRUN: its ID reads 0x4E460108, and
 IRQ_STATUS and IRQ_ENABLE stay three bits wide.
 
+1.4 Power-recovered layout of revision 3
+----------------------------------------
+
+``needlefish_bf_lp`` is a new layout of revision 3's function for the
+1.0625 GHz grade alone, in which each SRAM macro's clock is gated by
+its chip enable (specification, section 13). A chip takes it in place
+of revision 3 at 1.0625 GHz without a floorplan change: the outline
+with the notch, the pins, the pin order, the ports and the cell name
+``needlefish_bf`` are revision 3's, and sign-off holds them to revision
+3's routed DEF. The 1.25 GHz grade keeps the shared layout of revision
+3, and its views stay those of section 1.3. The layout is built by
+``make route views PRODUCT=needlefish_bf_lp`` into ``build/lp/flow``
+and ``build/lp/views``, and a chip takes the views below.
+
+============================== ==================================================
+View                           File
+============================== ==================================================
+GDS                            build/lp/flow/needlefish_bf.final.gds
+Scan-inserted netlist          build/lp/views/needlefish_bf_lp.v
+Abstract                       views/needlefish_bf_lp.lef
+Timing views, SS, TT and FF    views/needlefish_bf_lp.{slow,typical,fast}.lib
+Parasitics                     build/lp/views/needlefish_bf_lp.spef
+Constraints, 1.0625 GHz        views/needlefish_bf_lp.{func,shift}.sdc
+Pin order                      views/needlefish_bf_lp.pins.txt
+============================== ==================================================
+
+The chip balances its clock to the block's mean insertion delay. The
+clock of this layout is a new tree, held to revision 3's mean within
+10 ps at SS and FF, so the router's 330 ps in the notch and the hold
+margins there carry over. The figures below are those of the clock
+report on the routed layouts (``make clock-report``), revision 3's from
+release 1.4's layout and this layout's from ``runs/32_lp_layout``.
+
+=================================== ============== ================ ===========
+Figure                              Revision 3     Power-recovered  Bound
+=================================== ============== ================ ===========
+Mean insertion delay, SS            261.3 ps       270.7 ps         within 10 ps
+Mean insertion delay, FF            149.8 ps       154.7 ps         within 10 ps
+Register skew, SS                   37.9 ps        36.0 ps          47.1 ps
+Register skew, FF                   28.3 ps        21.7 ps          47.1 ps
+Stream register off the mean, SS    24.0 ps        13.4 ps          47.1 ps
+Stream register off the mean, FF    17.9 ps        10.5 ps          47.1 ps
+SRAM clock pin off the mean, SS     26.3 ps        41.6 ps          47.1 ps
+SRAM clock pin off the mean, FF     24.0 ps        19.5 ps          47.1 ps
+=================================== ============== ================ ===========
+
+The mean at SS is 9.4 ps later than revision 3's, which uses most of
+the 10 ps allowed. A chip that balances to revision 3's figure at SS
+loses up to that much from the port budgets of the stream interfaces,
+and gains it in hold at the notch.
+
+Scan has 16 chains as before: 15 on clk of 906 or 907 flip-flops and
+the pclk chain of 102, with the chains ordered anew, so scan patterns
+of revision 3 do not carry over; ``build/lp/flow/scan_chains.txt``
+gives each chain. With ``scan_en`` high every SRAM clock gate is open,
+so shift clocks every macro. The layout carries 735 spare cells in 49
+clusters, all unused (``eco/lp/spare_map.tsv``), whose flip-flops are
+in no chain.
+
 2 Outline and pins
 ==================
 

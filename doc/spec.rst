@@ -1271,3 +1271,122 @@ The configurations are ``needlefish_bf_1250_r3`` and
 the seven kinds of the frozen block, named ``needlefish_bf_r3`` and
 ``needlefish_bf_1250_r3`` for the 800 ps constraints (integration
 notes, section 1.3).
+
+13 Power-recovered layout
+=========================
+
+At 1.0625 GHz revision 3 draws 170.46 mW on the workload at TT
+(release 1.4). Of that, 68.6 mW is the clock energy of the 24 SRAM
+macros: the macro Liberty charges 1.345 pJ on each clock edge, and
+every macro's clock pin toggles in every cycle, enabled or not, while
+on the workload a macro is enabled on 11.4% (image) to 25.0% (sample)
+of the edges (``runs/31_power_r3``). The power-recovered layout,
+``needlefish_bf_lp``, is a new layout of revision 3's function for the
+1.0625 GHz grade alone, in which each macro's clock passes only on its
+enabled edges. A chip takes it in place of revision 3 at 1.0625 GHz.
+The 1.25 GHz grade keeps the shared layout of revision 3.
+
+This is an RTL change after freeze, and the grouped power report of
+revision 3's release layout is its reason. The report expects 116.8 mW
+from the macros' duty alone, and 125.6 mW if the grid banks were
+enabled in every cycle. No gain in the logic is counted in advance,
+since the pipeline stages of release 1.1 stay in the RTL.
+
+13.1 Clock gating
+-----------------
+
+Function, ports, registers, the ID (0x4E460304), images, cycle and
+stall counts, gather latency and every order of events are revision
+3's, and revision 3's patched testbench runs on the new RTL unchanged.
+Each SRAM wrapper (``nf_sram_256x32``, ``nf_sram_128x64`` and
+``nf_sram_256x256``) takes ``rst`` and ``scan_en`` and clocks its macro
+through a clock gate of its own:
+
+- The gate's enable is the macro's chip enable for the coming edge.
+  The chip enable already comes from a flip-flop beside the macro in
+  every unit (the sample banks' ``enable`` repeater, the grid banks'
+  ``chip_enable`` and the image macros' ``macro_ce``), so it stands
+  through the low phase in which the gate latches it.
+- ``scan_en`` forces the gate on, so that shift clocks every macro.
+- The macro sees revision 3's address, data, chip and write enables on
+  every enabled edge, and no edge otherwise. Its read data then hold
+  their last value, and every read register takes macro data only in
+  the cycle after an enabled read, as in revision 3.
+- A gate left open changes no result at the ports, so each wrapper
+  asserts that on every edge of its gated clock the chip enable or
+  ``scan_en`` is high (``gated_edge_enabled``), and the testbench
+  fails on that assertion.
+
+The change is the patch ``eco/lp/rtl.patch``, applied after revisions
+2's and 3's patches to a copy of ``rtl/`` and ``tb/`` in
+``build/lp/src``. The frozen block, revisions 2 and 3 and the
+derivative read none of it.
+
+13.2 Clock
+----------
+
+The gate is an ICGx1, which cannot drive a macro's clock pin (about
+25 fF: some 100 ps and a 200 ps slew at TT, against the 60 ps clock
+slew limit). Each gate therefore drives the buffer that the flow gives
+every macro (BUFx8), and gate and buffer stand beside the macro's
+clock pin, near the flip-flop of the enable. A feed buffer (BUFx12f)
+beside the driver of a tree net drives the wire to the gate, so that
+no tree net carries a long stub. Of the five tree nets from the
+nearest leaf's input upwards, each feed takes the one at which its
+pin is clocked nearest the registers' mean at SS with placement
+parasitics (``flow/sram_gates.tcl``). The gate's delay is thus counted
+where the branch is balanced.
+
+The chip balances its clock to the block's mean insertion delay, so
+this layout keeps revision 3's (261.3 ps at SS and 149.8 ps at FF)
+within 10 ps, and the router's 330 ps and the hold margins at the
+notch carry over. With the tree builder's own sink clusters the new
+netlist got a tree of 9 to 10 levels, 325 to 334 ps at placement,
+where the frozen block's has 7 to 8 levels and 281 to 296 ps. Sink
+clusters of 40 give 7 to 8 levels and 286 to 298 ps
+(``runs/32_lp_layout``).
+
+13.3 Layout
+-----------
+
+The layout is built from the patched RTL through synthesis at 941 ps,
+scan insertion, floorplan, grid, placement, clock tree and routing
+with the four-lane block's flow, into ``build/lp``
+(``make route PRODUCT=needlefish_bf_lp``). The outline with the
+notch, the pins, the pin order and the ports are revision 3's, and the
+sign-off holds them to revision 3's routed DEF (``[frozen]`` in
+``signoff/needlefish_bf_lp.layout.toml``). Macro places, channels and
+the power grid are the four-lane block's. RVT is the default for data
+cells, and synthesis and repair take LVT and SLVT only where a path
+needs them. Revision 2's spare clusters, 735 cells in 49 clusters
+(about 1.2% of the cells), are placed in free sites once placement is
+legal, their logic cells held through repair and their flip-flops in
+no chain. ``eco/lp/spare_map.tsv`` lists every spare as unused, and
+the chain check exempts those.
+
+13.4 Targets
+------------
+
+The targets below are the 1.0625 GHz grade's with the power goal.
+
+================================ ============================================
+Target                           Bound
+================================ ============================================
+Power on the workload at TT      at most 130 mW
+Setup at SS with OCV             at least 0 with the specification's margins
+Hold at SS, TT and FF            at least 0
+Register skew at SS (5%)         47.1 ps
+Mean insertion delay             within 10 ps of 261.3 ps (SS), 149.8 ps (FF)
+Stream registers off the mean    47.1 ps
+SRAM clock pins off the mean     47.1 ps at SS and FF
+Hold buffers at SRAM inputs      at most 2,872 (revision 3)
+Static drop of the block         3% per rail
+Die area                         at most 67,022 um2 on revision 3's outline
+SLVT share of cells              32%
+Hand-off SDC against sign-off    within 1 ps
+Timing views against the block   within 5 ps
+================================ ============================================
+
+The configuration is ``needlefish_bf_lp``, built in ``build/lp``. Its
+hand-off views are the seven kinds of the frozen block, named
+``needlefish_bf_lp`` (integration notes, section 1.4).

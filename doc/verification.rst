@@ -872,3 +872,81 @@ scan shift ``make scan-sim`` with the final netlist: 16 chains pass, chain 15 of
   block's ports.
 - The eight-lane derivative carries neither TRANSMIT nor OVERRUN, and
   its bench is the locked one.
+
+10 Power-recovered layout
+=========================
+
+The power-recovered layout (specification, section 13) runs revision
+3's patched testbench unchanged on its own RTL, which ``make
+lp-sources`` builds in ``build/lp/src`` from revisions 2's and 3's
+patches and ``eco/lp/rtl.patch``. Every check of sections 8 and 9
+therefore stays, and the wrappers' assertion ``gated_edge_enabled``
+adds a check on every edge of each macro's gated clock.
+
+10.1 Checks of the gates and the layout
+---------------------------------------
+
+The checks below are added by the layout. The first three run in
+``make lp-checks``, which ``make own-checks PRODUCT=needlefish_bf_lp``
+calls, and the gates' testbench also runs in CI.
+
+=============== ============================== ========================================= ==================================
+Check           Where                          Rule                                      Bad input that must fail
+=============== ============================== ========================================= ==================================
+gates           ``lp-gate-unit``,              the three gated wrappers on random        the grid wrapper's gate with its
+                ``lp-gate-unit-negative``;     accesses, two seeds: each due edge (chip  scan override tied off
+                ``tests/sram_gate``            enable or ``scan_en`` high as clk rises)
+                                               reaches every macro and no other edge
+                                               does, and reads return the data written
+clock           ``clock-report``,              section 7's bounds, and the mean          the root buffer cut to the
+                ``lp-clock-negative``; the     insertion delay within 10 ps of revision  smallest drive
+                final DEF and SPEF             3's (261.3 ps at SS, 149.8 ps at FF)
+hold count      ``lp-hold-count``,             hold buffers at SRAM inputs no more than  a limit of one buffer
+                ``lp-hold-count-negative``     revision 3's 2,872
+chains          own checks; the final DEF and  section 7's chain check, every spare      as in section 7
+                ``eco/lp/spare_map.tsv``       flip-flop that the map lists as unused
+                                               exempt
+power by group  ``power-groups``,              the groups add to the sign-off total      an instance table without one
+                ``power-groups-negative``      within 0.05 mW                            macro's row
+views           own checks                     as in section 7, against release 1.0's    the bad inputs of section 7
+                                               outline and pin order
+=============== ============================== ========================================= ==================================
+
+10.2 Planted faults
+-------------------
+
+Each fault is a patch to the copy in ``build/lp/src``
+(``signoff/needlefish_bf_lp.faults.toml``). The bench never raises
+``scan_en``, so the third fault is caught by the gates' testbench.
+
+=============================== ========================================== ===================================
+Fault                           Change                                     Run that fails
+=============================== ========================================== ===================================
+``gate_held_open``              the image macros' gates enabled always     ``workload``, on the assertion
+``enable_a_cycle_late``         the sample banks' gates take ce a cycle    ``workload``, on the assertion
+                                late
+``gate_without_scan_override``  the grid banks' gates ignore ``scan_en``   ``make lp-gate-unit``
+=============================== ========================================== ===================================
+
+10.3 Results
+------------
+
+The recording run at a8b874a (``runs/33_lp_record``) gave SIGNOFF
+PASS with 31 checks: the bench passed all 15 runs, coverage reached
+99.5% of lines and 97.7% of branches, 29 of 30 mutants and 20 of 20 in
+control logic were caught, the gate simulation passed from four starts
+on both netlists, the final netlist was proved equal to the patched
+RTL, and the three faults failed their runs. Every own check passed
+and failed on its bad input.
+
+10.4 Not covered
+----------------
+
+- The hand-off constraints lie 1.90 ps from sign-off at TT, against
+  1 ps (``lp_handoff_sdc``).
+- The surviving mutant is the frozen block's, ``nf_unpacker.sv`` line
+  412.
+- No release run has signed the layout off with the release bars yet.
+- The macro models are behavioural, so that a macro's read data hold
+  without a clock edge is the model's behaviour, which the kit's
+  macros state nowhere.
