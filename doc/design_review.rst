@@ -235,7 +235,7 @@ runs are named as in the test plan (``verification.rst``).
      - Holding seven configurations by digest is not one sign-off run
      - medium
      - Release 1.5 signs off all eight configurations with ``--release`` from one clean checkout, and the gating lives in the layout's own patch and settings.
-     - Not yet run. The frozen block and the derivative rebuilt to their digests after every change to the shared flow scripts (``make release-files-check``, derivative DEF 8ec2f6ec); release 1.5's run is to cover the rest.
+     - Not yet run. After the last change to the shared flow scripts (62260df) the frozen block, revisions 2 and 3 and the derivative rebuilt to their releases' digests (``release-files-check``, ``r2-release-files-check``, ``r3-release-files-check``, derivative DEF 8ec2f6ec); release 1.5's run is to cover the rest.
    * - P5
      - The expected power counted a logic gain that the RTL does not allow
      - low
