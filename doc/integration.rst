@@ -374,7 +374,8 @@ the router on the input stream and 470 ps on the image stream, and
 ``pclk`` is asynchronous to ``clk``. Crossings inside the block are
 synchronized and need no exception at the top. ``rst_n`` and
 ``presetn`` may be asserted asynchronously, and each is synchronized in
-its own domain.
+its own domain. Each must stay low for at least two rising edges of
+its own clock, which must run.
 
 3.1 The eight-lane derivative
 -----------------------------

@@ -104,10 +104,12 @@ with bit 9 of its transmit-grid header set (one header may set both).
 A transmit of G groups (G = header bits 21:16 plus one, 1 to 64) is sent
 as its transmit grid followed by G pairs of a receive-grids block and a
 trace-group block, in that order. Group g of a transmit holds receive
-elements 4g to 4g + 3.
+elements 4g to 4g + 3. A null block may stand between any two blocks
+and is ignored.
 
 The slice takes every block into the first free buffer of its kind. A
-block waits with ``in_ready`` low in these cases:
+block waits in these cases, and at most its header and one more beat
+are taken before ``in_ready`` falls:
 
 ================== ============================================================
 Block              Waits until
@@ -133,9 +135,11 @@ between them, for example) can stall the input until ``rst_n``.
 A block is malformed when its type is 4 to 15, when ``in_last`` comes
 before its final beat, or when its final beat lacks ``in_last``. The
 slice then discards beats up to and including the next ``in_last``,
-counts the block in ``ERRORS``, and sets ``IRQ_STATUS.ERROR``. A
-malformed block completes nothing: the buffer it was written into stays
-free, and the next block of its kind writes the same buffer again.
+counts the block in ``ERRORS``, and sets ``IRQ_STATUS.ERROR``. The
+block is counted when the slice reaches the beat that shows the fault,
+which waits as a good block would (section 2.1). A malformed block
+completes nothing: the buffer it was written into stays free, and the
+next block of its kind writes the same buffer again.
 
 2.3 Start and restart
 ---------------------
@@ -173,20 +177,28 @@ img_data bits  Contents
 4 Registers
 ===========
 
-The registers are at the word addresses below. Registers marked clk are
-read or written through a handshake with the clk domain and complete
-after wait states, and the others complete in the first cycle of the
-access phase (section 4.1).
+The registers are at the word addresses below. Bits not named read 0,
+and writes to them are ignored. Registers marked clk are read or
+written through a handshake with the clk domain and complete after wait
+states, and the others complete in the first cycle of the access phase
+(section 4.1).
 
 ======= ============ ======= ====== ============================================
 Offset  Name         Access  Clock  Contents
 ======= ============ ======= ====== ============================================
 0x000   ID           RO      pclk   0x4E46 in bits 31:16, 1 in bits 15:8, LANES
                                     in bits 7:0
-0x004   CTRL         RW      clk    bit 0 ENABLE: blocks are taken only while
-                                    set; resets to 0
-0x008   STATUS       RO      clk    bit 0 computing, bit 1 draining, bit 2
-                                    discarding after reset (section 2.3)
+0x004   CTRL         RW      clk    bit 0 ENABLE: headers are taken only while
+                                    set, but the discard up to the first
+                                    ``in_last`` after a clk reset (section 2.3)
+                                    runs while it is clear; resets to 0
+0x008   STATUS       RO      clk    bit 0 computing (a group's start until its
+                                    last block leaves the lanes), bit 1
+                                    draining, bit 2 discarding after reset
+                                    (section 2.3): set from a clk reset until
+                                    the slice takes the header of a
+                                    first-transmit grid, and again if that grid
+                                    proves malformed
 0x00C   TX_CYCLES    RO      clk    cycles of the last transmit that ended
 0x010   STALLS       RO      clk    conflict stall cycles of that transmit
 0x014   FRAMES       RO      clk    frames drained since clk reset
@@ -200,16 +212,18 @@ Offset  Name         Access  Clock  Contents
 ID reads 0x4E460104 in the four-lane block and 0x4E460108 in the
 eight-lane derivative, whose LANES is 8.
 
-``irq`` is high while any bit of IRQ_STATUS is set with its IRQ_ENABLE
-bit. Counters saturate at their largest value and reset with clk.
-TX_CYCLES counts from the later of two events, the taking of the
-transmit's grid header and the end of the previous transmit, up to the
-cycle in which the last block of its last group leaves the lanes, four
-cycles before that block's image write. The ENABLE bit is read when a
-header is taken: clearing it stops the input at the next header, after
-which at most one more beat is taken. CLK_RESET is set when the pclk
-side sees the clk domain enter reset; a clk reset that is already under
-way when presetn ends (as at power-up) sets nothing.
+``irq`` follows the OR of the IRQ_STATUS bits set with their IRQ_ENABLE
+bits one pclk cycle later. Counters saturate at their largest value and
+reset with clk. TX_CYCLES counts from the later of two events, the end
+of the previous transmit and the second clk rising edge after the
+transfer of the transmit's grid header (for a header that waits for
+ENABLE, after ENABLE is set), up to the cycle in which the last block
+of its last group leaves the lanes, four cycles before that block's
+image write. The ENABLE bit is read when a header is taken: clearing it
+stops the input at the next header, after which at most one more beat
+is taken. CLK_RESET is set when the pclk side sees the clk domain enter
+reset; a clk reset that the pclk side sees at or before the fourth pclk
+rising edge after presetn rises (as at power-up) sets nothing.
 
 4.1 Transfers and wait states
 -----------------------------
@@ -230,9 +244,13 @@ after the third clk rising edge after ``rst_n`` falls. A clk-register
 access that is not refused at edge 1 sends its request to the clk
 domain at edge 2. The pclk side sees the acknowledge at the third pclk
 rising edge after the fifth clk rising edge that follows edge 2, and
-the access is answered at the next edge. Until the acknowledge is seen,
-the access is refused at the first edge at which the pclk side sees a
-clk reset. Where both are seen at one edge, it is answered.
+the access is answered at the next edge. The acknowledge is seen only
+if a pclk rising edge falls after it rises and before the fifth clk
+rising edge after ``rst_n`` falls, at which a clk reset clears it;
+otherwise the access is refused when the clk reset is seen. Until the
+acknowledge is seen, the access is refused at the first edge at which
+the pclk side sees a clk reset. Where both are seen at one edge, it is
+answered.
 
 At the clock periods of section 1 these rules give the outcomes below.
 
@@ -366,8 +384,9 @@ its IRQ_STATUS has bits 2:0.
 5.1 Resets
 ----------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and take effect
-within five cycles of their own clock, which must run: two synchronizer
+``rst_n`` and ``presetn`` are asserted asynchronously and must stay
+low for at least two rising edges of their own clock, which must run.
+Each takes effect within five cycles of that clock: two synchronizer
 stages and the register of each unit's reset. ``in_ready`` and
 ``img_valid`` fall at the fifth clk edge after ``rst_n`` falls, and
 ``pready`` is held low from the fourth pclk edge after ``presetn``
@@ -388,12 +407,15 @@ presetn alone      pclk logic returns to its reset state: IRQ_STATUS and
                    and ``irq`` low. The clk domain runs on: frames in progress
                    complete and drain normally, and CTRL keeps its value. A
                    write in flight when presetn falls may or may not take
-                   effect, exactly once.
+                   effect, exactly once. An event that arrives from the fall
+                   of presetn until the fourth pclk rising edge after it
+                   rises is lost; FRAMES and ERRORS still count it.
 ================== ============================================================
 
 No port takes a transfer while the logic behind it is in reset: the
 input and image streams are idle while the clk domain is in reset, and
-the APB port completes no access while presetn is low.
+the APB port completes no access from the fourth pclk rising edge
+after presetn falls until it takes transfers again (section 4.1).
 
 5.2 Requests on one resource
 ----------------------------

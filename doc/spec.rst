@@ -984,8 +984,8 @@ Offset  Name         Access  Clock  Contents
 ======= ============ ======= ====== ============================================
 
 TRANSMIT is cleared by writing 1 to bit 3, and an event in the pclk
-cycle of a clearing write sets the bit, as for the other bits. ``irq``
-is high while any of the four bits is set with its enable bit. Writing
+cycle of a clearing write sets the bit, as for the other bits. It
+drives ``irq`` as they do (interface specification, section 4). Writing
 ones to IRQ_ENABLE reads back 0xF. Addresses above IRQ_ENABLE are still
 refused.
 
@@ -1123,8 +1123,8 @@ cycle:
   revision 2, and do not set bit 4, since that write acknowledged the
   earlier event.
 
-OVERRUN has no enable bit and does not drive ``irq``, which stays the
-OR of bits 3:0 with their enables. ``presetn`` clears the bit. No
+OVERRUN has no enable bit and does not drive ``irq`` (interface
+specification, section 4). ``presetn`` clears the bit. No
 transmit event arrives while the pclk side sees the clk domain in
 reset, so a clk reset does not set it.
 
