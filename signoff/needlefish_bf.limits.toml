@@ -8,7 +8,8 @@ kit   = "asap7"
 cells = 100000                     # ceiling: twice the 50,000-cell estimate
 
 [limits]
-ir_drop_pct = 3                    # static drop per rail
+ir_drop_pct = 2.2                  # static drop per rail in the block: 3% less the
+                                   # chip grid's share at up to 172 mW (see below)
 
 [routing]
 top_layer = "M7"                   # M8 and M9 carry chip power
@@ -107,3 +108,14 @@ min    = 256
 [[goal]]
 figure = "die_area_um2"
 max    = 67022
+
+# ----------------------------------------------------------------------
+# Current behind the block's drop bound
+# ----------------------------------------------------------------------
+
+# The chip grid's share of the drop grows with the block's current:
+# 0.76% on VSS at 164.1 mW on the workload at TT, 0.80% at 172 mW.
+# The block's 2.2% above holds the 3% in all up to this current.
+[[goal]]
+figure = "power_mw"
+max    = 172

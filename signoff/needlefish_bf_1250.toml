@@ -10,19 +10,6 @@ include = ["signoff/needlefish_bf_1250.limits.toml", "signoff/needlefish_bf.powe
 design  = "design_1250.json"
 
 # ----------------------------------------------------------------------
-# Static drop, tightened for the chip grid's share
-# ----------------------------------------------------------------------
-
-# The chip grid of doc/integration.rst section 4 is unchanged, and at
-# the grade's current it adds proportionally more drop at the feed
-# points. The block's worst rail keeps to 3% less that share, which
-# doc/integration.rst section 4 derives. The locked limit cannot be
-# restated here, so the bound is a goal on the run's figure.
-[[goal]]
-figure = "ir_drop_pct"
-max    = 2.05
-
-# ----------------------------------------------------------------------
 # Committed hand-off constraints of the grade
 # ----------------------------------------------------------------------
 

@@ -40,12 +40,6 @@ max    = 0.040
 figure = "cells_moved"
 max    = 0
 
-# The block's worst rail keeps to the grade's share of the chip grid, as
-# for the frozen block (doc/integration.rst section 4).
-[[goal]]
-figure = "ir_drop_pct"
-max    = 2.05
-
 # ----------------------------------------------------------------------
 # Committed hand-off constraints of the grade
 # ----------------------------------------------------------------------

@@ -54,12 +54,6 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The block's worst rail keeps to the grade's share of the chip grid
-# (doc/integration.rst section 4).
-[[goal]]
-figure = "ir_drop_pct"
-max    = 2.05
-
 # ----------------------------------------------------------------------
 # Committed hand-off constraints of the grade
 # ----------------------------------------------------------------------

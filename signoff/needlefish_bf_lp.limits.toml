@@ -9,7 +9,8 @@ kit   = "asap7"
 cells = 100000                     # ceiling: twice the 50,000-cell estimate
 
 [limits]
-ir_drop_pct = 3                    # static drop per rail
+ir_drop_pct = 2.35                 # static drop per rail in the block: 3% less the
+                                   # chip grid's share at up to 130 mW (see below)
 
 [routing]
 top_layer = "M7"                   # M8 and M9 carry chip power
@@ -112,7 +113,9 @@ max    = 67022
 # Power on the workload at TT
 # ----------------------------------------------------------------------
 
-# 24% below the 170.5 mW of the 1.0625 GHz grade's layout
+# 24% below the 170.5 mW of the 1.0625 GHz grade's layout. The chip
+# grid's share of the drop grows with the current: 0.76% on VSS at
+# 164.1 mW, 0.60% at 130 mW, so the block's 2.35% holds the 3% in all.
 [[goal]]
 figure = "power_mw"
 max    = 130
