@@ -102,6 +102,8 @@ include eco/r2/sources.mk
 include eco/r2/r2.mk
 include eco/r3/sources.mk
 include eco/r3/r3.mk
+include eco/r4/sources.mk
+include eco/bf8_r2/sources.mk
 include eco/lp/sources.mk
 include eco/lp/lp.mk
 include eco/lp/power.mk

@@ -3,12 +3,13 @@
 # Patched sources and function sign-off of the power-recovered layout
 # ----------------------------------------------------------------------
 
-# The power-recovered layout has revision 3's function and bench, with
-# a clock gate before each SRAM macro. Its copies take revisions 2's and
-# 3's patches and then its own, so that no other product reads them.
+# The power-recovered layout has revision 4's function and bench, with
+# a clock gate before each SRAM macro. Its copies take the patches of
+# revisions 2 to 4 and then its own, so that no other product reads them.
 LP_DIR     = build/lp
 LP_SRC     = $(LP_DIR)/src
-LP_PATCHES = eco/r2/rtl.patch eco/r2/tb.patch eco/r3/rtl.patch eco/r3/tb.patch eco/lp/rtl.patch
+LP_PATCHES = eco/r2/rtl.patch eco/r2/tb.patch eco/r3/rtl.patch eco/r3/tb.patch \
+             eco/r4/rtl.patch eco/r4/tb.patch eco/lp/rtl.patch
 LP_INPUTS  = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*)) $(LP_PATCHES) eco/lp/sources.mk
 
 .PHONY: lp-sources ci-lp-function
