@@ -28,3 +28,11 @@ proc count_wiring_faults {} {
 proc time_inputs_apart {} {
   set_joint_inputs 0
 }
+
+# laypnr's setup repair stops early where its first steps promise little,
+# and weighs cell area against slack at its own rate. A layout that
+# closes with little margin runs it at high effort, with more area given
+# for each per cent of the period.
+proc repair_reach {area_per_period} {
+  set_opt_config -effort high -area_per_period $area_per_period
+}
