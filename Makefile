@@ -13,9 +13,12 @@ SHELL       := /bin/bash
 # ----------------------------------------------------------------------
 
 # PRODUCT picks the layout: needlefish_bf, the four-lane block of release
-# 1.1, or needlefish_bf8, the eight-lane derivative. Each has its own
-# build folder, constraints and settings, so that the stamps of one never
-# name a file of the other. One four-lane layout serves both speed
+# 1.1; needlefish_bf8, the eight-lane derivative; needlefish_bf_r4 and
+# needlefish_bf8_r2, the revisions of the two that carry the event
+# handshake; or needlefish_bf_lp, the power-recovered layout of revision
+# 4. The frozen two are built as the references of the held outlines and
+# pins. Each has its own build folder, constraints and settings, so that
+# the stamps of one never name a file of the other. One four-lane layout serves both speed
 # grades, and GRADE picks the sign-off configuration, the hand-off
 # constraints and the path tables of the checks that look at one grade.
 PRODUCT    ?= needlefish_bf
@@ -39,28 +42,27 @@ CONFIG      = signoff/needlefish_bf8.toml
 SDC_FUNC    = constraints/needlefish_bf8.func.sdc
 SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf8.func.sdc \
               constraints/needlefish_bf8.shift.sdc
-else ifeq ($(PRODUCT),needlefish_bf_r2)
+else ifeq ($(PRODUCT),needlefish_bf_r4)
 LANES       = 4
-BUILD       = build/r2
-GRADES      = needlefish_bf_1250_r2 needlefish_bf_r2
-GRADE      ?= needlefish_bf_1250_r2
-CONFIG      = signoff/needlefish_bf_1250_r2.toml
+BUILD       = build/r4
+GRADES      = needlefish_bf_1250_r4 needlefish_bf_r4
+GRADE      ?= needlefish_bf_1250_r4
+CONFIG      = signoff/needlefish_bf_1250_r4.toml
 SDC_FUNC    = constraints/needlefish_bf_1250.func.sdc
 SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.func.sdc \
               constraints/needlefish_bf.shift.sdc constraints/needlefish_bf_1250.func.sdc \
               constraints/needlefish_bf_1250.shift.sdc
-RTL_FILES   = $(patsubst rtl/%,build/r2/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
-else ifeq ($(PRODUCT),needlefish_bf_r3)
-LANES       = 4
-BUILD       = build/r3
-GRADES      = needlefish_bf_1250_r3 needlefish_bf_r3
-GRADE      ?= needlefish_bf_1250_r3
-CONFIG      = signoff/needlefish_bf_1250_r3.toml
-SDC_FUNC    = constraints/needlefish_bf_1250.func.sdc
-SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.func.sdc \
-              constraints/needlefish_bf.shift.sdc constraints/needlefish_bf_1250.func.sdc \
-              constraints/needlefish_bf_1250.shift.sdc
-RTL_FILES   = $(patsubst rtl/%,build/r3/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES   = $(patsubst rtl/%,build/r4/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
+else ifeq ($(PRODUCT),needlefish_bf8_r2)
+LANES       = 8
+BUILD       = build/bf8_r2
+GRADES      = needlefish_bf8_r2
+GRADE      ?= needlefish_bf8_r2
+CONFIG      = signoff/needlefish_bf8_r2.toml
+SDC_FUNC    = constraints/needlefish_bf8.func.sdc
+SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf8.func.sdc \
+              constraints/needlefish_bf8.shift.sdc
+RTL_FILES   = $(patsubst rtl/%,build/bf8_r2/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
 else ifeq ($(PRODUCT),needlefish_bf_lp)
 LANES       = 4
 BUILD       = build/lp
@@ -72,15 +74,15 @@ SDC_FILES   = constraints/needlefish_bf.common.sdc constraints/needlefish_bf.fun
               constraints/needlefish_bf.shift.sdc
 RTL_FILES   = $(patsubst rtl/%,build/lp/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
 else
-$(error PRODUCT is needlefish_bf, needlefish_bf8, needlefish_bf_r2, needlefish_bf_r3 or needlefish_bf_lp, not $(PRODUCT))
+$(error PRODUCT is needlefish_bf, needlefish_bf8, needlefish_bf_r4, needlefish_bf_lp or needlefish_bf8_r2, not $(PRODUCT))
 endif
 
 # A revision's or the power-recovered layout's name without its suffix:
 # its frozen block's.
-base_name   = $(patsubst %_lp,%,$(patsubst %_r3,%,$(patsubst %_r2,%,$(1))))
+base_name   = $(patsubst %_lp,%,$(patsubst %_r4,%,$(patsubst %_r3,%,$(patsubst %_r2,%,$(1)))))
 
-# A grade's constraints: revisions 2 and 3 take those of their frozen
-# grade, and the power-recovered layout those of the 1.0625 GHz grade.
+# A grade's constraints: revisions take those of their frozen grade, and
+# the power-recovered layout those of the 1.0625 GHz grade.
 GRADE_SDC   = $(call base_name,$(GRADE))
 
 # Revisions keep the frozen block's settings, which their own files read,
@@ -98,12 +100,11 @@ export FLOW_BUILD    = $(FLOW_DIR)
 export FLOW_NETLIST  = $(NETLIST)
 
 include tests/tests.mk
-include eco/r2/sources.mk
-include eco/r2/r2.mk
 include eco/r3/sources.mk
-include eco/r3/r3.mk
 include eco/r4/sources.mk
+include eco/r4/r4.mk
 include eco/bf8_r2/sources.mk
+include eco/bf8_r2/bf8_r2.mk
 include eco/lp/sources.mk
 include eco/lp/lp.mk
 include eco/lp/power.mk
@@ -165,10 +166,6 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	echo "$(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-# Revisions 2 and 3 have no stages of their own: eco/r2/r2.mk makes
-# revision 2's final database from the frozen one, and eco/r3/r3.mk
-# revision 3's from revision 2's.
-ifeq ($(filter needlefish_bf_r2 needlefish_bf_r3,$(PRODUCT)),)
 $(eval $(call layout_stage,1_floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,2_pins,$(FLOW_DIR)/1_floorplan.odb,pins))
 $(eval $(call layout_stage,3_macros,$(FLOW_DIR)/2_pins.odb,macros))
@@ -187,7 +184,6 @@ $(eval $(call layout_stage,14_detail_route,$(FLOW_DIR)/13_antenna.odb,detail_rou
 $(eval $(call layout_stage,15_eco,$(FLOW_DIR)/14_detail_route.odb,eco))
 $(eval $(call layout_stage,16_fill,$(FLOW_DIR)/15_eco.odb,fill))
 $(eval $(call layout_stage,17_final,$(FLOW_DIR)/16_fill.odb,final))
-endif
 
 floorplan: $(FLOW_DIR)/5_pdn.odb
 
@@ -207,19 +203,24 @@ $(FLOW_DIR)/check_placed.txt: $(FLOW_DIR)/9_detail_place.odb scripts/check_floor
 	  --outline $(FLOW_DIR)/outline.txt --settings $(SETTINGS) --legal --chains | tee $@.tmp
 	@mv $@.tmp $@
 
-# The CI entry: sign-off groups on the RTL, unit benches and the reset
-# check, then the flow through global placement with its checks, the
+# The CI entry. The unit benches and the reset check run first, then the
+# frozen block's flow through global placement with its checks, the
 # equivalence of its netlist and the early sign-off of its constraints,
-# first of the four-lane block, whose placed DEF must also keep release
-# 1.1's checksum, then of the eight-lane derivative, and last the
-# benches of revisions 2 and 3 and of the power-recovered layout, with
-# its gates' testbench and its flow through global placement. Every step
+# its placed DEF held to release 1.1's checksum, since its routed DEF is
+# the reference that the later four-lane layouts keep. Each product that
+# a release offers follows: the sign-off groups on its RTL, its event
+# testbench and its failing copy, and the same flow steps. Every step
 # runs even after a failure, and the last line counts them.
-DERIVATIVE      = PRODUCT=needlefish_bf8
+REVISION_4      = PRODUCT=needlefish_bf_r4
 POWER_RECOVERED = PRODUCT=needlefish_bf_lp
-CI_STEPS   = ci-function ci-tests ci-flow equiv,equiv-negative ci-early release-placed,release-placed-negative \
-             $(DERIVATIVE),ci-function $(DERIVATIVE),ci-flow $(DERIVATIVE),equiv,equiv-negative $(DERIVATIVE),ci-early \
-             ci-r2-bench ci-r3-function ci-lp-function lp-gate-unit,lp-gate-unit-negative $(POWER_RECOVERED),ci-flow
+DERIVATIVE      = PRODUCT=needlefish_bf8_r2
+CI_PRODUCT_FLOW = ci-flow equiv,equiv-negative ci-early
+CI_STEPS   = ci-tests ci-flow equiv,equiv-negative ci-early release-placed,release-placed-negative \
+             $(REVISION_4),ci-function r4-checks $(addprefix $(REVISION_4)$(comma),$(CI_PRODUCT_FLOW)) \
+             ci-lp-function lp-gate-unit,lp-gate-unit-negative $(addprefix $(POWER_RECOVERED)$(comma),$(CI_PRODUCT_FLOW)) \
+             $(DERIVATIVE),ci-function bf8-r2-checks $(addprefix $(DERIVATIVE)$(comma),$(CI_PRODUCT_FLOW))
+
+comma := ,
 
 ci:
 	@passed=0; failed=0; \
@@ -228,14 +229,6 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# Revision 2's bench in both grades. Its coverage and mutants left CI
-# when revision 3's function groups joined it, which keeps CI near 25
-# minutes; they run in each full sign-off of revision 2, and so in every
-# release.
-ci-r2-bench: r2-sources
-	signoff run signoff/needlefish_bf_1250_r2.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-r2-1250
-	signoff run signoff/needlefish_bf_r2.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-r2
 
 # CI runs synthesis through global placement, with the stage checks (clean
 # constraints and timing setup, connected supplies) and the floorplan
@@ -297,10 +290,9 @@ route: $(FINAL).gds $(FLOW_DIR)/needlefish_bf.routed.png
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef: $(FLOW_DIR)/17_final.odb
 
 # The kit ships no layout of the fakeram macros, so they stay black boxes.
-# Revision 3's GDS and the power-recovered layout's are written without
-# dates, so that they rebuild to the same checksum; the earlier products
-# keep their writer's dates.
-GDS_FLAGS = $(if $(filter needlefish_bf_r3 needlefish_bf_lp,$(PRODUCT)),--no-timestamps)
+# The frozen products keep their writer's dates, and every later GDS is
+# written without them, so that it rebuilds to the same checksum.
+GDS_FLAGS = $(if $(filter needlefish_bf needlefish_bf8,$(PRODUCT)),,--no-timestamps)
 
 $(FINAL).gds: $(FLOW_DIR)/17_final.odb scripts/merge_gds.py
 	@echo "GDS merge"
@@ -339,7 +331,7 @@ clock-negative: $(FLOW_DIR)/17_final.odb scripts/clock_report.tcl
 	  echo "the clock report passed weakened leaf buffers"; exit 1; fi
 	@grep -F 'FAIL' $(FLOW_DIR)/weak_leaves.txt | sed 's/^/bad input, weak leaf buffers: /'
 	@echo "the clock report rejects weakened leaf buffers"
-ifeq ($(PRODUCT),needlefish_bf8)
+ifneq ($(filter needlefish_bf8%,$(PRODUCT)),)
 	$(call sram_clock_fault,weak_sram_clock,s/^(\s+- sram_clock_(?:feed|buffer)_\d+ )BUF\w+/$${1}BUFx2_ASAP7_75t_L/,after its earliest feeder)
 	$(call sram_clock_fault,sram_on_root,s/ \( sram_clock_feed_0 A \)//; s/^(\s+- clk \( PIN clk \))/$$1 ( sram_clock_feed_0 A )/,before the mean)
 	@echo "the clock report rejects SRAM clocks cut to the smallest drive and one SRAM on the root"
@@ -356,10 +348,9 @@ define sram_clock_fault
 	@grep -F 'FAIL SRAM clock pin $(3)' $(FLOW_DIR)/$(1).txt | sed 's/^/bad input, $(1): /'
 endef
 
-# Revision 3 excuses from its chains only the spares that its map lists
-# as unused, and holds the pclk chain to 102 flops. The power-recovered
-# layout excuses the spares of its own map.
-CHAIN_FLAGS = $(if $(filter needlefish_bf_r3,$(PRODUCT)),--spare-map eco/r3/spare_map.tsv --pclk-chain 102) \
+# Revision 4 and the power-recovered layout excuse from their chains
+# only the spares that their maps list as unused.
+CHAIN_FLAGS = $(if $(filter needlefish_bf_r4,$(PRODUCT)),--spare-map eco/r4/spare_map.tsv) \
               $(if $(filter needlefish_bf_lp,$(PRODUCT)),--spare-map eco/lp/spare_map.tsv)
 
 # The project's own checks on the routed design: shift through every
@@ -378,11 +369,11 @@ own-checks: route
 ifeq ($(PRODUCT),needlefish_bf)
 	$(MAKE) release-files-check release-files-negative
 endif
-ifeq ($(PRODUCT),needlefish_bf_r2)
-	$(MAKE) r2-checks
+ifeq ($(PRODUCT),needlefish_bf_r4)
+	$(MAKE) r4-checks
 endif
-ifeq ($(PRODUCT),needlefish_bf_r3)
-	$(MAKE) r3-checks
+ifeq ($(PRODUCT),needlefish_bf8_r2)
+	$(MAKE) bf8-r2-checks
 endif
 ifeq ($(PRODUCT),needlefish_bf_lp)
 	$(MAKE) lp-checks
@@ -400,7 +391,7 @@ endif
 # memory, of its process tree and of the machine, is written beside its
 # log. A release takes SIGNOFF_FLAGS=--release, or make release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= $(if $(filter needlefish_bf8,$(PRODUCT)),4,7)
+SIGNOFF_JOBS  ?= $(if $(filter needlefish_bf8%,$(PRODUCT)),4,7)
 SIGNOFF_AFTER  = handoff-check handoff-check-negative paths paths-negative
 
 signoff: route views
@@ -417,7 +408,7 @@ signoff: route views
 	  echo "== $$grade"; grep -vE '^(PASS|N/A) ' build/signoff/$$grade.log; \
 	  grep -E '^(minutes|tree|machine)' build/signoff/$$grade.memory || status=1; \
 	done; \
-	if [ $(PRODUCT) != needlefish_bf8 ]; then \
+	if [ $(LANES) -eq 4 ]; then \
 	  python3 scripts/run_inputs.py $(foreach grade,$(GRADES),build/signoff/$(grade)) \
 	    --also $(FINAL).gds $(FINAL).v || status=1; \
 	fi; \
@@ -426,33 +417,31 @@ signoff: route views
 	done; \
 	exit $$status
 
-# A release rebuilds every layout and signs off eight configurations:
-# the frozen four-lane pair, revision 2's pair and revision 3's pair, each
-# pair side by side at four threads a run, then the power-recovered
-# layout alone and the derivative alone. A four-lane run peaks at 17 to
-# 20 GiB with four threads and the derivative at 21 GiB, so no more than
-# two runs share the machine, which keeps it at or under 40 GiB.
-# Sign-off holds a release's figures to the rows of runs/signoff.csv,
-# which a recording run of the same layout wrote, and refuses --record
-# with --release. Every step runs even after a failure.
-RELEASE_FLAGS   = --release
-RELEASE_JOBS    = 4
-RELEASE_LP_JOBS = 7
+# A release signs off the four configurations that it offers: revision
+# 4's pair side by side at four threads a run, then the power-recovered
+# layout and the derivative's revision 2, each alone at seven threads.
+# Each sign-off first rebuilds its frozen reference layout and holds it
+# to its release's digest. A four-lane run peaks at 17 to 20 GiB with
+# four threads and a lone run at about 24 GiB with seven, so no more than
+# two runs share the machine, which keeps it at or under 40 GiB. Sign-off
+# holds a release's figures to the rows of runs/signoff.csv, which a
+# recording run of the same layout wrote, and refuses --record with
+# --release. Every step runs even after a failure.
+RELEASE_FLAGS       = --release
+RELEASE_JOBS        = 4
+RELEASE_SINGLE_JOBS = 7
 
 .PHONY: release
 
 release:
 	@status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
-	$(MAKE) signoff PRODUCT=needlefish_bf_r2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
-	$(MAKE) signoff PRODUCT=needlefish_bf_r3 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
-	$(MAKE) signoff PRODUCT=needlefish_bf_lp SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_LP_JOBS) || status=1; \
-	$(MAKE) signoff PRODUCT=needlefish_bf8 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
+	$(MAKE) signoff PRODUCT=needlefish_bf_r4 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_JOBS) || status=1; \
+	$(MAKE) signoff PRODUCT=needlefish_bf_lp SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_SINGLE_JOBS) || status=1; \
+	$(MAKE) signoff PRODUCT=needlefish_bf8_r2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_JOBS=$(RELEASE_SINGLE_JOBS) || status=1; \
 	echo "== verdicts"; tail -qn 1 $(foreach grade,$(RELEASE_CONFIGS),build/signoff/$(grade).log); \
 	exit $$status
 
-RELEASE_CONFIGS = needlefish_bf_1250 needlefish_bf needlefish_bf_1250_r2 needlefish_bf_r2 \
-                  needlefish_bf_1250_r3 needlefish_bf_r3 needlefish_bf_lp needlefish_bf8
+RELEASE_CONFIGS = needlefish_bf_1250_r4 needlefish_bf_r4 needlefish_bf_lp needlefish_bf8_r2
 
 # ----------------------------------------------------------------------
 # Views
@@ -700,7 +689,7 @@ notch-placement-negative: $(ABSTRACT_LEF) scripts/check_notch_placement.tcl
 OUTLINE_DIR       = $(BUILD)/outline
 OUTLINE_LEF       = $(VIEW_STEM).lef
 OUTLINE_PINS      = $(VIEW_STEM).pins.txt
-OUTLINE_REFERENCE = tests/outline/$(if $(filter needlefish_bf8,$(PRODUCT)),needlefish_bf8,release_1.0).txt
+OUTLINE_REFERENCE = tests/outline/$(if $(filter needlefish_bf8%,$(PRODUCT)),needlefish_bf8,release_1.0).txt
 OUTLINE_CHECK     = python3 scripts/check_outline.py --reference $(OUTLINE_REFERENCE)
 
 .PHONY: outline-check outline-check-negative

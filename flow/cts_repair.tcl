@@ -29,6 +29,7 @@ report_stage_timing before
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 read_sdc $sdc_file
+if {[info exists repair_area_per_period]} { repair_reach $repair_area_per_period }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_connect

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # needlefish_bf_lp.settings.tcl
-# Power-recovered layout of revision 3 for the 1.0625 GHz grade
+# Power-recovered layout of revision 4 for the 1.0625 GHz grade
 # ----------------------------------------------------------------------
 # The layout starts from every setting of the four-lane block (outline,
 # pins, macro places, channels, power grid, tree) and differs where it
@@ -43,6 +43,14 @@ set sram_clock_gates  1
 set sram_feed_buffer  BUFx12f_ASAP7_75t_L
 set sram_gate_levels  5
 set sram_gate_target  0.0
+
+# ----------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------
+
+# Routing takes a few ps of the 10 ps hold margin that the repair after
+# the tree leaves, so the routed design is repaired back above it.
+set eco_hold_margin 12
 
 # ----------------------------------------------------------------------
 # Clock report

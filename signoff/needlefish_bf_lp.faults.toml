@@ -23,3 +23,10 @@ name    = "gate_without_scan_override"
 patch   = "eco/lp/faults/gate_without_scan_override.patch"
 command = "make lp-gate-unit"
 says    = "fail: nf_sram_128x64 clock edges"
+
+# The event handshake of revision 4, broken as in revision 4's own
+# faults, must fail the malformed run's pairs of close malformed blocks.
+[[fault]]
+name  = "echo_ignored"
+patch = "eco/lp/faults/echo_ignored.patch"
+fails = "bench:run/test=malformed"

@@ -13,17 +13,18 @@ def   = "$flow/needlefish_bf.final.def"
 gds   = "$flow/needlefish_bf.final.gds"
 
 # ----------------------------------------------------------------------
-# Revision 3's outline and pins
+# Held outline and pins
 # ----------------------------------------------------------------------
 
 # A chip takes this layout in place of revision 3 at 1.0625 GHz, so the
 # ports, the pin shapes, their order and the outline with the notch are
-# revision 3's, whose routed DEF make rebuilds and holds to release
-# 1.4's digests. Cells and wiring are new.
+# those of the frozen block, which revisions 2 and 3 kept and whose
+# routed DEF make rebuilds and holds to release 1.1's digest. Cells and
+# wiring are new.
 [frozen]
-start  = "build/r3/flow/needlefish_bf.final.def"
+start  = "build/flow/needlefish_bf.final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "a new layout of revision 3's function that a chip takes in its place: ports, pins, pin order and outline stay"
+reason = "a new layout that a chip takes in place of revision 3: ports, pins, pin order and outline stay"
 
 # ----------------------------------------------------------------------
 # Committed views
@@ -49,3 +50,12 @@ built     = "build/lp/views/needlefish_bf_lp.pins.txt"
 scheme = "synchroniser"
 from   = ["u_apb_regs.transmit_toggle"]
 reason = "the transmit event toggle, through two flip-flops as the frame and error toggles"
+
+# ----------------------------------------------------------------------
+# Event echo
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.toggles_last"]
+reason = "the pclk side's copy of the event toggles, back into clk through two flip-flops, so that a toggle flips again only once pclk has taken its last flip"

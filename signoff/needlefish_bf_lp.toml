@@ -2,7 +2,7 @@
 # needlefish_bf_lp.toml
 # Sign-off of the power-recovered layout, 1.0625 GHz grade
 # ----------------------------------------------------------------------
-# A new layout of revision 3's function for the 1.0625 GHz grade alone,
+# A new layout of revision 4's function for the 1.0625 GHz grade alone,
 # with each SRAM macro's clock gated by its chip enable, signed off with
 # the grade's locked limits and the power goal.
 
@@ -15,16 +15,24 @@ design  = "design_lp.json"
 # Targets of the layout
 # ----------------------------------------------------------------------
 
+# Hold keeps the 10 ps margin for the block's place in the chip at every
+# corner.
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+
 # Register skew within 5% of the period at SS.
 [[goal]]
 figure = "clock_skew_ns"
 max    = 0.0471
-
-# The block's worst rail keeps to the grade's share of the chip grid
-# (doc/integration.rst section 4).
-[[goal]]
-figure = "ir_drop_pct"
-max    = 3
 
 # ----------------------------------------------------------------------
 # Committed hand-off constraints

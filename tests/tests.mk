@@ -45,12 +45,12 @@ reset-sim:
 # Sign-off groups run in CI
 # ----------------------------------------------------------------------
 
-# The four-lane bench runs at both grades' periods, coverage and mutants
+# A four-lane bench runs at both grades' periods, coverage and mutants
 # at 800 ps. The derivative's run at 941 ps.
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function-$(PRODUCT)
-ifeq ($(PRODUCT),needlefish_bf)
-	signoff run signoff/needlefish_bf.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-941
+ifneq ($(word 2,$(GRADES)),)
+	signoff run signoff/$(word 2,$(GRADES)).toml --only lock,design,bench -j 8 --out build/signoff/ci-function-$(word 2,$(GRADES))
 endif
 
 ci-early: $(FLOW_DIR)/7_global_place.odb

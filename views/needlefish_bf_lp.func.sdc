@@ -60,32 +60,32 @@ set_timing_derate -late 1.1 -cell_delay [get_lib_cells {*/fakeram7_256x256}]
 # those of the register that each corner takes alone, at SS, TT and FF.
 
 # input stream, from the router in the notch
-set_input_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -max 330 [get_ports {in_data[*] in_last in_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -min 0 [get_ports {in_data[*] in_last in_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -max 330 [get_ports {in_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -min 0 [get_ports {in_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -max 330 [get_ports {in_data[*] in_last in_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -min 0 [get_ports {in_data[*] in_last in_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -max 330 [get_ports {in_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -min 0 [get_ports {in_ready}]
 
 # image stream
-set_input_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -max 470 [get_ports {img_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -min 0 [get_ports {img_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -max 470 [get_ports {img_data[*] img_last img_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -min 0 [get_ports {img_data[*] img_last img_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -max 470 [get_ports {img_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -min 0 [get_ports {img_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -max 470 [get_ports {img_data[*] img_last img_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -min 0 [get_ports {img_data[*] img_last img_valid}]
 
 # APB and interrupt
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] -max 4500 [get_ports {paddr[*] penable psel pwdata[*] pwrite}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] -min 0 [get_ports {paddr[*] penable psel pwdata[*] pwrite}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] -max 4500 [get_ports {irq prdata[*] pready pslverr}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] -min 0 [get_ports {irq prdata[*] pready pslverr}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] -max 4500 [get_ports {paddr[*] penable psel pwdata[*] pwrite}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] -min 0 [get_ports {paddr[*] penable psel pwdata[*] pwrite}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] -max 4500 [get_ports {irq prdata[*] pready pslverr}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] -min 0 [get_ports {irq prdata[*] pready pslverr}]
 
 # scan, chains 0 to 14 on clk and chain 15 on pclk
-set_input_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -max 330 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -max 330 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] -max 330 [get_ports {scan_in[15]}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] -max 330 [get_ports {scan_out[15]}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[15]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -max 330 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -max 330 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] -max 330 [get_ports {scan_in[15]}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[15]}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] -max 330 [get_ports {scan_out[15]}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------
 # Asynchronous resets
@@ -94,8 +94,8 @@ set_output_delay -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture
 # rst_n and presetn are asynchronous and enter through two-flop
 # synchronizers. Each gets a clock only so that its first stage counts
 # as constrained. The bound below replaces that budget.
-set_input_delay 0 -clock clk -reference_pin [get_pins {u_compute.u_sample_mem.g_bank[2].u_sram.u_macro/clk}] [get_ports {rst_n}]
-set_input_delay 0 -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[3]$_DFFE_PP_/CLK}] [get_ports {presetn}]
+set_input_delay 0 -clock clk -reference_pin [get_pins {u_image_mem.g_macro[0].read_register[43]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 0 -clock pclk -reference_pin [get_pins {u_apb_regs.return_capture[8]$_DFFE_PP_/CLK}] [get_ports {presetn}]
 
 # Bound the reset wires to one functional clk period in both modes, where
 # only the settling time of the synchronizer counts.

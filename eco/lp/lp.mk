@@ -13,6 +13,8 @@ ifeq ($(PRODUCT),needlefish_bf_lp)
 # The patched copies come before synthesis reads them.
 $(SYNTH_DIR)/inputs.sum: $(LP_DIR)/patched
 
+signoff: frozen-reference
+
 # The hand-off constraints are the 1.0625 GHz grade's, and their files
 # carry the layout's name.
 define lp_handoff_sdc

@@ -625,21 +625,36 @@ spare_x6y1_sdff_0	SDFHx1_ASAP7_75t_R	unused	-	-
 spare_x6y1_tiehi_0	TIEHIx1_ASAP7_75t_R	unused	-	-
 spare_x6y1_tielo_0	TIELOx1_ASAP7_75t_R	unused	-	-
 spare_x6y1_xor2_0	XOR2xp5_ASAP7_75t_R	unused	-	-
-spare_x6y2_ao22_0	AO22x1_ASAP7_75t_R	unused	-	-
-spare_x6y2_aoi21_0	AOI21xp5_ASAP7_75t_R	unused	-	-
-spare_x6y2_buf_0	BUFx2_ASAP7_75t_R	unused	-	-
-spare_x6y2_delay_0	HB1xp67_ASAP7_75t_R	unused	-	-
-spare_x6y2_inv_0	INVx1_ASAP7_75t_R	unused	-	-
-spare_x6y2_inv_1	INVx1_ASAP7_75t_R	unused	-	-
-spare_x6y2_nand2_0	NAND2xp5_ASAP7_75t_R	unused	-	-
-spare_x6y2_nand2_1	NAND2xp5_ASAP7_75t_R	unused	-	-
-spare_x6y2_nor2_0	NOR2xp33_ASAP7_75t_R	unused	-	-
-spare_x6y2_nor2_1	NOR2xp33_ASAP7_75t_R	unused	-	-
-spare_x6y2_oai21_0	OAI21xp5_ASAP7_75t_R	unused	-	-
-spare_x6y2_sdff_0	SDFHx1_ASAP7_75t_R	unused	-	-
-spare_x6y2_tiehi_0	TIEHIx1_ASAP7_75t_R	unused	-	-
-spare_x6y2_tielo_0	TIELOx1_ASAP7_75t_R	unused	-	-
-spare_x6y2_xor2_0	XOR2xp5_ASAP7_75t_R	unused	-	-
+spare_x6y3_ao22_0	AO22x1_ASAP7_75t_R	unused	-	-
+spare_x6y3_aoi21_0	AOI21xp5_ASAP7_75t_R	unused	-	-
+spare_x6y3_buf_0	BUFx2_ASAP7_75t_R	unused	-	-
+spare_x6y3_delay_0	HB1xp67_ASAP7_75t_R	unused	-	-
+spare_x6y3_inv_0	INVx1_ASAP7_75t_R	unused	-	-
+spare_x6y3_inv_1	INVx1_ASAP7_75t_R	unused	-	-
+spare_x6y3_nand2_0	NAND2xp5_ASAP7_75t_R	unused	-	-
+spare_x6y3_nand2_1	NAND2xp5_ASAP7_75t_R	unused	-	-
+spare_x6y3_nor2_0	NOR2xp33_ASAP7_75t_R	unused	-	-
+spare_x6y3_nor2_1	NOR2xp33_ASAP7_75t_R	unused	-	-
+spare_x6y3_oai21_0	OAI21xp5_ASAP7_75t_R	unused	-	-
+spare_x6y3_sdff_0	SDFHx1_ASAP7_75t_R	unused	-	-
+spare_x6y3_tiehi_0	TIEHIx1_ASAP7_75t_R	unused	-	-
+spare_x6y3_tielo_0	TIELOx1_ASAP7_75t_R	unused	-	-
+spare_x6y3_xor2_0	XOR2xp5_ASAP7_75t_R	unused	-	-
+spare_x6y4_ao22_0	AO22x1_ASAP7_75t_R	unused	-	-
+spare_x6y4_aoi21_0	AOI21xp5_ASAP7_75t_R	unused	-	-
+spare_x6y4_buf_0	BUFx2_ASAP7_75t_R	unused	-	-
+spare_x6y4_delay_0	HB1xp67_ASAP7_75t_R	unused	-	-
+spare_x6y4_inv_0	INVx1_ASAP7_75t_R	unused	-	-
+spare_x6y4_inv_1	INVx1_ASAP7_75t_R	unused	-	-
+spare_x6y4_nand2_0	NAND2xp5_ASAP7_75t_R	unused	-	-
+spare_x6y4_nand2_1	NAND2xp5_ASAP7_75t_R	unused	-	-
+spare_x6y4_nor2_0	NOR2xp33_ASAP7_75t_R	unused	-	-
+spare_x6y4_nor2_1	NOR2xp33_ASAP7_75t_R	unused	-	-
+spare_x6y4_oai21_0	OAI21xp5_ASAP7_75t_R	unused	-	-
+spare_x6y4_sdff_0	SDFHx1_ASAP7_75t_R	unused	-	-
+spare_x6y4_tiehi_0	TIEHIx1_ASAP7_75t_R	unused	-	-
+spare_x6y4_tielo_0	TIELOx1_ASAP7_75t_R	unused	-	-
+spare_x6y4_xor2_0	XOR2xp5_ASAP7_75t_R	unused	-	-
 spare_x6y5_ao22_0	AO22x1_ASAP7_75t_R	unused	-	-
 spare_x6y5_aoi21_0	AOI21xp5_ASAP7_75t_R	unused	-	-
 spare_x6y5_buf_0	BUFx2_ASAP7_75t_R	unused	-	-
