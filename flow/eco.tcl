@@ -29,15 +29,23 @@ set slew_misses [sta::max_slew_violation_count]
 read_sdc $sdc_file
 puts "eco: $setup_misses setup and $hold_misses hold endpoints missed, $slew_misses slews over, $router_faults router violations"
 
+# A product may name cells to resize on the routed design (eco_resize,
+# instance and master pairs).
+if {![info exists eco_resize]} { set eco_resize {} }
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
 # Cells move only where repair adds or sizes them, and the router then
 # mends the nets whose pins changed.
-if {$setup_misses + $hold_misses + $slew_misses + $router_faults > 0} {
+if {$setup_misses + $hold_misses + $slew_misses + $router_faults + [llength $eco_resize] > 0} {
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
   global_route -start_incremental
+  foreach {name master} $eco_resize {
+    replace_cell [get_cells $name] $master
+    puts "eco: $name resized to $master"
+  }
   if {$slew_misses > 0} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin

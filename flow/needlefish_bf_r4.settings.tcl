@@ -40,6 +40,13 @@ set repair_area_per_period 20
 # the tree leaves, so the routed design is repaired back above it.
 set eco_hold_margin 12
 
+# Sample bank 3's clock pin came 40.0 ps before the registers' mean at SS
+# in the routed layout, just over the clock report's 40 ps bound. Its
+# buffer, fed one level above its leaf, is cut from BUFx8 to BUFx4 on the
+# routed design, which takes the pin to 23.0 ps before the mean (BUFx6f,
+# with its smaller input, made it earlier still).
+set eco_resize {sram_clock_buffer_13 BUFx4_ASAP7_75t_L}
+
 # ----------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------
