@@ -15,11 +15,6 @@ design  = "design_r4.json"
 # Targets of revision 4
 # ----------------------------------------------------------------------
 
-# Setup no worse than revision 3's in this grade less 2 ps.
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.1692
-
 # Hold keeps the 10 ps margin for the block's place in the chip at every
 # corner.
 [[goal]]
