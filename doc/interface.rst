@@ -141,6 +141,19 @@ which waits as a good block would (section 2.1). A malformed block
 completes nothing: the buffer it was written into stays free, and the
 next block of its kind writes the same buffer again.
 
+The time from the count to IRQ_STATUS.ERROR is bounded in revision 4
+at both grades, in the power-recovered layout and in the derivative's
+revision 2, which carry the event handshake of the specification
+(section 5.3). In these the bit is set at the third pclk rising edge
+after the clk edge that counts the block in ERRORS when no earlier
+ERROR event is still crossing to the pclk domain, and by the sixth when
+one is, in a zero-delay simulation. In silicon each synchronizer can
+take one more cycle of its clock, which brings these to the fourth and
+the eighth pclk rising edge. The frozen block, revisions 2 and 3 and
+the frozen derivative have no handshake, and they can lose
+IRQ_STATUS.ERROR when two malformed blocks are counted within about one
+pclk period, although ERRORS counts both.
+
 2.3 Start and restart
 ---------------------
 
@@ -377,6 +390,41 @@ A write-back of 0x18 after OVERRUN was read therefore acknowledges
 both bits, and an event in its cycle stays pending as TRANSMIT. The
 eight-lane derivative carries neither bit: its ID stays 0x4E460108 and
 its IRQ_STATUS has bits 2:0.
+
+4.4 Revision 4
+--------------
+
+Revision 4 of the four-lane block carries the event handshake, so that
+every malformed block sets IRQ_STATUS.ERROR within the bound of section
+2.2. The items that differ are listed below beside those of revision 3.
+Every other register, field, address and access rule is revision 3's,
+TRANSMIT and OVERRUN included.
+
+============ ================================ ================================
+Item         Revision 3                       Revision 4
+============ ================================ ================================
+ID           0x4E460304, 3 in bits 15:8       0x4E460404, 4 in bits 15:8
+ERROR        set at the third pclk rising     set at the third pclk rising
+             edge after the count, and lost   edge after the count, or by the
+             when two malformed blocks are    sixth behind an ERROR event
+             counted within about one pclk    still crossing (section 2.2)
+             period
+FRAME        third pclk rising edge after     unchanged
+             the clk edge of the drain's end
+TRANSMIT     third pclk rising edge after     unchanged
+             the clk edge that loads
+             TX_CYCLES and STALLS
+============ ================================ ================================
+
+FRAME and TRANSMIT events come far enough apart that they are never
+held, so OVERRUN and the outcomes of section 4.3 are unchanged. The
+power-recovered layout carries revision 4's function and reads the same
+ID.
+
+The derivative's revision 2 carries the same handshake at eight lanes.
+Its ID reads 0x4E460208, with 2 in bits 15:8, which counts the
+derivative's own revisions. Its registers are the frozen derivative's,
+with IRQ_STATUS bits 2:0 and neither TRANSMIT nor OVERRUN.
 
 5 Resets and ordering
 =====================
