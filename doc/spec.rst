@@ -371,13 +371,49 @@ cannot change it while pclk captures it. The pclk side completes the
 access when it sees the acknowledge, and refuses it when it sees the clk
 domain in reset first.
 
-The events FRAME and ERROR cross as toggles, and the clk-in-reset level
-crosses as a synchronized level whose rising edge in pclk sets
-CLK_RESET. While pclk sees the clk domain in reset it follows the
-toggles without raising events, since a clk reset clears them. The clk
-side registers the held request fields before it decodes them, and the
-pclk side registers the return data before its read multiplexer, so no
-logic sits between the domains.
+The events FRAME and ERROR (and TRANSMIT where it is carried) cross as
+toggles, and the clk-in-reset level crosses as a synchronized level
+whose rising edge in pclk sets CLK_RESET. The pclk side keeps a copy of
+the synchronized toggles (``toggles_last``) and raises an event where a
+toggle differs from its copy. While pclk sees the clk domain in reset
+it follows the toggles without raising events, since a clk reset clears
+them. The clk side registers the held request fields before it decodes
+them, and the pclk side registers the return data before its read
+multiplexer, so no logic sits between the domains.
+
+In revision 4, the power-recovered layout and the derivative's revision
+2, each toggle flips only when the pclk side has taken its previous
+flip. ``toggles_last`` is synchronized back into clk through two
+flip-flops (``u_echo_sync``), and this echo equals the toggle once pclk
+has taken the flip. A toggle flips when it equals its echo. An event
+that comes while the previous flip is still crossing is held as one
+pending event, which flips the toggle when the echo returns, and later
+events merge into it. ERRORS, FRAMES, TX_CYCLES and STALLS still count
+every event in its own cycle. Two flips therefore never fall within one
+pclk period, where they would cancel, and every held event sets its
+IRQ_STATUS bit after the one before it. The bits are sticky, so an
+event merged into a pending one loses nothing that IRQ_STATUS shows.
+The bound from a count to IRQ_STATUS.ERROR is given in the interface
+specification, section 2.2. In the frozen block, revisions 2 and 3 and
+the frozen derivative every event flips its toggle at once, and two
+ERROR events within about one pclk period can cancel.
+
+The round trip of a flip, to pclk and its echo back, takes at most 3
+pclk cycles and 3 clk cycles, under 45 ns at either grade. FRAME and
+TRANSMIT events come much further apart, so they are never held:
+
+- A drain is 2,048 image beats, so FRAME events stand at least 2,048
+  clk cycles apart (1.64 us at 800 ps, 1.93 us at 941 ps).
+- A transmit's last group cannot end before the next transmit's trace
+  group (257 beats) has loaded behind the previous group's last sample
+  read, so TRANSMIT events stand at least 257 clk cycles apart (206 ns
+  at 800 ps, 242 ns at 941 ps).
+
+FRAME is therefore set at the third pclk rising edge after the clk edge
+of the drain's end, and TRANSMIT at the third after the edge that loads
+TX_CYCLES and STALLS, in a zero-delay simulation, as without the
+handshake. Only ERROR events, which can come on consecutive clk edges,
+are held.
 
 =============== ============== ===========================================
 Signal          Direction      Scheme
@@ -389,6 +425,7 @@ address, data   pclk to clk    held while request is high
 acknowledge     clk to pclk    synchronizer
 return data     clk to pclk    held while acknowledge is high
 event toggles   clk to pclk    synchronizer
+event echo      pclk to clk    synchronizer, ``u_echo_sync`` (section 14)
 clk in reset    clk to pclk    synchronizer
 =============== ============== ===========================================
 
@@ -484,8 +521,13 @@ and their vias land on every second M7 strap of that net, 21.6 um
 apart. Static IR drop is analysed with the supply fed at exactly those
 points (``signoff/needlefish_bf.power.toml``, written by
 ``scripts/power_sources.py`` from the routed layout), not along whole
-straps, which would hide the drop. The limit of 3% per rail is the
-block's own share; the chip grid's drop comes on top of it.
+straps, which would hide the drop. The requirements give 3% per rail.
+The drops of the block and of the chip grid add, so the limit is shared
+between the levels, and the block is held to 3% less the chip grid's
+share at a stated current on the workload at TT. The bound of each
+configuration is given with its targets (sections 9.1, 10.1, 13.4 and
+14.4), and the integration notes derive the chip grid's share in
+section 4.
 
 8 Timing budgets
 ================
@@ -620,14 +662,16 @@ clk period                       941 ps                   800 ps
 Crossing and reset bounds        941 ps                   800 ps
 Register skew at SS (5%)         47.1 ps                  40 ps
 Full-rate macro power            2, 1.5 and 6 mW          2.36, 1.77 and 7.06 mW
-Static drop of the block         3%                       3% less the chip grid's
-                                                          share, 2.05%
+Static drop of the block         2.2%, up to 172 mW       2.05%, up to 205 mW
 ================================ ======================== ========================
 
 Port budgets are the same absolute times in both grades: 330 ps each
 way on the input stream, 470 ps on the image stream and 4.5 ns on APB.
-The chip grid's share of the drop is derived in the integration notes,
-section 4.
+Each drop bound is 3% less the chip grid's share at the stated current
+on the workload at TT, 0.80% on VSS at 172 mW and 0.95% at 205 mW. The
+bounds hold for every configuration of the grade, revisions 2 to 4
+included. The locked limits hold them, with the current as a goal, and
+the integration notes derive the shares in section 4.
 
 9.2 Budgets
 -----------
@@ -1040,9 +1084,9 @@ Flip-flop              Clock  Function
 -----------
 
 Revision 2 is a placement-preserving ECO on release 1.1's routed
-database, which ``make`` rebuilds and holds to its digests first. The
-patched RTL is synthesized as the frozen RTL was, and the fan-in cones
-of the six new flip-flops and of ``irq``, ``prdata[3]``, ``prdata[8]``
+database, which revision 2's build rebuilds and holds to its digests
+first. The patched RTL is synthesized as the frozen RTL was, and the
+fan-in cones of the six new flip-flops and of ``irq``, ``prdata[3]``, ``prdata[8]``
 and ``prdata[9]`` are copied from that netlist into the database by
 register name: 77 gates and an input buffer for ``pwdata[3]``. The five
 gates that only the replaced next-state logic read are removed. No
@@ -1071,8 +1115,8 @@ spare cells take 55.1 um2 and leak 35.7 nW at TT in their tied state.
 The targets of revision 2 are those of release 1.1 less 2 ps of setup
 and hold in each grade (+27.6 and +168.6 ps setup at SS, +23.4, +13.4
 and +7.3 ps hold at SS, TT and FF), register skew within 5% of the
-period at SS, the block drop within 2.05% at 1.25 GHz and 3% at
-1.0625 GHz, and no frozen cell moved.
+period at SS, the block drop within the bounds of section 9.1 (2.05%
+at 1.25 GHz and 2.2% at 1.0625 GHz), and no frozen cell moved.
 
 12 Revision 3
 =============
@@ -1202,8 +1246,8 @@ and fill as placed, are kept, and only wiring and via masks change, so
 base wafers made for revision 2 can take revision 3.
 
 Revision 2 stays frozen: ``eco/r2/``, its configurations and its layout
-are unchanged, and ``make`` rebuilds its routed database and holds it
-to release 1.3's digests (GDS content 08760ce1, DEF 9e12e039, netlist
+are unchanged, and revision 3's build rebuilds its routed database
+and holds it to release 1.3's digests (GDS content 08760ce1, DEF 9e12e039, netlist
 dcd3e9ba) before anything is read from it. The ECO stage of
 ``eco/r3/`` then writes revision 3's database from revision 2's as a
 netlist edit onto the named spare cells of section 12.3. The final
@@ -1259,7 +1303,7 @@ Target                           1.25 GHz (800 ps)        1.0625 GHz (941 ps)
 Setup at SS, func                +28.2 ps                 +169.2 ps
 Hold at SS, TT and FF            +23.4, +13.4, +7.3 ps    +23.4, +13.4, +7.3 ps
 Register skew at SS (5%)         40 ps                    47.1 ps
-Static drop of the block         2.05%                    3%
+Static drop of the block         2.05%                    2.2%
 Cells added, removed, resized    0                        0
 and moved
 Wiring changed                   M1 to M5, V1 to V4       M1 to M5, V1 to V4
@@ -1270,7 +1314,9 @@ The configurations are ``needlefish_bf_1250_r3`` and
 ``needlefish_bf_r3``, built in ``build/r3``. Their hand-off views are
 the seven kinds of the frozen block, named ``needlefish_bf_r3`` and
 ``needlefish_bf_1250_r3`` for the 800 ps constraints (integration
-notes, section 1.3).
+notes, section 1.3). Revisions 2 and 3 are not built by ``make``. Their
+scripts and patches stay in ``eco/r2`` and ``eco/r3``, and their builds
+run at commit b661669.
 
 13 Power-recovered layout
 =========================
@@ -1281,10 +1327,11 @@ macros: the macro Liberty charges 1.345 pJ on each clock edge, and
 every macro's clock pin toggles in every cycle, enabled or not, while
 on the workload a macro is enabled on 11.4% (image) to 25.0% (sample)
 of the edges (``runs/31_power_r3``). The power-recovered layout,
-``needlefish_bf_lp``, is a new layout of revision 3's function for the
+``needlefish_bf_lp``, is a new layout of revision 4's function for the
 1.0625 GHz grade alone, in which each macro's clock passes only on its
-enabled edges. A chip takes it in place of revision 3 at 1.0625 GHz.
-The 1.25 GHz grade keeps the shared layout of revision 3.
+enabled edges. A chip takes it in place of revision 3 or revision 4 at
+1.0625 GHz. The 1.25 GHz grade takes revision 4's layout, which serves
+both grades.
 
 This is an RTL change after freeze, and the grouped power report of
 revision 3's release layout is its reason. The report expects 116.8 mW
@@ -1295,9 +1342,10 @@ since the pipeline stages of release 1.1 stay in the RTL.
 13.1 Clock gating
 -----------------
 
-Function, ports, registers, the ID (0x4E460304), images, cycle and
-stall counts, gather latency and every order of events are revision
-3's, and revision 3's patched testbench runs on the new RTL unchanged.
+Function, ports, registers, the ID (0x4E460404), images, cycle and
+stall counts, gather latency, the event handshake and every order of
+events are revision 4's, and revision 4's patched testbench runs on the
+new RTL unchanged.
 Each SRAM wrapper (``nf_sram_256x32``, ``nf_sram_128x64`` and
 ``nf_sram_256x256``) takes ``rst`` and ``scan_en`` and clocks its macro
 through a clock gate of its own:
@@ -1308,19 +1356,18 @@ through a clock gate of its own:
   ``chip_enable`` and the image macros' ``macro_ce``), so it stands
   through the low phase in which the gate latches it.
 - ``scan_en`` forces the gate on, so that shift clocks every macro.
-- The macro sees revision 3's address, data, chip and write enables on
+- The macro sees revision 4's address, data, chip and write enables on
   every enabled edge, and no edge otherwise. Its read data then hold
   their last value, and every read register takes macro data only in
-  the cycle after an enabled read, as in revision 3.
+  the cycle after an enabled read, as in revision 4.
 - A gate left open changes no result at the ports, so each wrapper
   asserts that on every edge of its gated clock the chip enable or
   ``scan_en`` is high (``gated_edge_enabled``), and the testbench
   fails on that assertion.
 
-The change is the patch ``eco/lp/rtl.patch``, applied after revisions
-2's and 3's patches to a copy of ``rtl/`` and ``tb/`` in
-``build/lp/src``. The frozen block, revisions 2 and 3 and the
-derivative read none of it.
+The change is the patch ``eco/lp/rtl.patch``, applied after the
+patches of revisions 2 to 4 to a copy of ``rtl/`` and ``tb/`` in
+``build/lp/src``. No other configuration reads it.
 
 13.2 Clock
 ----------
@@ -1353,16 +1400,20 @@ The layout is built from the patched RTL through synthesis at 941 ps,
 scan insertion, floorplan, grid, placement, clock tree and routing
 with the four-lane block's flow, into ``build/lp``
 (``make route PRODUCT=needlefish_bf_lp``). The outline with the
-notch, the pins, the pin order and the ports are revision 3's, and the
-sign-off holds them to revision 3's routed DEF (``[frozen]`` in
-``signoff/needlefish_bf_lp.layout.toml``). Macro places, channels and
-the power grid are the four-lane block's. RVT is the default for data
-cells, and synthesis and repair take LVT and SLVT only where a path
-needs them. Revision 2's spare clusters, 735 cells in 49 clusters
-(about 1.2% of the cells), are placed in free sites once placement is
-legal, their logic cells held through repair and their flip-flops in
-no chain. ``eco/lp/spare_map.tsv`` lists every spare as unused, and
-the chain check exempts those.
+notch, the pins, the pin order and the ports are those of the frozen
+block, which revisions 2 to 4 keep. The sign-off holds them to the
+frozen block's routed DEF (``[frozen]`` in
+``signoff/needlefish_bf_lp.layout.toml``), which ``make`` rebuilds and
+holds to release 1.1's digest. Macro places, channels and the power
+grid are the four-lane block's. RVT is the default for data cells, and
+synthesis and repair take LVT and SLVT only where a path needs them.
+Revision 2's spare clusters, 750 cells in 50 clusters, are placed in
+free sites once placement is legal, their logic cells held through
+repair and their flip-flops in no chain. ``eco/lp/spare_map.tsv`` lists
+every spare as unused, and the chain check exempts those. The routed
+design is repaired back above the hold margin of 10 ps, with a margin
+of 12 ps in the layout's ECO stage, since routing takes a few ps of the
+margin that the repair after the clock tree leaves.
 
 13.4 Targets
 ------------
@@ -1374,19 +1425,158 @@ Target                           Bound
 ================================ ============================================
 Power on the workload at TT      at most 130 mW
 Setup at SS with OCV             at least 0 with the specification's margins
-Hold at SS, TT and FF            at least 0
+Hold at SS, TT and FF            at least 10 ps
 Register skew at SS (5%)         47.1 ps
 Mean insertion delay             within 10 ps of 261.3 ps (SS), 149.8 ps (FF)
 Stream registers off the mean    47.1 ps
 SRAM clock pins off the mean     47.1 ps at SS and FF
 Hold buffers at SRAM inputs      at most 2,872 (revision 3)
-Static drop of the block         3% per rail
-Die area                         at most 67,022 um2 on revision 3's outline
+Static drop of the block         2.35% per rail
+Die area                         at most 67,022 um2 on the frozen outline
 SLVT share of cells              32%
 Hand-off SDC against sign-off    within 1 ps
 Timing views against the block   within 5 ps
 ================================ ============================================
 
-The configuration is ``needlefish_bf_lp``, built in ``build/lp``. Its
-hand-off views are the seven kinds of the frozen block, named
-``needlefish_bf_lp`` (integration notes, section 1.4).
+The drop bound is 3% less the chip grid's share at up to 130 mW,
+0.60% on VSS, and the locked limits of the layout hold both the bound
+and the current. The configuration is ``needlefish_bf_lp``, built in
+``build/lp``. Its hand-off views are the seven kinds of the frozen
+block, named ``needlefish_bf_lp`` (integration notes, section 1.4).
+
+14 Revision 4 and the derivative's revision 2
+=============================================
+
+Revision 4 of the four-lane block and revision 2 of the eight-lane
+derivative carry the event handshake of section 5.3, so that
+IRQ_STATUS.ERROR follows every count in ERRORS. Without it, two flips of one
+event toggle within about one pclk period cancel in the pclk domain,
+and IRQ_STATUS.ERROR can be lost although ERRORS counts both blocks.
+The power-recovered layout (section 13) carries revision 4's function.
+
+A release offers four configurations: ``needlefish_bf_1250_r4`` and
+``needlefish_bf_r4`` (revision 4 at 1.25 and 1.0625 GHz, one layout),
+``needlefish_bf_lp`` and ``needlefish_bf8_r2``. For a new chip they
+supersede revisions 2 and 3 and the frozen derivative.
+
+14.1 Function
+-------------
+
+Revision 4 is revision 3 with the handshake. Its ID reads 0x4E460404,
+with 4 in bits 15:8, and its registers are otherwise revision 3's,
+TRANSMIT and OVERRUN included. The derivative's revision 2 is the
+frozen derivative with the handshake. Its ID reads 0x4E460208, with 2
+in bits 15:8, which counts the derivative's own revisions, and
+IRQ_STATUS keeps bits 2:0. The interface specification, section 4.4,
+sets these beside revision 3's registers.
+
+Revision 4 is the patch ``eco/r4/rtl.patch`` to
+``rtl/nf_apb_regs.sv``, applied after revisions 2's and 3's patches to
+a copy of ``rtl/`` and ``tb/`` in ``build/r4/src``. The derivative's
+revision 2 is the patch ``eco/bf8_r2/rtl.patch``, applied alone to a
+copy in ``build/bf8_r2/src``. Each takes the event toggles out of the
+counters' register, where FRAMES and ERRORS keep their logic, and
+drives each toggle as below, where the event is ``frame_done``,
+``block_error`` or ``transmit_end``:
+
+    busy     = toggle ^ echo
+
+    request  = event | pending
+
+    toggle'  = !rst & (toggle ^ (request & !busy))
+
+    pending' = !rst & request & busy
+
+The flip-flops below are added, one bit for each toggle (three in
+revision 4 and two in the derivative's revision 2).
+
+====================== ====== ==============================================
+Flip-flop              Clock  Function
+====================== ====== ==============================================
+``u_echo_sync``        clk    two synchronizer stages of ``toggles_last``,
+                              the echo
+``toggles_pending``    clk    an event held while its toggle's previous flip
+                              is crossing
+====================== ====== ==============================================
+
+14.2 Crossing
+-------------
+
+The event crossing is that of section 5.3, with the echo as the one
+added crossing, from pclk to clk through ``u_echo_sync``. Each layout's
+sign-off settings list it as a synchronizer from
+``u_apb_regs.toggles_last`` (``signoff/needlefish_bf_r4.layout.toml``,
+``signoff/needlefish_bf8_r2.layout.toml`` and
+``signoff/needlefish_bf_lp.layout.toml``). ``toggles_last`` has no
+reset and follows the synchronized toggles in every pclk cycle, so the
+echo stays valid through ``presetn``.
+
+14.3 Layout
+-----------
+
+Revision 4 and the derivative's revision 2 are new layouts of their RTL
+with every setting of the frozen block or of the frozen derivative
+(``flow/needlefish_bf_r4.settings.tcl`` and
+``flow/needlefish_bf8_r2.settings.tcl``). Each holds the ports, pins,
+pin order and outline of its frozen layout, and the sign-off compares
+them with that layout's routed DEF (``[frozen]`` in
+``signoff/needlefish_bf_r4.layout.toml`` and
+``signoff/needlefish_bf8_r2.layout.toml``). ``make`` rebuilds that DEF
+and holds it to release 1.1's digest for the four-lane block and to
+release 1.2's for the derivative. A chip therefore takes revision 4 in
+place of the frozen block or of revisions 2 and 3, and the derivative's
+revision 2 in place of the derivative, without a floorplan change.
+Cells and wiring are new.
+
+Revision 4 is closed at 800 ps like the frozen block, and one layout
+serves both grades. It carries revision 2's spare clusters, 765 cells
+in 51 clusters, placed as in section 13.3 and listed as unused in
+``eco/r4/spare_map.tsv``. The chip balances its clock to the block's
+mean insertion delay, so revision 4 keeps revision 3's (261.3 ps at SS,
+149.8 ps at FF) within 10 ps, and the derivative's revision 2 keeps the
+derivative's (302.1 ps at SS, 170.9 ps at FF) within 10 ps. The
+derivative's SRAMs are clocked ahead of their feeders as in section
+10.5.
+
+Hold inside a block reads 4 to 6 ps worse once the block is timed in
+the chip. The sign-off configurations of revision 4, of the
+power-recovered layout and of the derivative's revision 2 therefore
+take a hold margin of 10 ps at SS, TT and FF as a goal. Routing takes
+a few ps of the margin that the repair after the clock tree leaves, so
+each routed design is repaired back above it, with a margin of 12 ps
+in the layout's ECO stage. The frozen block and revisions 2 and 3 are
+not rebuilt, and they keep +9.3 ps of hold at FF, under the margin.
+
+14.4 Targets
+------------
+
+The targets of the requirements hold, with those below for both grades
+of revision 4 and for the derivative's revision 2.
+
+============================= ==================== ==================== ====================
+Target                        Revision 4, 800 ps   Revision 4, 941 ps   Derivative's
+                                                                        revision 2, 941 ps
+============================= ==================== ==================== ====================
+Setup at SS, func             at least 0           at least 0           at least 0
+Hold at SS, TT and FF         at least 10 ps       at least 10 ps       at least 10 ps
+Register skew at SS (5%)      40 ps                47.1 ps              47.1 ps
+Mean insertion delay          within 10 ps of      within 10 ps of      within 10 ps of the
+                              revision 3's         revision 3's         derivative's
+Stream registers off the mean 40 ps                47.1 ps              47.1 ps
+SRAM clock pins off the mean  40 ps                47.1 ps              as in section 10.5
+Static drop of the block      2.05%                2.2%                 2.0%
+Power on the workload at TT   at most 205 mW       at most 172 mW       at most 215 mW
+Die area on the held outline  at most 67,022 um2   at most 67,022 um2   at most 83,330 um2
+Hand-off SDC against sign-off within 1 ps          within 1 ps          within 1 ps
+Timing views against the      within 5 ps          within 5 ps          within 5 ps
+block
+============================= ==================== ==================== ====================
+
+Each drop bound is 3% less the chip grid's share at the power bound
+(sections 9.1 and 10.6). The locked limits of each grade hold the
+drop bound and the power bound, the latter as a goal, and no
+configuration repeats them. The configurations are
+``needlefish_bf_1250_r4`` and ``needlefish_bf_r4``, built in
+``build/r4``, and ``needlefish_bf8_r2``, built in ``build/bf8_r2``.
+Their hand-off views are given in the integration notes, sections 1.5
+and 1.6.
