@@ -395,8 +395,8 @@ its IRQ_STATUS has bits 2:0.
 --------------
 
 Revision 4 of the four-lane block carries the event handshake, so that
-every malformed block sets IRQ_STATUS.ERROR within the bound of section
-2.2. The items that differ are listed below beside those of revision 3.
+IRQ_STATUS.ERROR follows every count in ERRORS within the bound of
+section 2.2. The items that differ are listed below beside those of revision 3.
 Every other register, field, address and access rule is revision 3's,
 TRANSMIT and OVERRUN included.
 
