@@ -10,10 +10,24 @@ needlefish_bf integration notes
 1 Hand-off views
 ================
 
-The block is delivered as the views below, one layout for both speed
-grades with constraints for each. ``make route views`` builds
-each of them from a clean checkout into ``build/flow`` and
-``build/views``. The abstract, the timing views, the pin order and the
+A release offers the four configurations below, on three layouts. For
+a new chip, revision 4 and the derivative's revision 2 supersede
+revisions 2 and 3 and the frozen derivative.
+
+======================== ============================= ========== ===================
+Configuration            Layout                        clk        Section
+======================== ============================= ========== ===================
+needlefish_bf_1250_r4    revision 4, ``build/r4``      1.25 GHz   1.5
+needlefish_bf_r4         revision 4, ``build/r4``      1.0625 GHz 1.5
+needlefish_bf_lp         power-recovered, ``build/lp`` 1.0625 GHz 1.4
+needlefish_bf8_r2        derivative's revision 2,      1.0625 GHz 1.6
+                         ``build/bf8_r2``
+======================== ============================= ========== ===================
+
+Each layout is delivered as the views below, where NAME is the layout's
+name and DIR its build folder, and each configuration has its own pair
+of constraints. ``make route views PRODUCT=NAME`` builds them from a
+clean checkout. The abstract, the timing views, the pin order and the
 hand-off constraints are also committed under ``views/``, each marked
 as generated, and the sign-off run compares every committed view with
 the one just built. GDS, netlist and parasitics are not committed.
@@ -21,23 +35,35 @@ the one just built. GDS, netlist and parasitics are not committed.
 ============================== ==================================================
 View                           File
 ============================== ==================================================
-GDS                            build/flow/needlefish_bf.final.gds
-Scan-inserted netlist          build/views/needlefish_bf.v
-Abstract                       views/needlefish_bf.lef
-Timing views, SS, TT and FF    views/needlefish_bf.{slow,typical,fast}.lib
-Parasitics                     build/views/needlefish_bf.spef
-Constraints, 1.25 GHz          views/needlefish_bf_1250.{func,shift}.sdc
-Constraints, 1.0625 GHz        views/needlefish_bf.{func,shift}.sdc
-Pin order                      views/needlefish_bf.pins.txt
+GDS                            DIR/flow/needlefish_bf.final.gds
+Scan-inserted netlist          DIR/views/NAME.v
+Abstract                       views/NAME.lef
+Timing views, SS, TT and FF    views/NAME.{slow,typical,fast}.lib
+Parasitics                     DIR/views/NAME.spef
+Constraints                    views/CONFIGURATION.{func,shift}.sdc
+Pin order                      views/NAME.pins.txt
 ============================== ==================================================
+
+The cell inside every view, and the GDS's top cell, is
+``needlefish_bf``, so one chip library holds one layout. The frozen
+block (``needlefish_bf`` at both grades, with
+``needlefish_bf_1250.{func,shift}.sdc`` for 1.25 GHz) is built in the
+same way into ``build/flow`` and ``build/views``. Its routed DEF is the
+reference to which revision 4 and the power-recovered layout hold their
+ports, pins, pin order and outline. The frozen derivative's routed DEF
+is the reference of the derivative's revision 2 in the same way.
+Revisions 2 and 3 are not built by
+``make``. Their scripts and patches stay in ``eco/r2`` and ``eco/r3``,
+and the builds of sections 1.2 and 1.3 run at commit b661669.
 
 Each timing view is written in a session with its own corner alone,
 from constraints without the driving cells, so that the fast view keeps
 the fast clock-to-output. The views rest on the hand-off parasitics,
 which are extracted as at sign-off. ASAP7 has one set of RC rules, so
-one parasitic file serves every corner. The views were compared with
-the flat routed block at SS and FF in the func mode of each grade, and
-every port group agreed within 0.86 ps (``runs/13_grade_route``).
+one parasitic file serves every corner. The views are compared with the
+flat routed block at SS and FF in the func mode of each grade, and
+every port group must agree within 5 ps. The frozen block's agreed
+within 0.86 ps (``runs/13_grade_route``).
 
 The hand-off constraints are plain SDC and read no other file. Their
 port delays count from a named register clock pin of the layout
@@ -188,19 +214,20 @@ interrupt wiring is that of revision 2. The eight-lane derivative
 carries neither TRANSMIT nor OVERRUN: its ID reads 0x4E460108, and
 IRQ_STATUS and IRQ_ENABLE stay three bits wide.
 
-1.4 Power-recovered layout of revision 3
-----------------------------------------
+1.4 Power-recovered layout
+--------------------------
 
-``needlefish_bf_lp`` is a new layout of revision 3's function for the
+``needlefish_bf_lp`` is a new layout of revision 4's function for the
 1.0625 GHz grade alone, in which each SRAM macro's clock is gated by
 its chip enable (specification, section 13). A chip takes it in place
-of revision 3 at 1.0625 GHz without a floorplan change: the outline
-with the notch, the pins, the pin order, the ports and the cell name
-``needlefish_bf`` are revision 3's, and sign-off holds them to revision
-3's routed DEF. The 1.25 GHz grade keeps the shared layout of revision
-3, and its views stay those of section 1.3. The layout is built by
-``make route views PRODUCT=needlefish_bf_lp`` into ``build/lp/flow``
-and ``build/lp/views``, and a chip takes the views below.
+of revision 3 or revision 4 at 1.0625 GHz without a floorplan change.
+The outline with the notch, the pins, the pin order, the ports and the
+cell name ``needlefish_bf`` are the frozen block's, which revisions 2
+to 4 keep, and sign-off holds them to the frozen block's routed DEF.
+The 1.25 GHz grade takes revision 4's layout (section 1.5). The layout
+is built by ``make route views PRODUCT=needlefish_bf_lp`` into
+``build/lp/flow`` and ``build/lp/views``, and a chip takes the views
+below.
 
 ============================== ==================================================
 View                           File
@@ -217,35 +244,105 @@ Pin order                      views/needlefish_bf_lp.pins.txt
 The chip balances its clock to the block's mean insertion delay. The
 clock of this layout is a new tree, held to revision 3's mean within
 10 ps at SS and FF, so the router's 330 ps in the notch and the hold
-margins there carry over. The figures below are those of the clock
-report on the routed layouts (``make clock-report``), revision 3's from
-release 1.4's layout and this layout's from ``runs/32_lp_layout``.
+margins there carry over. The clock report on the routed layout
+(``make clock-report``) holds it to the bounds below, with revision 3's
+figures from release 1.4's layout as the reference.
 
-=================================== ============== ================ ===========
-Figure                              Revision 3     Power-recovered  Bound
-=================================== ============== ================ ===========
-Mean insertion delay, SS            261.3 ps       270.7 ps         within 10 ps
-Mean insertion delay, FF            149.8 ps       154.7 ps         within 10 ps
-Register skew, SS                   37.9 ps        36.0 ps          47.1 ps
-Register skew, FF                   28.3 ps        21.7 ps          47.1 ps
-Stream register off the mean, SS    24.0 ps        13.4 ps          47.1 ps
-Stream register off the mean, FF    17.9 ps        10.5 ps          47.1 ps
-SRAM clock pin off the mean, SS     26.3 ps        41.6 ps          47.1 ps
-SRAM clock pin off the mean, FF     24.0 ps        19.5 ps          47.1 ps
-=================================== ============== ================ ===========
+=================================== ============== ===========================
+Figure                              Revision 3     Bound of this layout
+=================================== ============== ===========================
+Mean insertion delay, SS            261.3 ps       within 10 ps of revision 3
+Mean insertion delay, FF            149.8 ps       within 10 ps of revision 3
+Register skew, SS and FF            37.9, 28.3 ps  47.1 ps
+Stream register off the mean        24.0, 17.9 ps  47.1 ps
+SRAM clock pin off the mean         26.3, 24.0 ps  47.1 ps
+=================================== ============== ===========================
 
-The mean at SS is 9.4 ps later than revision 3's, which uses most of
-the 10 ps allowed. A chip that balances to revision 3's figure at SS
-loses up to that much from the port budgets of the stream interfaces,
-and gains it in hold at the notch.
+A chip that balances to revision 3's figure loses up to 10 ps from the
+port budgets of the stream interfaces, and gains it in hold at the
+notch. Sign-off takes a hold margin of 10 ps at SS, TT and FF inside
+the layout, for the 4 to 6 ps by which hold reads worse in the chip.
 
-Scan has 16 chains as before: 15 on clk of 906 or 907 flip-flops and
-the pclk chain of 102, with the chains ordered anew, so scan patterns
-of revision 3 do not carry over; ``build/lp/flow/scan_chains.txt``
-gives each chain. With ``scan_en`` high every SRAM clock gate is open,
-so shift clocks every macro. The layout carries 735 spare cells in 49
-clusters, all unused (``eco/lp/spare_map.tsv``), whose flip-flops are
-in no chain.
+Scan has 16 chains as before, 15 on clk and the pclk chain, with the
+chains ordered anew, so scan patterns of revision 3 do not carry over.
+``build/lp/flow/scan_chains.txt`` gives each chain. With ``scan_en``
+high every SRAM clock gate is open, so shift clocks every macro. The
+layout carries 750 spare cells in 50 clusters, all unused
+(``eco/lp/spare_map.tsv``), whose flip-flops are in no chain.
+
+1.5 Revision 4 of the four-lane block
+-------------------------------------
+
+Revision 4 carries the event handshake (specification, section 14), so
+that IRQ_STATUS.ERROR follows every count in ERRORS within the bound of
+the interface specification, section 2.2. Its registers are revision
+3's, and its ID reads 0x4E460404. It is a new layout of its RTL with
+every setting of the frozen block, closed at 800 ps for both grades.
+Its ports, pins, pin order and outline are the frozen block's, and
+sign-off holds them to the frozen block's routed DEF, so a chip takes
+revision 4 in place of release 1.1, revision 2 or revision 3 without a
+floorplan change. It is built by ``make route views
+PRODUCT=needlefish_bf_r4`` into ``build/r4/flow`` and
+``build/r4/views``, and a chip takes the views below.
+
+============================== ==================================================
+View                           File
+============================== ==================================================
+GDS                            build/r4/flow/needlefish_bf.final.gds
+Scan-inserted netlist          build/r4/views/needlefish_bf_r4.v
+Abstract                       views/needlefish_bf_r4.lef
+Timing views, SS, TT and FF    views/needlefish_bf_r4.{slow,typical,fast}.lib
+Parasitics                     build/r4/views/needlefish_bf_r4.spef
+Constraints, 1.25 GHz          views/needlefish_bf_1250_r4.{func,shift}.sdc
+Constraints, 1.0625 GHz        views/needlefish_bf_r4.{func,shift}.sdc
+Pin order                      views/needlefish_bf_r4.pins.txt
+============================== ==================================================
+
+The constraints of revision 4 are those of its frozen grade, and the
+notes on the shift mode and the resets apply unchanged. The clock is a
+new tree whose mean insertion delay is held within 10 ps of revision
+3's (261.3 ps at SS, 149.8 ps at FF), so a chip balanced to revision 3
+needs no change. Sign-off takes the hold margin of section 1.4.
+The chains are ordered anew, so scan patterns of earlier revisions do
+not carry over, and ``build/r4/flow/scan_chains.txt`` gives each
+chain. The layout carries revision 2's spare clusters, 765 cells in 51
+clusters named ``spare_*``, all unused (``eco/r4/spare_map.tsv``),
+with inputs tied, outputs open and their flip-flops in no chain. The
+interrupt wiring is that of revision 2.
+
+1.6 The derivative's revision 2
+-------------------------------
+
+The derivative's revision 2 carries the event handshake at eight lanes.
+Its ID reads 0x4E460208, and its registers are the frozen derivative's,
+with IRQ_STATUS and IRQ_ENABLE three bits wide. It is a new layout of
+its RTL with every setting of the frozen derivative, whose ports, pins,
+pin order and outline it keeps, and sign-off holds them to the frozen
+derivative's routed DEF. A chip therefore takes it in place of the
+derivative without a floorplan change. It is built by ``make route
+views PRODUCT=needlefish_bf8_r2`` into ``build/bf8_r2/flow`` and
+``build/bf8_r2/views``, and a chip takes the views below.
+
+============================== ==================================================
+View                           File
+============================== ==================================================
+GDS                            build/bf8_r2/flow/needlefish_bf.final.gds
+Scan-inserted netlist          build/bf8_r2/views/needlefish_bf8_r2.v
+Abstract                       views/needlefish_bf8_r2.lef
+Timing views, SS, TT and FF    views/needlefish_bf8_r2.{slow,typical,fast}.lib
+Parasitics                     build/bf8_r2/views/needlefish_bf8_r2.spef
+Constraints, 1.0625 GHz        views/needlefish_bf8_r2.{func,shift}.sdc
+Pin order                      views/needlefish_bf8_r2.pins.txt
+============================== ==================================================
+
+The constraints are the frozen derivative's, and the notes on the
+shift mode and the resets apply unchanged. The clock is a new tree
+whose mean insertion delay is held within 10 ps of the derivative's
+(302.1 ps at SS, 170.9 ps at FF), with the SRAMs clocked ahead of their
+feeders as in section 3.1. Sign-off takes the hold margin of section
+1.4. The chains are ordered anew, so scan patterns of the
+derivative do not carry over, and ``build/bf8_r2/flow/scan_chains.txt``
+gives each chain.
 
 2 Outline and pins
 ==================
@@ -417,8 +514,10 @@ on M7, which ``scripts/power_sources.py`` writes into
 ``signoff/needlefish_bf.power.toml``. They lie on every second M7 strap
 of each net, 10.8 um apart across the block, and every 43.2 um along
 the straps, where the chip's M8 straps of that net are assumed. The
-chip's own drop to the feed points adds to the block's, so the chip's
-grid must keep to the rule below, which is that of release 1.0.
+chip's own drop to the feed points adds to the block's, so the
+requirements' 3% per rail is shared between the two levels. The block
+is held to 3% less the chip grid's share at a stated current, and the
+chip's grid must keep to the rule below, which is that of release 1.0.
 
 ========================= ================================================
 Item                      Rule for the chip grid
@@ -434,16 +533,36 @@ Drop it may add           0.71% of the supply (5.0 mV) on VDD and 0.76%
                           1.0's full-rate current (164.1 mW)
 ========================= ================================================
 
-4.1 Share of the drop by grade
-------------------------------
+4.1 Share of the drop by configuration
+--------------------------------------
 
-The chip grid's drop grows with the block's current. At the 1.25 GHz
-grade the workload draws 200.1 mW at TT (the release run), 1.220 times
-release 1.0's 164.1 mW, so the unchanged chip grid adds 6.1 mV (0.87%)
-on VDD and 6.5 mV (0.92%) on VSS. The block's own drop is therefore held
-to 3% less the larger share. The grade's configuration sets 2.05%, which
-allows for up to 205 mW (0.95% of chip grid drop). The drops of the
-release run are listed below.
+The chip grid's drop grows in proportion to the block's current, from
+0.76% on VSS at 164.1 mW on the workload at TT. Each configuration
+states the current up to which its bound holds, and its block drop is
+held to 3% less the chip grid's share on VSS, the larger, at that
+current. The bounds are listed below.
+
+================================= ========== =============== ===========
+Configurations                    Current    Chip grid, VSS  Block bound
+================================= ========== =============== ===========
+1.0625 GHz: the frozen block,     172 mW     0.80%           2.2%
+revisions 2, 3 and 4
+1.25 GHz: the frozen block,       205 mW     0.95%           2.05%
+revisions 2, 3 and 4
+power-recovered layout            130 mW     0.60%           2.35%
+derivative and its revision 2     215 mW     1.00%           2.0%
+================================= ========== =============== ===========
+
+The locked limits of each configuration hold the block bound, with the
+current as a goal, and no configuration repeats either as a goal of its
+own. A chip grid that adds more than the rule of section 4 allows, or
+a block that draws more than its stated current, can take the sum over
+3%.
+
+At the 1.25 GHz grade the frozen block draws 200.1 mW at TT (the
+release run), 1.220 times release 1.0's 164.1 mW, so the unchanged chip
+grid adds 6.1 mV (0.87%) on VDD and 6.5 mV (0.92%) on VSS. The drops of
+the release run are listed below.
 
 ============== ============ ============ ============== ==============
 Grade          Power at TT  Block VDD    Chip grid VDD  Sum, VDD / VSS
