@@ -877,9 +877,9 @@ scan shift ``make scan-sim`` with the final netlist: 16 chains pass, chain 15 of
 =========================
 
 The power-recovered layout (specification, section 13) runs revision
-3's patched testbench unchanged on its own RTL, which ``make
-lp-sources`` builds in ``build/lp/src`` from revisions 2's and 3's
-patches and ``eco/lp/rtl.patch``. Every check of sections 8 and 9
+4's patched testbench unchanged on its own RTL, which ``make
+lp-sources`` builds in ``build/lp/src`` from the patches of revisions 2
+to 4 and ``eco/lp/rtl.patch``. Every check of sections 8, 9 and 11
 therefore stays, and the wrappers' assertion ``gated_edge_enabled``
 adds a check on every edge of each macro's gated clock.
 
@@ -917,7 +917,9 @@ views           own checks                     as in section 7, against release 
 
 Each fault is a patch to the copy in ``build/lp/src``
 (``signoff/needlefish_bf_lp.faults.toml``). The bench never raises
-``scan_en``, so the third fault is caught by the gates' testbench.
+``scan_en``, so the third fault is caught by the gates' testbench. The
+fourth breaks the event handshake as revision 4's fault of the same
+name does (section 11.3).
 
 =============================== ========================================== ===================================
 Fault                           Change                                     Run that fails
@@ -926,12 +928,14 @@ Fault                           Change                                     Run t
 ``enable_a_cycle_late``         the sample banks' gates take ce a cycle    ``workload``, on the assertion
                                 late
 ``gate_without_scan_override``  the grid banks' gates ignore ``scan_en``   ``make lp-gate-unit``
+``echo_ignored``                every event flips its toggle at once       ``malformed``, ERROR lost
 =============================== ========================================== ===================================
 
 10.3 Results
 ------------
 
-The recording run at a8b874a (``runs/33_lp_record``) gave SIGNOFF
+The recording run at a8b874a (``runs/33_lp_record``), on the layout of
+revision 3's function, gave SIGNOFF
 PASS with 31 checks: the bench passed all 15 runs, coverage reached
 99.5% of lines and 97.7% of branches, 29 of 30 mutants and 20 of 20 in
 control logic were caught, the gate simulation passed from four starts
@@ -950,3 +954,154 @@ and failed on its bad input.
 - The macro models are behavioural, so that a macro's read data hold
   without a clock edge is the model's behaviour, which the kit's
   macros state nowhere.
+
+11 Revision 4 and the derivative's revision 2
+=============================================
+
+Revision 4 and the derivative's revision 2 (specification, section 14)
+are tested by patched copies of the testbench. ``eco/r4/tb.patch`` is
+applied after revisions 2's and 3's patches in ``build/r4/src`` by
+``make r4-sources``, and ``eco/bf8_r2/tb.patch`` alone in
+``build/bf8_r2/src`` by ``make bf8-r2-sources``, each beside its
+patched RTL. The runs, plusargs and case files are those of section 3,
+and revision 4's copy keeps every check of sections 8 and 9. Each patch
+expects its ID (0x4E460404 and 0x4E460208) and adds the checks of
+section 11.1 to the ``malformed`` run. Revisions 2 and 3 are not built
+by ``make``, and the targets of sections 8 and 9 that read their
+layouts run at commit b661669.
+
+11.1 Checks of the event handshake
+----------------------------------
+
+While the ``malformed`` run sends its stream, IRQ_ENABLE is 0x1, and
+every rise of ``irq`` times a FRAME event. After the last image the
+bench sets IRQ_ENABLE to 0x2 and sends pairs of malformed blocks, the
+first always a one-beat block of type 4. The pairs are listed below.
+
+====== ================================================ =====================================
+Pairs  Second block                                     Place of the second block
+====== ================================================ =====================================
+13     one beat of type 4                               0 to 12 clk cycles after the first
+6      one beat of type 4                               behind 1 to 6 null blocks
+3      a receive-grids header with ``in_last``, which   0 to 2 clk cycles after the first
+       ends early
+1      a receive-grids header with ``in_last``          behind one null block
+====== ================================================ =====================================
+
+The bench takes the clk edge that counts a one-beat block as the
+second after the edge that takes it. The checks are listed below.
+
+========== ==================================================== ==================================
+Check      Rule                                                 Bug it catches
+========== ==================================================== ==================================
+frame      each FRAME is set at exactly the third pclk rising   a FRAME event held or delayed
+           edge after the clk edge that ends the drain, and at
+           least one FRAME is timed
+first      ERROR is set at exactly the third pclk rising edge   an event delayed with nothing
+           after the clk edge that counts the first block       crossing
+clear      a write of 2 clears ERROR, and ``irq`` is low,       ERROR set by the second block
+           before the second block's event                      without a hold
+second     ERROR is set again from the third to the sixth pclk  the second event lost, as when
+           rising edge after the clk edge that counts the       two flips cancel, or held too long
+           second block, and a pair whose second ERROR never
+           comes fails as lost
+count      ERRORS grows by exactly 2 for each pair              a malformed block counted twice or
+                                                                not at all
+irq        ``irq`` is high with IRQ_ENABLE 0x2 after the pair,  ERROR not driving ``irq``
+           and low after a clearing write
+========== ==================================================== ==================================
+
+The bench prints the range of edges that it saw for the second blocks.
+Both bounds hold at 800 ps and at 941 ps. TRANSMIT keeps revision 2's
+same-cycle check (section 8.1), which places its write at the third
+pclk edge after the transmit's end, so it also shows that TRANSMIT is
+not held.
+
+11.2 Bench on the RTL without the handshake
+-------------------------------------------
+
+Each patched bench must fail on the RTL that lacks the handshake. The
+targets below run the ``malformed`` case at 800 ps in the simulator
+with a copy of the bench whose expected ID is that of the older RTL,
+and pass only when the run ends with ``BENCH FAIL malformed: ERROR
+lost to two malformed blocks``. ``make r4-checks`` and ``make
+bf8-r2-checks`` run them, in CI and among the own checks.
+
+============================ ================================= ======================================
+Target                       Bench                             RTL
+============================ ================================= ======================================
+``r4-bench-negative``        revision 4's, expecting revision  revision 3's, in ``build/r3/src``
+                             3's ID
+``bf8-r2-bench-negative``    the derivative's revision 2's,    the frozen RTL at eight lanes
+                             expecting the frozen
+                             derivative's ID
+============================ ================================= ======================================
+
+11.3 Planted faults
+-------------------
+
+Three hazards of the handshake are kept in ``eco/r4/faults/`` and
+``eco/bf8_r2/faults/``, and listed as ``[[fault]]`` entries in
+``signoff/needlefish_bf_r4.faults.toml`` and
+``signoff/needlefish_bf8_r2.faults.toml``. Each patch applies to the
+patched copy of ``nf_apb_regs.sv``, so none has a build step, and the
+``malformed`` run must fail on each. The power-recovered layout plants
+the first of them as well (section 10.2).
+
+====================== ================================================== ==============================
+Fault                  Change                                             Run that fails
+====================== ================================================== ==============================
+``echo_ignored``       every event flips its toggle at once, so two       ``malformed``, ERROR lost
+                       flips within a pclk period cancel
+``pending_dropped``    an event that comes while the previous flip is     ``malformed``, ERROR lost
+                       crossing is dropped, not held
+``echo_of_own_toggle`` the echo is taken from the clk side's own          ``malformed``, ERROR lost
+                       toggles, so a toggle flips again two clk cycles
+                       after its last flip, before pclk has seen it
+====================== ================================================== ==============================
+
+11.4 Checks of the layouts
+--------------------------
+
+Both layouts take the checks of section 7 and the sign-off checks, with
+the items below added.
+
+=================================== ============================================ ==============================
+Check                               Rule                                         Bad input that must fail
+=================================== ============================================ ==============================
+``crossings``                       the echo, from ``u_apb_regs.toggles_last``   none of its own
+                                    into clk, through its synchronizer
+``frozen``                          ports, pins, pin order and outline equal to  none of its own
+                                    the frozen layout's routed DEF
+``release-files-check``             the frozen block's rebuilt DEF equal to      as in section 7
+                                    release 1.1's, before revision 4's sign-off
+``frozen-reference-bf8``            the frozen derivative's rebuilt DEF equal    a DEF with one cell moved by a
+                                    to release 1.2's, before the sign-off of     site
+                                    its revision 2                               (``frozen-reference-bf8-negative``)
+``clock-report``                    section 7's bounds, and the mean insertion   as in section 7
+                                    delay within 10 ps of revision 3's or of
+                                    the derivative's
+chains                              section 7's chain check, revision 4's        as in section 7
+                                    spares exempt as ``eco/r4/spare_map.tsv``
+                                    lists them
+=================================== ============================================ ==============================
+
+The hold goals of 10 ps at SS, TT and FF are sign-off goals of each
+configuration (specification, section 14.4).
+
+11.5 Not covered
+----------------
+
+- The bench measures event timing in a zero-delay simulation. The
+  bound in silicon, the fourth and the eighth pclk rising edge, follows
+  from one more synchronizer cycle in each direction and is not
+  simulated.
+- No run brings two FRAME or two TRANSMIT events closer than the round
+  trip, since the block cannot (specification, section 5.3). The frame
+  check and revision 2's same-cycle check show only that neither is
+  held in the runs.
+- Each pair sends two malformed blocks, so three or more ERROR events
+  merging into one pending event are not checked on their own.
+- The bench runs on the RTL without the handshake only at 800 ps.
+- The derivative's revision 2 carries no TRANSMIT, and its bench keeps
+  the locked checks besides those of section 11.1.
