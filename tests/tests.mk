@@ -3,7 +3,7 @@
 # Simulation targets and the functional part of CI
 # ----------------------------------------------------------------------
 
-RESET_DIR      = build/reset
+RESET_DIR      = $(BUILD)/reset
 RESET_FILES    = $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/reset/reset_tb.sv
 
 .PHONY: unit-gather unit-image unit-unpacker unit-sample-mem reset-sim ci-function ci-early ci-tests
@@ -14,7 +14,7 @@ RESET_FILES    = $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/reset/reset_
 
 # Each bench must pass, and must fail on its deliberate bad input.
 unit-gather:
-	$(MAKE) -C tests/gather run fail
+	$(MAKE) -C tests/gather run fail BUILD=$(abspath $(BUILD))/compute/gather
 
 unit-unpacker:
 	$(MAKE) -C tests/unpacker run fail
