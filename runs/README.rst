@@ -369,3 +369,30 @@ derivative are at its 941 ps.
      - 0
      - 0
      - 10,006
+   * - ``34_event_mend``
+     - 69ad1e4 (revision 4, derivative's revision 2)
+     - function groups; the malformed run fails on the unmended RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``35_mended_layouts``
+     - d167456 (revision 4), 65cce6d (power-recovered, derivative's revision 2)
+     - routed; revision 4 first at -52.0 (default repair), then +11.7 at high effort
+     - +11.7 (layout tool, 800 ps); +42.1 and +41.7 (941 ps)
+     - 0
+     - +14.5, +14.6, +12.3 (FF, after the ECO)
+     - 111, 85 and 8 edges, all with free tracks
+     - 0
+     - 10,346; 10,082; 15,264
+   * - ``36_recording``
+     - adabd9e (revision 4), 65cce6d (power-recovered, derivative's revision 2)
+     - SIGNOFF PASS in the four recording runs
+     - +11.0 (800 ps), +47.8, +45.2
+     - 0
+     - +14.3, +14.2, +14.0 (FF)
+     - as 35
+     - 0
+     - 10,346; 10,082; 15,264
