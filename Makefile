@@ -218,7 +218,7 @@ CI_PRODUCT_FLOW = ci-flow equiv,equiv-negative ci-early
 CI_STEPS   = ci-tests ci-flow equiv,equiv-negative ci-early release-placed,release-placed-negative \
              $(REVISION_4),ci-function r4-checks $(addprefix $(REVISION_4)$(comma),$(CI_PRODUCT_FLOW)) \
              ci-lp-function lp-gate-unit,lp-gate-unit-negative $(addprefix $(POWER_RECOVERED)$(comma),$(CI_PRODUCT_FLOW)) \
-             $(DERIVATIVE),ci-function bf8-r2-checks $(addprefix $(DERIVATIVE)$(comma),$(CI_PRODUCT_FLOW))
+             $(DERIVATIVE),ci-function bf8-r2-bench-negative $(addprefix $(DERIVATIVE)$(comma),$(CI_PRODUCT_FLOW))
 
 comma := ,
 
