@@ -17,8 +17,9 @@ to C4, which the specification settled before the RTL was written. The
 plan of the 1.25 GHz grade was reviewed in the same way, giving G1 to
 G6, the plan of the eight-lane derivative, giving D1 to D5, and its
 plan for closure, hand-off and release, giving DR1 to DR4. The plan of
-revision 2 gave E1 to E5, that of revision 3 F1 to F4, and that of the
-power-recovered layout P1 to P5. Each
+revision 2 gave E1 to E5, that of revision 3 F1 to F4, that of the
+power-recovered layout P1 to P5, and that of the event handshake of
+revision 4, with the drop shares and the hold margin, V1 to V6. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Bench
 runs are named as in the test plan (``verification.rst``).
@@ -116,8 +117,8 @@ runs are named as in the test plan (``verification.rst``).
    * - G5
      - The 10 ps hold margin must stay for flat chip timing
      - medium
-     - The margin stays at both corners. The hold buffers were counted and their causes traced.
-     - Hold-buffer count and least FF hold slack in ``runs/13_grade_route``.
+     - The margin is a sign-off goal at SS, TT and FF of every offered layout, and the layout's ECO stage repairs hold back over it after routing (V5). The hold buffers were counted and their causes traced.
+     - Hold-buffer count in ``runs/13_grade_route``. Revision 4, the power-recovered layout and the derivative's revision 2 keep at least +14.0 ps at FF (``runs/36_recording``). The frozen block and revisions 2 and 3, which are not laid out again, keep +9.3 ps at FF, under the margin (``frozen_hold_margin``).
    * - G6
      - ``img_ready`` into the output clock gate's enable was missing from the expected misses
      - medium
@@ -220,7 +221,7 @@ runs are named as in the test plan (``verification.rst``).
      - A gate beside the macro driving its clock pin breaks the macro clock balance: an ICGx1 on the pin gives some 200 ps of slew at TT, the macro pins would arrive 65 to 150 ps late, and the flow's SRAM clock step finds no leaf buffer on a gated pin's net
      - high
      - Each gate drives the macro's pin buffer beside the pin, fed through a feed buffer from the tree level that puts the pin nearest the register mean at SS, so its delay is counted where the branch is balanced (spec 13.2).
-     - The clock report of the routed layout: SRAM clock pins within 41.6 ps of the mean at SS and 19.5 ps at FF, against 47.1 ps, and 2,422 hold buffers at SRAM inputs against revision 3's 2,872 (``make lp-hold-count``); clock slew at TT 37.2 ps in sign-off (``runs/32_lp_layout``, ``runs/33_lp_record``).
+     - The clock report of the routed layout on revision 4's RTL: SRAM clock pins within 33.2 ps of the mean at SS and 23.5 ps at FF, against 47.1 ps, and 1,839 hold buffers at SRAM inputs against revision 3's 2,872 (``make lp-hold-count``; ``runs/35_mended_layouts``). The first layout's figures are in ``runs/32_lp_layout``.
    * - P2
      - A gate left open changes no result, so its faults cannot fail
      - high
@@ -230,17 +231,47 @@ runs are named as in the test plan (``verification.rst``).
      - A new clock tree changes the insertion delay that the chip balances to
      - high
      - The mean insertion delay at SS and FF stays within 10 ps of revision 3's, and the stream registers within the budget off it (spec 13.2, 13.4).
-     - The clock report's check against revision 3's mean, with its bad input ``lp-clock-negative``: 270.7 ps at SS (9.4 ps off 261.3 ps) and 154.7 ps at FF (4.9 ps off 149.8 ps), stream registers within 13.4 ps (``runs/32_lp_layout``).
+     - The clock report's check against revision 3's mean, with its bad input ``lp-clock-negative``: 265.4 ps at SS (4.1 ps off 261.3 ps) and 151.4 ps at FF (1.6 ps off 149.8 ps), stream registers within 9.5 ps (``runs/35_mended_layouts``).
    * - P4
      - Holding seven configurations by digest is not one sign-off run
      - medium
-     - Release 1.5 signs off all eight configurations with ``--release`` from one clean checkout, and the gating lives in the layout's own patch and settings.
-     - Not yet run. After the last change to the shared flow scripts (62260df) the frozen block, revisions 2 and 3 and the derivative rebuilt to their releases' digests (``release-files-check``, ``r2-release-files-check``, ``r3-release-files-check``, derivative DEF 8ec2f6ec); release 1.5's run is to cover the rest.
+     - A release signs off every configuration that it offers with ``--release`` from one clean checkout, and the gating lives in the layout's own patch and settings.
+     - Release 1.5 signed off its four configurations with ``--release`` from one clean clone of d317655, after the frozen block and derivative rebuilt to their releases' digests (``runs/37_release``). Releases 1.1 to 1.4 stay rebuildable from their own commits (releases document, section 9).
    * - P5
      - The expected power counted a logic gain that the RTL does not allow
      - low
      - The expected figure counts the macros' duty alone, and the logic gain is reported as measured (spec 13).
      - The per-instance power by group before (``runs/31_power_r3``: 116.8 mW expected) and after (``runs/33_lp_record``: 115.28 mW, macro clock pins 14.95 mW as expected, logic 1.5 mW lower).
+   * - V1
+     - Two malformed blocks counted within one pclk period flip ``error_toggle`` twice before pclk samples it, so IRQ_STATUS.ERROR is never set while ERRORS counts both
+     - high
+     - A toggle flips again only when the echo of ``toggles_last`` through ``u_echo_sync`` shows that pclk took the last flip, and an event that comes sooner is held and merged (spec 5.3). The bound from the count to the bit is given in pclk edges (interface 2.2).
+     - The malformed run's 23 pairs, 0 to 12 cycles apart, across nulls and with an early ``in_last`` second, which fail on revision 3's and the frozen RTL (``make r4-bench-negative``, ``make bf8-r2-bench-negative``), and three planted faults of the handshake (``runs/34_event_mend``).
+   * - V2
+     - Holding a toggle until its echo could delay or merge FRAME and TRANSMIT events and change when OVERRUN is set
+     - medium
+     - FRAME events stand at least 2,048 and TRANSMIT events 257 clk cycles apart, against a round trip under 45 ns, so neither is ever held (spec 5.3).
+     - The malformed run times FRAME at the third pclk edge over three frames, and revisions 2's and 3's TRANSMIT and OVERRUN checks pass unchanged in every bench run (``runs/34_event_mend``).
+   * - V3
+     - An echo synchronizer cleared by the clk reset would show the toggle's reset value as taken while pclk still holds the old one, and the first event after a short reset could flip the toggle back before pclk sees it
+     - medium
+     - The echo flip-flops have no reset and follow ``toggles_last`` in every cycle, so an event after a reset waits until pclk has seen the toggle's reset value (spec 5.3).
+     - The ``rst_mid`` and ``apb_reset`` runs and the four-state reset simulation pass on revision 4's RTL (``runs/34_event_mend``). No run counts an event in the first pclk cycles after a clk reset, so the case itself rests on the reasoning above.
+   * - V4
+     - The 1.0625 GHz configurations and the power-recovered layout held the block to the full 3%, leaving no share for the chip grid, whose drop adds to the block's
+     - medium
+     - The locked limits hold the block to 3% less the chip grid's share at a stated current: 2.2% up to 172 mW, 2.05% up to 205 mW, 2.35% up to 130 mW for the power-recovered layout (spec 7, 9.1, 13.4; integration notes 4.1).
+     - The recording runs: 1.46% at 170.4 mW, 1.71% at 199.9 mW, 0.76% at 115.5 mW and the derivative's revision 2 1.55% at 193.2 mW (``runs/36_recording``).
+   * - V5
+     - Routing takes the 10 ps hold margin that the repair after the tree leaves down to about 9 ps at FF, and the ECO stage mended only negative slack
+     - medium
+     - The ECO stage repairs hold on the routed design to 12 ps, and every offered configuration has hold goals of 10 ps at SS, TT and FF (spec 14.4).
+     - FF hold of +14.3, +14.2 and +14.0 ps in the recording runs (``runs/35_mended_layouts``, ``runs/36_recording``).
+   * - V6
+     - CI left out the power-recovered layout's equivalence and early sign-off
+     - low
+     - CI runs the flow through global placement, the equivalence of its netlist with a failing copy and the early sign-off for every offered layout.
+     - ``make ci`` (README, section 3).
 
 2 Decisions taken with the findings
 ===================================

@@ -16,7 +16,11 @@ Revision 2 of the four-lane block, ``needlefish_bf_r2``, adds the
 TRANSMIT interrupt by an ECO on release 1.1's routed database, and was
 released in both grades in 1.3. Revision 3, ``needlefish_bf_r3``, adds
 the OVERRUN bit by a metal-only change on revision 2, and was released
-in both grades in 1.4 with the other five configurations. A release is a commit from
+in both grades in 1.4 with the other five configurations. Revision 4,
+``needlefish_bf_r4``, the power-recovered layout ``needlefish_bf_lp``
+and the derivative's revision 2, ``needlefish_bf8_r2``, are new layouts
+with the event handshake on their predecessors' outlines and pins, and
+release 1.5 offers these four configurations alone. A release is a commit from
 which ``make signoff SIGNOFF_FLAGS=--release`` (``make release`` from
 1.2 on) rebuilds synthesis, layout, GDS and views and signs them off,
 and each release and sign-off run has a record under ``runs/``.
@@ -42,6 +46,10 @@ Release 1.3                  8fa1f99 ``runs/27_release``                the five
 Revision 3, recording runs   27ee669 ``runs/29_r3_eco``                 ``needlefish_bf_1250_r3``
                                                                         and ``needlefish_bf_r3``
 Release 1.4                  1d0bfa2 ``runs/30_release``                the seven configurations
+Power-recovered, recording   a8b874a ``runs/33_lp_record``              ``needlefish_bf_lp``
+Mended layouts, recording    adabd9e ``runs/36_recording``              the four configurations
+                             65cce6d                                    of release 1.5
+Release 1.5                  d317655 ``runs/37_release``                the four configurations
 ============================ ======= ================================== ======================
 
 1 Release 1.0
@@ -233,7 +241,7 @@ Release 1.2 closed the following for the derivative
 
 Release 1.2 is rebuilt as 1.1 is, in a clone of 69bc506 beside the
 lock folder, with ``env -i PATH="$PATH" HOME=$(mktemp -d) make
-release``; that is the run of ``runs/22_release`` (section 8.3).
+release``; that is the run of ``runs/22_release`` (section 9.3).
 
 6 Release 1.3
 =============
@@ -380,7 +388,40 @@ Left open at release 1.4 are the items of release 1.3 (section 6), of
 which ``handoff_sdc``, ``release_gds`` and ``bf8_crowding`` stay named
 in ``tb/pending``.
 
-8 Rebuilding a release
+8 Release 1.5
+=============
+
+Release 1.5 is commit d317655. It offers four configurations, each a
+new layout with the event handshake, which no longer loses
+IRQ_STATUS.ERROR when two malformed blocks are counted within a pclk
+period: revision 4 of the four-lane block in both grades
+(``needlefish_bf_1250_r4``, ``needlefish_bf_r4``, ID 0x4E460404), the
+power-recovered layout of revision 4 (``needlefish_bf_lp``) and the
+derivative's revision 2 (``needlefish_bf8_r2``, ID 0x4E460208). Each
+keeps its predecessor's ports, pins, pin order and outline, so a chip
+takes revision 4 in place of revision 3, the power-recovered layout in
+place of revision 3 at 1.0625 GHz, and the derivative's revision 2 in
+place of the derivative. The block's drop is held to 3% less the chip
+grid's share at each configuration's power bound, and hold keeps a
+10 ps margin at SS, TT and FF. The frozen block, revisions 2 and 3 and
+the frozen derivative are no longer offered.
+
+The recording runs (``runs/36_recording``) wrote the configurations'
+rows of ``runs/signoff.csv`` first. ``make release`` then ran in a fresh
+clone of d317655 beside the lock folder with an empty home folder
+(``runs/37_release``), and every configuration passed::
+
+    SIGNOFF PASS needlefish_bf_1250_r4: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf_r4: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf_lp: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS needlefish_bf8_r2: 32 passed; not applicable: antenna, levels
+
+The frozen block rebuilt to release 1.1's files and the frozen
+derivative to release 1.2's DEF, and each new layout rebuilt the DEF of
+its recording run. The hand-off constraints missed the project's 1 ps
+in each layout, which ``tb/pending`` lists.
+
+9 Rebuilding a release
 ======================
 
 A release is rebuilt in a clone of its own, with an empty home folder
@@ -388,7 +429,7 @@ and a bare environment. Only the runs named below were made. A recipe
 that the records of this repository do not show run is not claimed to
 pass.
 
-8.1 Release 1.0
+9.1 Release 1.0
 ---------------
 
 Release 1.0's checkout predates the 1.25 GHz grade's locked limits, so
@@ -410,7 +451,7 @@ gave::
 
 Every own check passed, and the figures equal release 1.0's record.
 
-8.2 Release 1.1
+9.2 Release 1.1
 ---------------
 
 Release 1.1 is rebuilt in the same way from its own commit::
@@ -429,7 +470,7 @@ record (a4303f8). The recipe as written above, in a folder where the
 lock check has nothing to compare, has not been run and is not
 claimed to pass.
 
-8.3 Release 1.2
+9.3 Release 1.2
 ---------------
 
 Release 1.2 is rebuilt from its own commit. The lock check compares
@@ -450,7 +491,7 @@ the machine to 47.1 GiB, so a rebuild of release 1.2 should be given
 ``SIGNOFF_JOBS=4`` on a machine of that size. The recipe in a folder
 away from the lock folder has not been run.
 
-8.4 Release 1.3
+9.4 Release 1.3
 ---------------
 
 Release 1.3 is rebuilt from its own commit beside the lock folder::
@@ -502,7 +543,7 @@ r2-release-files-check PRODUCT=needlefish_bf_r2``, which came with
 b429cd9 (``runs/27_release``, section 1). The recipe in one step, and the check with b429cd9's
 table at 8fa1f99, have not been run.
 
-8.5 Release 1.4
+9.5 Release 1.4
 ---------------
 
 Release 1.4 is rebuilt from its own commit beside the lock folder::
@@ -515,7 +556,7 @@ Release 1.4 is rebuilt from its own commit beside the lock folder::
 signoff`` for the frozen pair, for ``PRODUCT=needlefish_bf_r2``, for
 ``PRODUCT=needlefish_bf_r3`` and for ``PRODUCT=needlefish_bf8``, each
 with ``SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4``. The rebuild must
-reproduce the digests of section 8.4 and those below; revision 3's GDS
+reproduce the digests of section 9.4 and those below; revision 3's GDS
 is compared by its raw SHA-256.
 
 =============== ==================== ================
@@ -538,3 +579,45 @@ At 1d0bfa2 the target exits 2 on the frozen block's hand-off miss
 (``handoff_sdc``) alone. The run of ``runs/30_release`` was this recipe
 in one step, and the table of 9f7b1e8 was then checked in the same
 clone.
+
+9.6 Release 1.5
+---------------
+
+Release 1.5 is rebuilt from its own commit beside the lock folder::
+
+    git clone REPOSITORY /some/folder/needlefish-bf-1.5
+    cd /some/folder/needlefish-bf-1.5 && git checkout d317655
+    env -i PATH="$PATH" HOME=$(mktemp -d) PYTHON_EXE=/opt/eda/bin/python3 make release
+
+``make release`` rebuilds the frozen block and the frozen derivative as
+references, holds them to release 1.1's and release 1.2's digests, and
+signs off revision 4's pair at four threads a run, then the
+power-recovered layout and the derivative's revision 2 at seven. The
+rebuilt layouts must reproduce the digests below, which
+``tests/release/release_1.5.txt`` holds in full; its table came after
+the release commit, so at d317655 it is checked with the table of a
+later commit::
+
+    ref=$(mktemp) && git show main:tests/release/release_1.5.txt > $ref
+    python3 scripts/check_release_files.py --reference $ref
+
+The digests are listed below by their first 16 digits.
+
+=================== ==================== ================
+Layout              File                 Digest
+=================== ==================== ================
+revision 4          GDS (raw)            854959b87065b0a8
+revision 4          DEF                  a2d4d6baca56bb70
+revision 4          final netlist        d992011cac13135f
+revision 4          synthesized netlist  b3df646c5605ae9b
+power-recovered     GDS (raw)            b382e927b841f67c
+power-recovered     DEF                  7d9b775e44426729
+power-recovered     final netlist        b0e864b190837fab
+power-recovered     synthesized netlist  69f90adbfb70d206
+derivative's rev. 2 GDS (raw)            81071f201f538e72
+derivative's rev. 2 DEF                  5387f3f7f1724ce1
+derivative's rev. 2 final netlist        51e23bee6511de63
+derivative's rev. 2 synthesized netlist  933447b12df6b1e4
+=================== ==================== ================
+
+At d317655 the target fails on the hand-off comparisons alone.

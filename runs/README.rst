@@ -396,3 +396,12 @@ derivative are at its 941 ps.
      - as 35
      - 0
      - 10,346; 10,082; 15,264
+   * - ``37_release``
+     - d317655 (release 1.5)
+     - SIGNOFF PASS with the release bars, each of the four configurations
+     - +11.0 (800 ps), +47.8, +45.2
+     - 0
+     - +14.3, +14.2, +14.0 (FF)
+     - as 35
+     - 0
+     - 10,346; 10,082; 15,264

@@ -3,7 +3,7 @@
 # Build steps of revision 4
 # ----------------------------------------------------------------------
 
-.PHONY: r4 r4-checks frozen-reference
+.PHONY: r4 r4-checks frozen-reference release-1.5-check
 
 r4:
 	$(MAKE) PRODUCT=needlefish_bf_r4 route
@@ -47,3 +47,12 @@ endif
 # ----------------------------------------------------------------------
 
 r4-checks: r4-bench-negative
+
+# ----------------------------------------------------------------------
+# Files of release 1.5
+# ----------------------------------------------------------------------
+
+# The offered layouts' files against the digests of the release run,
+# once every product is built.
+release-1.5-check:
+	python3 scripts/check_release_files.py --reference tests/release/release_1.5.txt
