@@ -228,11 +228,13 @@ eight-lane derivative, whose LANES is 8.
 ``irq`` follows the OR of the IRQ_STATUS bits set with their IRQ_ENABLE
 bits one pclk cycle later. Counters saturate at their largest value and
 reset with clk. TX_CYCLES counts from the later of two events, the end
-of the previous transmit and the second clk rising edge after the
-transfer of the transmit's grid header (for a header that waits for
-ENABLE, after ENABLE is set), up to the cycle in which the last block
-of its last group leaves the lanes, four cycles before that block's
-image write. The ENABLE bit is read when a header is taken: clearing it
+of the previous transmit and the clk rising edge after the slice takes
+the transmit's grid header, up to the cycle in which the last block of
+its last group leaves the lanes, four cycles before that block's image
+write. The slice takes a grid header at the clk rising edge after the
+header's transfer unless the header waits, for ENABLE or for the slice
+to finish writing a grid block ahead of it, and in any case before the
+port takes the grid block's third beat. The ENABLE bit is read when a header is taken: clearing it
 stops the input at the next header, after which at most one more beat
 is taken. CLK_RESET is set when the pclk side sees the clk domain enter
 reset; a clk reset that the pclk side sees at or before the fourth pclk
@@ -260,7 +262,9 @@ rising edge after the fifth clk rising edge that follows edge 2, and
 the access is answered at the next edge. The acknowledge is seen only
 if a pclk rising edge falls after it rises and before the fifth clk
 rising edge after ``rst_n`` falls, at which a clk reset clears it;
-otherwise the access is refused when the clk reset is seen. Until the
+otherwise the access is refused when the clk reset is seen, which is at
+or before the edge at which the acknowledge would have been seen, so at
+edge 5 at the latest. Until the
 acknowledge is seen, the access is refused at the first edge at which
 the pclk side sees a clk reset. Where both are seen at one edge, it is
 answered.
