@@ -94,6 +94,13 @@ SYNTH_DIR  ?= $(BUILD)/synth
 FLOW_DIR   ?= $(BUILD)/flow
 NETLIST     = $(SYNTH_DIR)/needlefish_bf.synth.v
 
+# Corners of the hand-off constraints, and the copies of the sequential
+# Liberty that their sessions read (section Views).
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_LIBERTY = build/handoff/liberty
+HANDOFF_SEQ     = $(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),\
+                    $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
 export FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_PRODUCT  = $(PRODUCT)
 export FLOW_BUILD    = $(FLOW_DIR)
@@ -392,7 +399,7 @@ endif
 # log. A release takes SIGNOFF_FLAGS=--release, or make release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= $(if $(filter needlefish_bf8%,$(PRODUCT)),4,7)
-SIGNOFF_AFTER  = handoff-check handoff-check-negative paths paths-negative
+SIGNOFF_AFTER  = handoff-check handoff-check-negative handoff-check-wrong-corner paths paths-negative
 
 signoff: route views
 	@mkdir -p build/signoff; status=0; \
@@ -459,7 +466,8 @@ VIEW_SDC      = $(VIEW_DIR)/model_sdc/$(notdir $(SDC_FUNC))
 VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM).$(corner).lib)
 VIEW_ABSTRACT = $(VIEW_STEM).lef $(VIEW_STEM).pins.txt $(BUILD)/abstract/check.txt
 VIEW_MODES    = func shift
-VIEW_SDCS     = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/$(grade).$(mode).sdc))
+VIEW_SDCS     = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                  $(VIEW_DIR)/sdc/$(grade).$(mode).$(corner).sdc)))
 
 VIEW_SPEF     = $(VIEW_STEM).spef
 
@@ -475,16 +483,41 @@ $(VIEW_SPEF): $(FLOW_DIR)/17_final.odb flow/handoff_parasitics.tcl
 	@HANDOFF_DEF=$(FINAL).def HANDOFF_SPEF=$@ openroad -no_splash -threads 4 -exit flow/handoff_parasitics.tcl \
 	  > $(VIEW_DIR)/parasitics.log 2>&1 || { tail -20 $(VIEW_DIR)/parasitics.log; exit 1; }
 
-# The hand-off constraints stand alone, in plain SDC.
+# The hand-off constraints stand alone, in plain SDC, one file for each
+# mode and corner. Each is written in a session timed as sign-off times
+# that corner, so that its port budgets count from sign-off's own
+# reference register. The open timer stands in for the layout tool's
+# here: the tool's copy of the budget helper takes, at some corners,
+# another register than sign-off's (tools/README.rst). The sequential
+# Liberty copies free the clock gates' delay arcs of their enable
+# condition, as sign-off's do. The three corners run side by side.
+HANDOFF_INPUTS  = $(SDC_FILES) flow/handoff_sdc.tcl $(VIEW_SPEF) $(HANDOFF_SEQ)
 
-$(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc $(SDC_FILES) flow/handoff_sdc.tcl $(VIEW_SPEF)
-	@echo "hand-off constraints $*"
+$(HANDOFF_LIBERTY)/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/free_gate_arcs.py
 	@mkdir -p $(dir $@)
-	@HANDOFF_SDC=$< HANDOFF_SPEF=$(VIEW_SPEF) HANDOFF_FILE=$@.tmp \
-	  $(LAYOUT) flow/handoff_sdc.tcl > $(VIEW_DIR)/sdc/$*.log 2>&1 \
-	  || { grep -v '^read ' $(VIEW_DIR)/sdc/$*.log | tail -20; exit 1; }
-	@mv $@.tmp $@
-	@grep '^handoff' $(VIEW_DIR)/sdc/$*.log
+	@python3 scripts/free_gate_arcs.py $< $@
+
+# $(1) the mode's constraints, $(2) the files' path up to the corner
+define handoff_sdcs
+@echo "hand-off constraints $(notdir $(2))"
+@mkdir -p $(dir $(2))
+@status=0; pids=""; \
+for corner in $(HANDOFF_CORNERS); do \
+  case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; esac; \
+  HANDOFF_SDC=$(1) HANDOFF_DEF=$(FINAL).def HANDOFF_SPEF=$(VIEW_SPEF) HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) \
+  HANDOFF_CORNER=$$view HANDOFF_FILE=$(2).$$corner.sdc.tmp \
+    openroad -no_splash -threads 4 -exit flow/handoff_sdc.tcl > $(2).$$corner.log 2>&1 & pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+for corner in $(HANDOFF_CORNERS); do \
+  if [ $$status -eq 0 ]; then mv $(2).$$corner.sdc.tmp $(2).$$corner.sdc; grep '^handoff: .*reference' $(2).$$corner.log; \
+  else grep -E '^(Error|\[ERROR)' $(2).$$corner.log | tail -5; fi; \
+done; \
+exit $$status
+endef
+
+$(VIEW_DIR)/sdc/%.SS.sdc $(VIEW_DIR)/sdc/%.TT.sdc $(VIEW_DIR)/sdc/%.FF.sdc &: constraints/%.sdc $(HANDOFF_INPUTS)
+	$(call handoff_sdcs,$<,$(VIEW_DIR)/sdc/$*)
 
 # The timing models are written without the driving cells, which would
 # otherwise count into every arc of the model.
@@ -569,21 +602,32 @@ view-check-negative: $(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_STEM).typical.lib $(
 # ----------------------------------------------------------------------
 
 # Each hand-off SDC of GRADE is read alone from an empty folder, and its
-# port-path slacks must equal those of that grade's sign-off run within
-# 1 ps at SS, TT and FF, in both modes.
+# port-path slacks must equal those of that grade's sign-off run at its
+# corner within 1 ps, at SS, TT and FF and in both modes.
 HANDOFF_RUN ?= build/signoff/$(GRADE)
 HANDOFF_DIR  = build/handoff/$(GRADE)
 
-.PHONY: handoff-check handoff-check-negative
+.PHONY: handoff-check handoff-check-negative handoff-check-wrong-corner
 
 handoff-check: $(VIEW_SDCS) $(VIEW_STEM).v
 	python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(VIEW_DIR)/sdc --name $(GRADE) \
 	  --constraints $(GRADE_SDC) --corners SS TT FF --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/compare --layout '$(LAYOUT)'
 
+# The FF constraints read in the place of the SS ones must fail: their
+# reference register is sign-off's at FF, not at SS.
+handoff-check-wrong-corner: $(VIEW_SDCS) $(VIEW_STEM).v
+	@mkdir -p $(HANDOFF_DIR)/wrong_corner
+	cp $(VIEW_DIR)/sdc/$(GRADE).func.FF.sdc $(HANDOFF_DIR)/wrong_corner/$(GRADE).func.SS.sdc
+	@if python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(HANDOFF_DIR)/wrong_corner --name $(GRADE) \
+	    --constraints $(GRADE_SDC) --modes func --corners SS --shown --netlist $(VIEW_STEM).v \
+	    --out $(HANDOFF_DIR)/wrong_corner/compare > $(HANDOFF_DIR)/wrong_corner/compare.log 2>&1; then \
+	  echo "the hand-off comparison passed the FF constraints at SS"; exit 1; fi
+	@grep -E '^FAIL: func SS' $(HANDOFF_DIR)/wrong_corner/compare.log | head -2 | sed 's/^/bad input, FF constraints at SS: /'
+
 # A plain copy of the mode's constraints must fail to read alone.
 handoff-check-negative: $(VIEW_STEM).v
 	@mkdir -p $(HANDOFF_DIR)/copied
-	cp constraints/$(GRADE_SDC).func.sdc $(HANDOFF_DIR)/copied/$(GRADE).func.sdc
+	cp constraints/$(GRADE_SDC).func.sdc $(HANDOFF_DIR)/copied/$(GRADE).func.SS.sdc
 	@if python3 scripts/compare_handoff.py --signoff $(HANDOFF_RUN) --sdc-dir $(HANDOFF_DIR)/copied --name $(GRADE) \
 	    --constraints $(GRADE_SDC) --modes func --corners SS --shown --netlist $(VIEW_STEM).v --out $(HANDOFF_DIR)/copied/compare \
 	    > $(HANDOFF_DIR)/copied/compare.log 2>&1; then \

@@ -1,29 +1,43 @@
 # ----------------------------------------------------------------------
 # handoff_sdc.tcl
-# Stand-alone constraints of one mode for chip integration
+# Stand-alone constraints of one mode at one corner for chip integration
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
 set_thread_count 4
 set mode_sdc     $::env(HANDOFF_SDC)
 set spef_file    $::env(HANDOFF_SPEF)
+set def_file     $::env(HANDOFF_DEF)
+set corner       $::env(HANDOFF_CORNER)
+set copies       $::env(HANDOFF_LIBERTY)
 set handoff_file $::env(HANDOFF_FILE)
 set arrival_file /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------
-# Design at every corner
+# Design at one corner, as sign-off times it
 # ----------------------------------------------------------------------
 
-# The parasitics are those that sign-off extracts, so that the reference
-# registers are chosen on the arrivals that sign-off sees.
-set corners {slow typical fast}
-read_db $build_dir/17_final.odb
-define_corners {*}$corners
-foreach corner $corners {
-  foreach file [liberty_files $corner] {
-    read_liberty -corner $corner $file
-  }
+# Sign-off times each corner in a session of its own and reads the
+# parasitics before the constraints, whose port budgets then pick the
+# register nearest the mean clock arrival at that corner. This session
+# does the same, so the constraints name sign-off's own register. The
+# clock gates' delay arcs in the kit's sequential Liberty hold a
+# condition that, with the test enable held at 1, passes no rising
+# edge; copies without it, in the folder given, stand in for them.
+set process [dict get {slow SS typical TT fast FF} $corner]
+read_lef $tech_lef
+foreach flavor $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach file [liberty_files $corner] {
+  set copy [file join $copies [file tail $file]]
+  if {[file exists $copy]} { set file $copy }
+  read_liberty $file
+}
+read_def $def_file
 read_spef $spef_file
 set clock_tree_built 1
 
@@ -52,7 +66,9 @@ namespace eval handoff {
 
 # Only calls made by the constraint files themselves are kept. Those of
 # sign-off's arrival procedures (they propagate the clocks to measure
-# them) come from inside procedures and are left out.
+# them) come from inside procedures and are left out. The timer reads
+# the calling command of each frame as a list, so the wrapper's own
+# commands are written as plain lists.
 foreach command $handoff::commands {
   if {[info commands ::$command] eq ""} continue
   rename ::$command ::handoff::real_$command
@@ -61,75 +77,12 @@ foreach command $handoff::commands {
     if {[dict get $caller type] eq "source" && [file normalize [dict get $caller file]] ne $::arrival_file} {
       lappend ::handoff::calls [list COMMAND $args [file normalize [dict get $caller file]] [dict get $caller line]]
     }
-    uplevel 1 [list ::handoff::real_COMMAND {*}$args]
+    set call [linsert $args 0 ::handoff::real_COMMAND]
+    uplevel 1 $call
   }]
 }
 
 source $mode_sdc
-
-# ----------------------------------------------------------------------
-# Reference registers
-# ----------------------------------------------------------------------
-
-# {pin {corner {early late}}} of the rising clock at each register on
-# the tree. Macros and clock gates are no sinks.
-proc handoff::sinks {clock} {
-  set head "($clock ^) r "
-  set found {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
-    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
-    foreach corner $::corners {
-      sta::redirect_string_begin
-      report_arrival -scene $corner -digits 6 $pin
-      set text [sta::redirect_string_end]
-      set at [string first $head $text]
-      if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-        error "no $clock arrival at [get_full_name $pin] in the $corner corner"
-      }
-      dict set found [get_full_name $pin] $corner [list $early $late]
-    }
-  }
-  if {![dict size $found]} { error "$clock reaches no register" }
-  return $found
-}
-
-# Timing with one corner loaded takes, at each corner, the register whose
-# midway arrival lies nearest the mean. One file serves every corner, so
-# it names the register whose early and late arrivals lie nearest those
-# of each corner's own choice, at the corner where they lie furthest.
-proc handoff::reference {clock} {
-  set sinks [sinks $clock]
-  foreach corner $::corners {
-    set sum 0.0
-    dict for {pin corners} $sinks {
-      set sum [expr {$sum + [tcl::mathop::+ {*}[dict get $corners $corner]] / 2}]
-    }
-    set mean [expr {$sum / [dict size $sinks]}]
-    set ranked {}
-    dict for {pin corners} $sinks {
-      set midway [expr {[tcl::mathop::+ {*}[dict get $corners $corner]] / 2}]
-      lappend ranked [list [expr {abs($midway - $mean)}] $pin]
-    }
-    dict set chosen $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-  }
-  set ranked {}
-  dict for {pin corners} $sinks {
-    set off 0.0
-    foreach corner $::corners {
-      set own [dict get $sinks [dict get $chosen $corner] $corner]
-      foreach side {0 1} {
-        set gap [expr {abs([lindex [dict get $corners $corner] $side] - [lindex $own $side])}]
-        set off [expr {max($off, $gap)}]
-      }
-    }
-    lappend ranked [list $off $pin]
-  }
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off pin
-  puts [format "handoff: %s reference %s, at most %.3f ps from each corner's own choice" $clock $pin $off]
-  return $pin
-}
 
 # ----------------------------------------------------------------------
 # Plain SDC words
@@ -215,7 +168,7 @@ set sdc        [list \
   "# Generated by flow/handoff_sdc.tcl from $mode_sdc and the routed $product; do not edit" \
   $ruled \
   "# [file tail $mode_sdc]" \
-  "# [string trim [string range [lindex $mode_lines 2] 1 end]], stand-alone" \
+  "# [string trim [string range [lindex $mode_lines 2] 1 end]], stand-alone, $process corner" \
   $ruled \
   "" \
   "# Units are those of the ASAP7 Liberty." \
@@ -236,8 +189,10 @@ foreach call $handoff::calls {
   }
   if {[lsearch $arguments -reference_pin] >= 0 && !$referenced} {
     lappend sdc "" "# Budgets count from the mean clock arrival at the registers. Each" \
-                   "# reference pin is that of the register whose arrivals lie nearest" \
-                   "# those of the register that each corner takes alone, at SS, TT and FF."
+                   "# reference pin is that of the register whose midway arrival lies" \
+                   "# nearest the mean at the $process corner, as at sign-off. Registers" \
+                   "# of one midway arrival differ in their early and late arrivals, and" \
+                   "# the register differs by corner, so each corner has its own file."
     set referenced 1
   }
   set place [list $file $first]
@@ -254,11 +209,13 @@ foreach call $handoff::calls {
   foreach value $arguments {
     if {[lindex $words end] eq "-reference_pin"} {
       set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
-      if {![info exists reference($clock)]} { set reference($clock) [handoff::reference $clock] }
-      lappend words "\[get_pins {$reference($clock)}\]"
-    } else {
-      lappend words [handoff::word $value]
+      set name [get_full_name $value]
+      if {[info exists reference($clock)] && $reference($clock) ne $name} {
+        error "$clock budgets count from two registers, $reference($clock) and $name"
+      }
+      set reference($clock) $name
     }
+    lappend words [handoff::word $value]
   }
   lappend sdc [join [concat $command $words]]
 
@@ -271,4 +228,7 @@ foreach call $handoff::calls {
 set channel [open $handoff_file w]
 puts $channel [join $sdc \n]
 close $channel
+foreach clock [lsort [array names reference]] {
+  puts "handoff: $clock reference $reference($clock) at $process"
+}
 puts "handoff: [llength $handoff::calls] commands from $mode_sdc"

@@ -89,7 +89,7 @@ def session(task):
         run(command, env, place, log)
     else:
         env.update(PORT_STYLE="alone", PORT_NETLIST=args.netlist,
-                   PORT_SDC=os.path.join(args.sdc_dir, f"{args.name}.{mode}.sdc"))
+                   PORT_SDC=os.path.join(args.sdc_dir, f"{args.name}.{mode}.{corner}.sdc"))
         folder = tempfile.mkdtemp(prefix="handoff_read_", dir="/tmp")
         try:
             run(command, env, folder, log)
@@ -129,7 +129,7 @@ def main():
         for corner in corners:
             for path in (os.path.join(args.signoff, "timing", mode, corner, "sta.tsv"),
                          os.path.join(args.signoff, "parasitics", f"{corner}.spef"),
-                         os.path.join(args.sdc_dir, f"{args.name}.{mode}.sdc")):
+                         os.path.join(args.sdc_dir, f"{args.name}.{mode}.{corner}.sdc")):
                 if not os.path.isfile(path):
                     sys.exit(f"FAIL: {path} is missing")
             tasks.append(("reference", mode, corner, shlex.split(args.timer), args))

@@ -42,12 +42,12 @@ committed = "views/needlefish_bf8_r2.pins.txt"
 built     = "build/bf8_r2/views/needlefish_bf8_r2.pins.txt"
 
 [[rebuilt]]
-committed = "views/needlefish_bf8_r2.func.sdc"
-built     = "build/bf8_r2/views/sdc/needlefish_bf8_r2.func.sdc"
+committed = "views/needlefish_bf8_r2.func.*.sdc"
+built     = "build/bf8_r2/views/sdc/needlefish_bf8_r2.func.*.sdc"
 
 [[rebuilt]]
-committed = "views/needlefish_bf8_r2.shift.sdc"
-built     = "build/bf8_r2/views/sdc/needlefish_bf8_r2.shift.sdc"
+committed = "views/needlefish_bf8_r2.shift.*.sdc"
+built     = "build/bf8_r2/views/sdc/needlefish_bf8_r2.shift.*.sdc"
 
 # ----------------------------------------------------------------------
 # Event echo

@@ -39,12 +39,12 @@ max    = 0.04
 # ----------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/needlefish_bf_1250_r4.func.sdc"
-built     = "build/r4/views/sdc/needlefish_bf_1250_r4.func.sdc"
+committed = "views/needlefish_bf_1250_r4.func.*.sdc"
+built     = "build/r4/views/sdc/needlefish_bf_1250_r4.func.*.sdc"
 
 [[rebuilt]]
-committed = "views/needlefish_bf_1250_r4.shift.sdc"
-built     = "build/r4/views/sdc/needlefish_bf_1250_r4.shift.sdc"
+committed = "views/needlefish_bf_1250_r4.shift.*.sdc"
+built     = "build/r4/views/sdc/needlefish_bf_1250_r4.shift.*.sdc"
 
 # ----------------------------------------------------------------------
 # Modes

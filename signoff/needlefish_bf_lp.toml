@@ -39,12 +39,12 @@ max    = 0.0471
 # ----------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/needlefish_bf_lp.func.sdc"
-built     = "build/lp/views/sdc/needlefish_bf_lp.func.sdc"
+committed = "views/needlefish_bf_lp.func.*.sdc"
+built     = "build/lp/views/sdc/needlefish_bf_lp.func.*.sdc"
 
 [[rebuilt]]
-committed = "views/needlefish_bf_lp.shift.sdc"
-built     = "build/lp/views/sdc/needlefish_bf_lp.shift.sdc"
+committed = "views/needlefish_bf_lp.shift.*.sdc"
+built     = "build/lp/views/sdc/needlefish_bf_lp.shift.*.sdc"
 
 # ----------------------------------------------------------------------
 # Modes

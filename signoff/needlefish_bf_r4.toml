@@ -39,12 +39,12 @@ max    = 0.0471
 # ----------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/needlefish_bf_r4.func.sdc"
-built     = "build/r4/views/sdc/needlefish_bf_r4.func.sdc"
+committed = "views/needlefish_bf_r4.func.*.sdc"
+built     = "build/r4/views/sdc/needlefish_bf_r4.func.*.sdc"
 
 [[rebuilt]]
-committed = "views/needlefish_bf_r4.shift.sdc"
-built     = "build/r4/views/sdc/needlefish_bf_r4.shift.sdc"
+committed = "views/needlefish_bf_r4.shift.*.sdc"
+built     = "build/r4/views/sdc/needlefish_bf_r4.shift.*.sdc"
 
 # ----------------------------------------------------------------------
 # Modes

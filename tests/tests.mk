@@ -70,7 +70,24 @@ mutant-equiv:
 	! $(MUTANT_EQUIV) $(MUTANT_DIR) ready_reset > $(MUTANT_DIR)/ready_reset.log 2>&1
 	grep "outside the SRAM macro pins" $(MUTANT_DIR)/ready_reset.log
 
-ci-tests: unit-gather unit-unpacker unit-sample-mem unit-image reset-sim
+# ----------------------------------------------------------------------
+# Liberty copies of the hand-off step
+# ----------------------------------------------------------------------
+
+# Each copy frees one delay arc in each clock gate. A library whose arcs
+# are freed already and one without clock gates must both fail.
+.PHONY: liberty-copies
+
+liberty-copies: $(HANDOFF_SEQ)
+	@mkdir -p $(RESET_DIR)
+	! python3 scripts/free_gate_arcs.py $(firstword $(HANDOFF_SEQ)) $(RESET_DIR)/freed_twice.lib \
+	  > $(RESET_DIR)/freed_twice.log 2>&1
+	grep -q "without exactly one conditional CLK arc" $(RESET_DIR)/freed_twice.log
+	! python3 scripts/free_gate_arcs.py $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(RESET_DIR)/no_gates.lib \
+	  > $(RESET_DIR)/no_gates.log 2>&1
+	grep -q "holds no clock gate cell" $(RESET_DIR)/no_gates.log
+
+ci-tests: unit-gather unit-unpacker unit-sample-mem unit-image reset-sim liberty-copies
 
 # ----------------------------------------------------------------------
 # Planted faults

@@ -37,14 +37,9 @@ signoff: frozen-reference-bf8
 # The hand-off constraints are the frozen derivative's, under the
 # revision's names.
 define bf8_r2_handoff_sdc
-$(BUILD)/views/sdc/needlefish_bf8_r2.$(1).sdc: constraints/needlefish_bf8.$(1).sdc $(SDC_FILES) flow/handoff_sdc.tcl $(BUILD)/views/$(PRODUCT).spef
-	@echo "hand-off constraints needlefish_bf8_r2.$(1)"
-	@mkdir -p $$(dir $$@)
-	@HANDOFF_SDC=$$< HANDOFF_SPEF=$(BUILD)/views/$(PRODUCT).spef HANDOFF_FILE=$$@.tmp \
-	  $(LAYOUT) flow/handoff_sdc.tcl > $(BUILD)/views/sdc/needlefish_bf8_r2.$(1).log 2>&1 \
-	  || { grep -v '^read ' $(BUILD)/views/sdc/needlefish_bf8_r2.$(1).log | tail -20; exit 1; }
-	@mv $$@.tmp $$@
-	@grep '^handoff' $(BUILD)/views/sdc/needlefish_bf8_r2.$(1).log
+$(BUILD)/views/sdc/needlefish_bf8_r2.$(1).SS.sdc $(BUILD)/views/sdc/needlefish_bf8_r2.$(1).TT.sdc $(BUILD)/views/sdc/needlefish_bf8_r2.$(1).FF.sdc &: \
+    constraints/needlefish_bf8.$(1).sdc $(SDC_FILES) flow/handoff_sdc.tcl $(BUILD)/views/$(PRODUCT).spef $(HANDOFF_SEQ)
+	$$(call handoff_sdcs,$$<,$(BUILD)/views/sdc/needlefish_bf8_r2.$(1))
 endef
 $(eval $(call bf8_r2_handoff_sdc,func))
 $(eval $(call bf8_r2_handoff_sdc,shift))

@@ -18,14 +18,9 @@ signoff: frozen-reference
 # The hand-off constraints are the 1.0625 GHz grade's, and their files
 # carry the layout's name.
 define lp_handoff_sdc
-$(LP_DIR)/views/sdc/%_lp.$(1).sdc: constraints/%.$(1).sdc $(SDC_FILES) flow/handoff_sdc.tcl $(LP_DIR)/views/needlefish_bf_lp.spef
-	@echo "hand-off constraints $$*_lp.$(1)"
-	@mkdir -p $$(dir $$@)
-	@HANDOFF_SDC=$$< HANDOFF_SPEF=$(LP_DIR)/views/needlefish_bf_lp.spef HANDOFF_FILE=$$@.tmp \
-	  $(LAYOUT) flow/handoff_sdc.tcl > $(LP_DIR)/views/sdc/$$*_lp.$(1).log 2>&1 \
-	  || { grep -v '^read ' $(LP_DIR)/views/sdc/$$*_lp.$(1).log | tail -20; exit 1; }
-	@mv $$@.tmp $$@
-	@grep '^handoff' $(LP_DIR)/views/sdc/$$*_lp.$(1).log
+$(LP_DIR)/views/sdc/%_lp.$(1).SS.sdc $(LP_DIR)/views/sdc/%_lp.$(1).TT.sdc $(LP_DIR)/views/sdc/%_lp.$(1).FF.sdc &: \
+    constraints/%.$(1).sdc $(SDC_FILES) flow/handoff_sdc.tcl $(LP_DIR)/views/needlefish_bf_lp.spef $(HANDOFF_SEQ)
+	$$(call handoff_sdcs,$$<,$(LP_DIR)/views/sdc/$$*_lp.$(1))
 endef
 $(eval $(call lp_handoff_sdc,func))
 $(eval $(call lp_handoff_sdc,shift))

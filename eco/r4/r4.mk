@@ -25,14 +25,9 @@ signoff: frozen-reference
 # The hand-off constraints are those of the frozen grades, under the
 # revision's names.
 define r4_handoff_sdc
-$(BUILD)/views/sdc/%_r4.$(1).sdc: constraints/%.$(1).sdc $(SDC_FILES) flow/handoff_sdc.tcl $(BUILD)/views/$(PRODUCT).spef
-	@echo "hand-off constraints $$*_r4.$(1)"
-	@mkdir -p $$(dir $$@)
-	@HANDOFF_SDC=$$< HANDOFF_SPEF=$(BUILD)/views/$(PRODUCT).spef HANDOFF_FILE=$$@.tmp \
-	  $(LAYOUT) flow/handoff_sdc.tcl > $(BUILD)/views/sdc/$$*_r4.$(1).log 2>&1 \
-	  || { grep -v '^read ' $(BUILD)/views/sdc/$$*_r4.$(1).log | tail -20; exit 1; }
-	@mv $$@.tmp $$@
-	@grep '^handoff' $(BUILD)/views/sdc/$$*_r4.$(1).log
+$(BUILD)/views/sdc/%_r4.$(1).SS.sdc $(BUILD)/views/sdc/%_r4.$(1).TT.sdc $(BUILD)/views/sdc/%_r4.$(1).FF.sdc &: \
+    constraints/%.$(1).sdc $(SDC_FILES) flow/handoff_sdc.tcl $(BUILD)/views/$(PRODUCT).spef $(HANDOFF_SEQ)
+	$$(call handoff_sdcs,$$<,$(BUILD)/views/sdc/$$*_r4.$(1))
 endef
 $(eval $(call r4_handoff_sdc,func))
 $(eval $(call r4_handoff_sdc,shift))
