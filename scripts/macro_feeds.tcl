@@ -11,7 +11,8 @@
 # and the worst setup slack of the paths from its outputs. A macro
 # clocked after its feeding registers needs that difference in hold
 # delay on every input, on top of the macro's own hold time.
-#   FEEDS_STAGE=10_cts FEEDS_CORNER=fast laypnr -exit scripts/macro_feeds.tcl
+#   FEEDS_STAGE=10_cts FEEDS_CORNER=fast, run in the router's Tcl shell
+#   (tools/README.rst names the tool and its command).
 
 source flow/settings.tcl
 set clock_tree_built 1
