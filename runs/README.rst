@@ -405,3 +405,12 @@ derivative are at its 941 ps.
      - as 35
      - 0
      - 10,346; 10,082; 15,264
+   * - ``38_handoff_corners``
+     - e741914 (revision 4, derivative's revision 2), 4e5a51c (power-recovered)
+     - SIGNOFF PASS in the four recording runs; hand-off constraints by corner, 0.00 ps from sign-off
+     - +11.0 (800 ps), +47.8, +45.2
+     - 0
+     - +14.3, +14.2, +14.0 (FF)
+     - as 35
+     - 0
+     - 10,346; 10,082; 15,264
