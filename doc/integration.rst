@@ -40,7 +40,7 @@ Scan-inserted netlist          DIR/views/NAME.v
 Abstract                       views/NAME.lef
 Timing views, SS, TT and FF    views/NAME.{slow,typical,fast}.lib
 Parasitics                     DIR/views/NAME.spef
-Constraints                    views/CONFIGURATION.{func,shift}.sdc
+Constraints                    views/CONFIGURATION.{func,shift}.{SS,TT,FF}.sdc
 Pin order                      views/NAME.pins.txt
 ============================== ==================================================
 
@@ -65,18 +65,32 @@ flat routed block at SS and FF in the func mode of each grade, and
 every port group must agree within 5 ps. The frozen block's agreed
 within 0.86 ps (``runs/13_grade_route``).
 
-The hand-off constraints are plain SDC and read no other file. Their
-port delays count from a named register clock pin of the layout
-(``-reference_pin``), so they serve flat timing of this netlist with its
-parasitics. One register serves all three corners, so their port
-slacks differ from sign-off's by up to 1.14 ps (SS hold). Note the
-following when they are used.
+The hand-off constraints are plain SDC and read no other file. There
+is one file for each mode and corner: ``CONFIGURATION.MODE.SS.sdc``
+serves the slow corner, and ``.TT`` and ``.FF`` the typical and fast
+ones. Their port delays count from a named register clock pin of the
+layout (``-reference_pin``), so they serve flat timing of this netlist
+with its parasitics, one corner to a session, as sign-off times the
+block. Each file names the register that sign-off takes at its corner,
+the one whose midway clock arrival lies nearest the mean. That register
+differs by corner, and registers of one midway arrival differ by some
+ps in their early and late arrivals, so one register for all three
+corners left the port slacks up to 2.82 ps from sign-off's. Read at its
+own corner, each file gives sign-off's port slacks to 0.00 ps in every
+port group (``runs/38_handoff_corners``). A file read at another corner
+does not: the FF file read at SS gave the stream setup 3.3 to 5.2 ps
+from sign-off's. The frozen block, revisions 2 and 3 and the frozen
+derivative keep one file for each mode from their releases, with the
+figures given in their sections. Note the following when the
+constraints are used.
 
 - In the shift mode ``scan_en`` is held at 1, and the kit's Liberty of
   the clock gate then passes no clock edge in OpenSTA. The sign-off
   times the shift mode with copies of that Liberty in which the gate
-  passes the clock. A flat shift-mode analysis at the chip needs the
-  same, or the stream budgets have no path.
+  passes the clock, and the hand-off step writes the same copies
+  (``scripts/free_gate_arcs.py``, into ``build/handoff/liberty``). A
+  flat shift-mode analysis at the chip needs them, or the stream
+  budgets have no path.
 - ``rst_n`` and ``presetn`` are asynchronous. The constraints bound the
   wire to each synchronizer to one functional period (800 or 941 ps)
   without clock latency and take no hold check. The timing views give these inputs setup arcs that
@@ -237,7 +251,7 @@ Scan-inserted netlist          build/lp/views/needlefish_bf_lp.v
 Abstract                       views/needlefish_bf_lp.lef
 Timing views, SS, TT and FF    views/needlefish_bf_lp.{slow,typical,fast}.lib
 Parasitics                     build/lp/views/needlefish_bf_lp.spef
-Constraints, 1.0625 GHz        views/needlefish_bf_lp.{func,shift}.sdc
+Constraints, 1.0625 GHz        views/needlefish_bf_lp.{func,shift}.{SS,TT,FF}.sdc
 Pin order                      views/needlefish_bf_lp.pins.txt
 ============================== ==================================================
 
@@ -293,8 +307,8 @@ Scan-inserted netlist          build/r4/views/needlefish_bf_r4.v
 Abstract                       views/needlefish_bf_r4.lef
 Timing views, SS, TT and FF    views/needlefish_bf_r4.{slow,typical,fast}.lib
 Parasitics                     build/r4/views/needlefish_bf_r4.spef
-Constraints, 1.25 GHz          views/needlefish_bf_1250_r4.{func,shift}.sdc
-Constraints, 1.0625 GHz        views/needlefish_bf_r4.{func,shift}.sdc
+Constraints, 1.25 GHz          views/needlefish_bf_1250_r4.{func,shift}.{SS,TT,FF}.sdc
+Constraints, 1.0625 GHz        views/needlefish_bf_r4.{func,shift}.{SS,TT,FF}.sdc
 Pin order                      views/needlefish_bf_r4.pins.txt
 ============================== ==================================================
 
@@ -331,7 +345,7 @@ Scan-inserted netlist          build/bf8_r2/views/needlefish_bf8_r2.v
 Abstract                       views/needlefish_bf8_r2.lef
 Timing views, SS, TT and FF    views/needlefish_bf8_r2.{slow,typical,fast}.lib
 Parasitics                     build/bf8_r2/views/needlefish_bf8_r2.spef
-Constraints, 1.0625 GHz        views/needlefish_bf8_r2.{func,shift}.sdc
+Constraints, 1.0625 GHz        views/needlefish_bf8_r2.{func,shift}.{SS,TT,FF}.sdc
 Pin order                      views/needlefish_bf8_r2.pins.txt
 ============================== ==================================================
 
@@ -466,7 +480,9 @@ pins. Of each period, 800 ps or 941 ps by grade, 330 ps are left to
 the router on the input stream and 470 ps on the image stream, and
 4.5 ns of 10 ns on APB. The hand-off constraints of each grade are in
 ``views/``: ``needlefish_bf_1250.{func,shift}.sdc`` for 1.25 GHz and
-``needlefish_bf.{func,shift}.sdc`` for 1.0625 GHz.
+``needlefish_bf.{func,shift}.sdc`` for 1.0625 GHz. Those of revision 4
+and the power-recovered layout, one file for each mode and corner, are
+listed in sections 1.4 and 1.5.
 
 ``pclk`` is asynchronous to ``clk``. Crossings inside the block are
 synchronized and need no exception at the top. ``rst_n`` and
@@ -497,7 +513,8 @@ SRAM clock pins before the mean     77.9 ps    45.8 ps    100 ps
 
 The port budgets are those of the 1.0625 GHz grade, counted from the
 mean arrival at the registers, and its hand-off constraints are
-``views/needlefish_bf8.{func,shift}.sdc``.
+``views/needlefish_bf8.{func,shift}.sdc``. Those of the derivative's
+revision 2 are listed in section 1.6.
 
 4 Power
 =======

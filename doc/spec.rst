@@ -1442,7 +1442,8 @@ The drop bound is 3% less the chip grid's share at up to 130 mW,
 0.60% on VSS, and the locked limits of the layout hold both the bound
 and the current. The configuration is ``needlefish_bf_lp``, built in
 ``build/lp``. Its hand-off views are the seven kinds of the frozen
-block, named ``needlefish_bf_lp`` (integration notes, section 1.4).
+block, named ``needlefish_bf_lp``, with the constraints in one file for
+each mode and corner (integration notes, section 1.4).
 
 14 Revision 4 and the derivative's revision 2
 =============================================
@@ -1578,5 +1579,5 @@ drop bound and the power bound, the latter as a goal, and no
 configuration repeats them. The configurations are
 ``needlefish_bf_1250_r4`` and ``needlefish_bf_r4``, built in
 ``build/r4``, and ``needlefish_bf8_r2``, built in ``build/bf8_r2``.
-Their hand-off views are given in the integration notes, sections 1.5
-and 1.6.
+Their hand-off views, with the constraints in one file for each mode
+and corner, are given in the integration notes, sections 1.5 and 1.6.

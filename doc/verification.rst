@@ -442,7 +442,13 @@ Target                   Rule                               Bad input that must 
                          and FF
 ``handoff-check``        port slacks of each grade's SDC,   a plain copy of the mode's         ``14_release``,
                          read alone, within 1 ps of         constraints                        ``21_derivative_views``
-                         sign-off at SS, TT and FF          (``handoff-check-negative``)
+                         sign-off at SS, TT and FF, each    (``handoff-check-negative``), and  ``38_handoff_corners``
+                         corner's file at its corner for    the FF file read at SS
+                         the offered layouts                (``handoff-check-wrong-corner``)
+``liberty-copies``       one clock gate delay arc freed in  a copy whose arcs are freed        ``38_handoff_corners``
+                         each gate cell of the sequential   already, and a library with no
+                         Liberty that the hand-off step     clock gate
+                         reads
 ``paths``                both modes at SS and FF on both    sign-off's worst slack moved by    ``19_path_sessions``
                          layouts, worst setup at SS and     5 ps, and a table without the
                          hold at SS and FF within 1 ps of   ``gather.return.15`` path
@@ -461,9 +467,11 @@ Target                   Rule                               Bad input that must 
                          count, area and leakage
 ======================== ================================== ================================== ============================
 
-The four-lane hand-off constraints miss their own bound in both grades
-(1.14 ps against 1 ps), which stays open in ``tb/pending``; the
-derivative's agree within 0.93 ps on its closed layout
+The offered layouts' hand-off constraints, one file for each mode and
+corner, agree with sign-off to 0.00 ps (``38_handoff_corners``). The
+frozen block's, one file for each mode, miss their own bound in both
+grades (1.14 ps against 1 ps), which stays open in ``tb/pending``; the
+frozen derivative's agree within 0.93 ps on its closed layout
 (``21_derivative_views``).
 
 8 Revision 2
@@ -946,8 +954,6 @@ and failed on its bad input.
 10.4 Not covered
 ----------------
 
-- The hand-off constraints lie 1.90 ps from sign-off at TT, against
-  1 ps (``lp_handoff_sdc``).
 - The surviving mutant is the frozen block's, ``nf_unpacker.sv`` line
   412.
 - No release run has signed the layout off with the release bars yet.
