@@ -147,6 +147,34 @@ layout's at 23.5 GiB. CI on a clean clone of the tree of 4e5a51c with
 an empty HOME gave ``ci: 20 passed, 0 failed`` in 30.2 minutes. The
 excerpts are in ``excerpts/38_handoff_corners.txt``.
 
+Sign-off of the committed tree on a new machine
+===============================================
+
+The recording runs' machine was replaced before their records were
+committed. On the new machine, from an empty build folder, the tree of
+f5d2c8c (the recording runs' trees with only documents and comments
+changed) was signed off once more with ``make signoff`` and no
+``--record``, so that sign-off's record check held each run to the
+rows of ``runs/signoff.csv``:
+
+======================== ============= ============== =============== ===========================
+Configuration            Result        Hand-off       Minutes (peak)  DEF digest
+======================== ============= ============== =============== ===========================
+needlefish_bf_1250_r4    SIGNOFF PASS  0.00 ps        76.1 (33.7 GiB) a2d4d6ba, as release 1.5
+needlefish_bf_r4         SIGNOFF PASS  0.00 ps        76.1 (33.7 GiB) a2d4d6ba, as release 1.5
+needlefish_bf_lp         SIGNOFF PASS  0.00 ps        55.9 (24.9 GiB) 7d9b775e, as release 1.5
+needlefish_bf8_r2        SIGNOFF PASS  0.00 ps        66.7 (27.0 GiB) 5387f3f7, as release 1.5
+======================== ============= ============== =============== ===========================
+
+Each run passed 32 checks, the record check among them, with the
+figures of the recording runs above (setup at SS +11.0, +152.0, +47.8
+and +45.2 ps; power 199.9, 170.4, 115.5 and 193.2 mW), and each
+negative failed as before (the FF file read at SS: stream setup 4.55,
+3.26 and 5.21 ps off). The minutes are sign-off's alone; the runs
+shared the machine with CI (the derivative's) or with the next layout
+build. CI on a clean clone of f5d2c8c with an empty HOME gave ``ci: 20
+passed, 0 failed`` in 49.4 minutes beside the derivative's run.
+
 Open
 ====
 
